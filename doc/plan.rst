@@ -1,0 +1,274 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst    Hanksite-TNR specification and implementation plan
+.. ----------------------------------------------------------------------------
+
+===========================
+Hanksite-TNR Specification
+===========================
+
+Hanksite-TNR is the reference store of the temporal noise reduction in a 4K60
+camera SoC. The reference frame is kept as a Laplacian pyramid. Each incoming
+32 x 32 tile is reduced to four detail bands and a 2 x 2 base, every band is
+blended with the stored reference band, the blended pyramid is collapsed into
+the output tile, and the blended bands are compressed and stored as the next
+frame's reference. The block is flat (level and top module ``tnr``) in ASAP7
+and runs at 1.0 GHz at the SS corner (0.63 V, 100 C). Ports, registers and
+formats are specified in the Hanksite-TNR Interface Description.
+
+1 Arithmetic
+============
+
+This section defines every result bit for bit. The reference model follows
+it, and the RTL must equal the model.
+
+1.1 Sizes and formats
+---------------------
+
+The tile width N is the parameter TILE_WIDTH (32). Level k is N >> k samples
+square. The formats are given in the following table.
+
+.. table:: Formats
+
+   ============== ======================= ================ ===================
+   Quantity       Levels                  Format           Range
+   ============== ======================= ================ ===================
+   input p        0                       unsigned 10      0 to 1023
+   G_k            0 to 4                  unsigned 13, 10.3  0 to 8191
+   L_k, R_k, B_k  0 to 3                  signed 12, 10.1  -2048 to 2047
+   q_k            0 to 3                  signed 12        -2048 to 2047
+   B4, R4         4                       unsigned 13, 10.3  0 to 8191
+   weight w_k     0 to 4                  unsigned 8       0 to 255
+   bound e_k      0 to 3                  unsigned 4       0 to 15
+   ============== ======================= ================ ===================
+
+All shifts of signed values are arithmetic (floor). clamp(v, a, b) limits v
+to the range a to b, and c(i, n) limits an index to 0 to n-1, which gives the
+edge replication.
+
+1.2 Reduce
+----------
+
+G_0 = 8 p. For k = 0 to 3, with n = N >> k and the binomial taps
+h = (1, 4, 6, 4, 1) at offsets -2 to 2:
+
+* H[r][j] = sum over b of h[b] G_k[r][c(2j+b, n)]
+* V[i][j] = sum over a of h[a] H[c(2i+a, n)][j]
+* G_k+1[i][j] = (V[i][j] + 128) >> 8
+
+The filter equals four cascaded two-sample sums, which the RTL uses.
+
+1.3 Expand
+----------
+
+expand(X) doubles the size of level X of size m. In one dimension the output
+at 2i has the taps (1, 6, 1) on X[c(i-1, m)], X[i], X[c(i+1, m)], and the
+output at 2i+1 has the taps (4, 4) on X[i] and X[c(i+1, m)]. In two dimensions
+the product of the row and column taps is applied, and the sum S of 64
+weights gives expand(X)[y][x] = (S + 32) >> 6.
+
+1.4 Detail bands
+----------------
+
+For k = 0 to 3, D = G_k - expand(G_k+1) in 10.3, and
+L_k = clamp((D + 2) >> 2, -2048, 2047).
+
+1.5 Reference reconstruction
+----------------------------
+
+recon(q, e) = clamp(q (2e + 1), -2048, 2047). The reference band R_k is
+recon of the stored q_k with the bound E_k taken from the slot header. R4 is
+the base-store value. With no reference, R_k = 0 and R4 = 0.
+
+1.6 Blend
+---------
+
+The effective weight is w' = w_k with a reference, and 256 with none. For
+k = 0 to 3, B_k = R_k + ((w' (L_k - R_k) + 128) >> 8), and for the base
+B4 = R4 + ((w' (G_4 - R4) + 128) >> 8). A weight of 0 keeps the reference and
+a weight of 256 takes the current tile. B_k lies between L_k and R_k, so no
+clamp is needed.
+
+1.7 Quantizer
+-------------
+
+The step of band k is s = 2 e_k + 1, with e_k from the tile's ERROR_BOUND.
+q_k = sign(B_k) floor((|B_k| + e_k) / s), so |B_k - q_k s| is at most e_k.
+The RTL divides by a reciprocal: floor(n / s) = (n M_s) >> 17 with
+M_s = ceil(2^17 / s), exact for n below 4096 and s up to 31 (checked
+exhaustively by the model's self-test).
+
+1.8 Group widths
+----------------
+
+width(0) = 0, and otherwise width(v) is the least w for which
+-2^(w-1) <= v <= 2^(w-1) - 1. The width of a 4 x 4 group is the largest
+width of its 16 samples, 0 to 12.
+
+1.9 Collapse and output
+-----------------------
+
+G'_4 = B4. For k = 3 down to 0,
+G'_k = clamp(expand(G'_k+1) + 4 recon(q_k, e_k), 0, 8191), with the tile's
+own bounds. The output sample is min((G'_0 + 4) >> 3, 1023). The stored
+reference of the next frame reconstructs exactly the q_k and B4 used here, so
+the output equals what the stored reference reproduces.
+
+2 Units
+=======
+
+The block is divided into the units listed in the following table. SRAMs,
+clock gates and synchronizers sit behind the wrappers tnr_sram_base,
+tnr_sram_prefetch, tnr_sram_outgoing, tnr_sram_fine, tnr_sram_coarse,
+tnr_clock_gate, tnr_sync and tnr_reset_sync.
+
+.. table:: Units
+
+   ================ ================= =============================================
+   Unit             Module            Function and owned memories
+   ================ ================= =============================================
+   Input port       tnr (top)         pin registers, sample count, tag check,
+                                      tile descriptor, drop padding
+   Reduce chain     tnr_reduce        G0 to G4 with flop line buffers
+   Expand and blend tnr_blend         fine and coarse tile buffers, detail bands,
+                                      blends, quantizer, group widths, coarse and
+                                      fine collapse, output FIFO and port
+   Compressor       tnr_compress      coarse and fine packers, header, outgoing
+                                      buffers
+   Decompressor     tnr_decompress    prefetch buffers, header check, coarse
+                                      unpacker, fine unpacker
+   Store control    tnr_store         tile sequencer, base store read-modify-write
+                                      and its 8 macros, AXI read prefetch and write
+                                      drain
+   Register file    tnr_regs          APB slave, configuration and status crossings
+   ================ ================= =============================================
+
+2.1 Tile descriptor
+-------------------
+
+The input port forms a descriptor when it accepts sample 0 of a tile, and
+pulses tile_start with it for one cycle. Every unit keeps the fields that it
+needs in a copy indexed by the tile's slot bit, which alternates from 0
+after reset with every tile, dropped ones included. The descriptor is given
+in the following table.
+
+.. table:: Tile descriptor
+
+   =============== ====== ======================================================
+   Field           Bits   Meaning
+   =============== ====== ======================================================
+   slot            1      ping-pong index of every per-tile buffer
+   tile_linear     14     linear tile number t
+   use_ref         1      process with the reference (interface section 5.2)
+   store           1      write base and slot (in range and not dropped)
+   drop            1      the tile is dropped (no output, no store)
+   weight          40     w_0 to w_4
+   bound           16     E0 to E3 of the tile
+   spare           16     SPARE of the tile
+   wr_base         29     REF_WR_BASE of the tile's frame
+   =============== ====== ======================================================
+
+The drop flag of a tile is known only when a tag changes inside it. The input
+port then pulses tile_drop with the slot bit, and every unit that stores or
+sends results of that slot discards them.
+
+2.2 Internal interfaces
+-----------------------
+
+Streams use valid and ready with the usual rules. The interfaces between units
+are listed in the following table.
+
+.. table:: Internal interfaces
+
+   ======================== ================ ==========================================
+   Interface                From, to         Contents
+   ======================== ================ ==========================================
+   in_sample                top, reduce      p (10), first, last. One sample a cycle
+                                             at most. The top sends only while blend
+                                             asserts in_allow.
+   g0, g1, g2, g3, g4       reduce, blend    one stream a level, valid only, raster
+                                             order, 10 bits for G0 and 13 for the
+                                             rest. Blend accepts every sample.
+   in_allow                 blend, top       blend can absorb every result of one
+                                             more input sample.
+   r0                       decompress,      R_0 in raster order, 12 bits, valid and
+                            blend            ready, 1024 a tile, zeros with no
+                                             reference.
+   rc_req, rc_rsp           blend,           R_k of level 1 to 3 at a sample index,
+                            decompress       request with ready, response with valid
+                                             and a fixed latency of 3 cycles.
+   base_ref                 store, blend     R4 (4 x 13) of a slot, valid before
+                                             blend needs it.
+   base_wr                  blend, store     B4 (4 x 13) of a slot, once a tile.
+   pack                     blend, compress  widths then samples of band 3, 2, 1, 0:
+                                             level (2), is_width, value (12), last.
+                                             valid and ready.
+   slot_rd                  store,           AXI read beats into prefetch buffer
+                            decompress       slot, index (7), data (128), error;
+                                             valid and ready.
+   prefetch_done, coarse_   store,           slot filled; header checked and coarse
+   ready                    decompress       bands decoded, with header_ok.
+   drain_rd                 store, compress  read of outgoing buffer words, request
+                                             with ready, fixed latency of 2 cycles.
+   packed                   compress, store  slot packed, with its length in beats.
+   cfg, status              regs, store      configuration bundle and status events.
+   ======================== ================ ==========================================
+
+3 Schedule
+==========
+
+A tile period is 1088 cycles, which is 1024 samples and at most 64 idle cycles.
+Every per-sample job has a fine lane for level 0 (1024 samples) and a coarse
+lane shared by levels 1 to 4 (340 samples). The schedule of tile n, counted
+from its sample 0, is given in the following table.
+
+.. table:: Tile schedule
+
+   ================ ============================================================
+   Cycles           Work on tile n
+   ================ ============================================================
+   before 0         tile n predicted, its slot read into prefetch buffer n mod 2,
+                    header checked, bands 3 to 1 decoded into its upper half,
+                    base samples read from the base store
+   0 to 1023        G0 written to fine tile buffer n mod 2, G1 to G4 to coarse
+                    tile buffer n mod 2; L0 four rows behind the input from G0
+                    read back and the fine lane's G1 rows; R0 decoded in step;
+                    B0 blended and q0 written back in place with its widths;
+                    L1 and L2 rows blended as soon as their inputs exist
+   1024 to 1060     base and L3 blended, base written back
+   1040 to 1120     coarse collapse produces G'4, G'3 and the first rows of G'2
+                    and G'1; the coarse blend finishes L2 and L1 behind it
+   1130 to 2170     fine collapse reads q0 at one sample per cycle; packers fill
+                    outgoing buffer n mod 2; AXI drains it
+   ================ ============================================================
+
+The pipeline depth of each unit and the resulting latency are given in
+section 3.1 once the RTL has fixed them.
+
+3.1 Latency
+-----------
+
+The first output sample must leave at most 1,200 cycles after sample 0 of the
+tile is accepted, with no stalls.
+
+4 Memories
+==========
+
+The sixteen SRAMs are single-port fakeram macros with no write mask. Each
+takes one access a cycle, and read data is valid on the cycle after the read.
+Their use is given in the following table.
+
+.. table:: Memories
+
+   ==================== ===================== ===== =================================
+   Function             Macro                 Count Content
+   ==================== ===================== ===== =================================
+   Base store           fakeram7_2048x39      8     the frame's base, 3 x 13 bits a
+                                                    word, word w in macro w >> 11
+   Reference prefetch   fakeram_256x128       2     words 0 to 127 the slot as read,
+                                                    words 128 to 255 R1 to R3 decoded
+   Outgoing buffer      fakeram_256x64        2     one slot as written
+   Fine tile buffer     fakeram_256x64        2     G0 then q0, four 16-bit lanes a
+                                                    word, sample i in word i >> 2
+   Coarse tile buffer   fakeram7_128x64       2     G1 to G4 then q1 to q3 and B4,
+                                                    four 16-bit lanes a word
+   ==================== ===================== ===== =================================
