@@ -37,8 +37,131 @@ signoff-function:
 # Physical flow
 # ----------------------------------------------------------------------------
 
+FLOW_HOME  ?= /opt/orfs/flow
+FLOW_WORK  := $(abspath $(BUILD))/flow
+FLOW_CORES := 8
+STAMPS     := $(FLOW_WORK)/stamps
+RESULTS    := $(FLOW_WORK)/results/asap7/tnr/base
+REPORTS    := $(FLOW_WORK)/reports/asap7/tnr/base
+OPENROAD   := openroad -no_init -no_splash -exit -threads $(FLOW_CORES)
+
+# The platform assigns DONT_USE_CELLS after the design's settings are read,
+# so the list goes on the command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
+  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" TNR_SIZE_FILE=$(FLOW_WORK)/tnr_size.mk \
+  $(if $(TNR_SCRATCH_RTL),TNR_SCRATCH_RTL="$(TNR_SCRATCH_RTL)")
+
+FLOW_UTILIZATION ?= $(shell sed -n 's/^export TNR_UTILIZATION *= *//p' flow/config.mk)
+FLOW_MARGIN      := $(shell sed -n 's/^export TNR_CORE_MARGIN *= *//p' flow/config.mk)
+FLOW_RTL = $(if $(TNR_SCRATCH_RTL),$(TNR_SCRATCH_RTL),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+FLOW_LIB = flow/lib
+
+# Stage inputs. A stage reruns only when the hash of its inputs changes.
+SYNTH_INPUTS     = design.json flow/config.mk constraints/tnr_func.sdc $(FLOW_RTL)
+FLOORPLAN_INPUTS = $(FLOW_WORK)/tnr_utilization $(addprefix $(FLOW_LIB)/,size.tcl setup.tcl regions.tcl pins.tcl scan_insert.tcl macros.tcl tapcell.tcl pdn.tcl)
+GPLACE_INPUTS    = $(addprefix $(FLOW_LIB)/,trace.tcl scan_stitch.tcl)
+CTS_INPUTS       = $(addprefix $(FLOW_LIB)/,cts_pre.tcl cts_post.tcl)
+
+define input_hash
+	@mkdir -p $(STAMPS)
+	@cat $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: synth floorplan gplace place cts route final flow-ci check-floorplan check-floorplan-selftest FORCE
+FORCE:
+
+$(STAMPS)/synth.hash: FORCE
+	$(call input_hash,$(SYNTH_INPUTS))
+$(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
+	@mkdir -p $(FLOW_WORK) && echo $(FLOW_UTILIZATION) > $(FLOW_WORK)/tnr_utilization
+	$(call input_hash,$< $(FLOORPLAN_INPUTS))
+$(STAMPS)/gplace.hash: $(STAMPS)/floorplan.hash FORCE
+	$(call input_hash,$< $(GPLACE_INPUTS))
+$(STAMPS)/place.hash: $(STAMPS)/gplace.hash FORCE
+	$(call input_hash,$<)
+$(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
+	$(call input_hash,$< $(CTS_INPUTS))
+$(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
+	$(call input_hash,$<)
+$(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
+	$(call input_hash,$<)
+
+# Each stage keeps its database in $(RESULTS) and its time in $(STAMPS)
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash
+	$(ORFS) clean_synth
+	/usr/bin/time -f "synth %e s" -o $(STAMPS)/synth.time $(ORFS) synth
+	touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
+	$(ORFS) clean_floorplan
+	RESULTS_DIR=$(RESULTS) TNR_UTILIZATION=$(FLOW_UTILIZATION) TNR_CORE_MARGIN=$(FLOW_MARGIN) \
+	  TNR_SIZE_FILE=$(FLOW_WORK)/tnr_size.mk \
+	  $(OPENROAD) $(FLOW_LIB)/size.tcl
+	/usr/bin/time -f "floorplan %e s" -o $(STAMPS)/floorplan.time \
+	  $(ORFS) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	touch $@
+
+$(STAMPS)/gplace.done: $(STAMPS)/gplace.hash $(STAMPS)/floorplan.done
+	$(ORFS) clean_place
+	/usr/bin/time -f "gplace %e s" -o $(STAMPS)/gplace.time \
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/gplace.done
+	/usr/bin/time -f "place %e s" -o $(STAMPS)/place.time \
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(RESULTS)/3_place.odb $(FLOW_WORK)/tnr_placed.odb
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+	$(ORFS) clean_cts
+	/usr/bin/time -f "cts %e s" -o $(STAMPS)/cts.time $(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+	$(ORFS) clean_route
+	/usr/bin/time -f "route %e s" -o $(STAMPS)/route.time $(ORFS) do-route
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+	/usr/bin/time -f "final %e s" -o $(STAMPS)/final.time $(ORFS) finish
+	touch $@
+
+synth:     $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+gplace:    $(STAMPS)/gplace.done
+place:     $(STAMPS)/place.done
+cts:       $(STAMPS)/cts.done
+route:     $(STAMPS)/route.done
+final:     $(STAMPS)/final.done
+
+# CI: synthesis through global placement, the placed-database checks and
+# the floorplan targets
+flow-ci: gplace
+	RESULTS_DIR=$(RESULTS) TNR_SDC_FILE=$(abspath constraints/tnr_func.sdc) \
+	  $(OPENROAD) $(FLOW_LIB)/check_placed.tcl
+	$(MAKE) --no-print-directory check-floorplan
+
+CHECK_FLOORPLAN = TNR_CONFIG=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan:
+	TNR_FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb TNR_PLACED_DB=$(RESULTS)/3_3_place_gp.odb $(CHECK_FLOORPLAN)
+
+# The check must fail on the deliberately bad floorplan in tests/cases
+check-floorplan-selftest:
+	@if TNR_FLOORPLAN_DEF=tests/cases/floorplan_bad/tnr.def TNR_SET="MAX_ROUTING_LAYER=M9" \
+	    $(CHECK_FLOORPLAN) > $(BUILD)/check_floorplan_selftest.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@for item in "outline is not square" "orientation R180" "MAX_ROUTING_LAYER is M9" "pin pix_in_valid is on the south"; do \
+	  grep -q "$$item" $(BUILD)/check_floorplan_selftest.log || { echo "check_floorplan missed: $$item"; exit 1; }; done
+	@echo "check_floorplan rejected the bad floorplan"
+
 # ----------------------------------------------------------------------------
 # Sign-off and CI
 # ----------------------------------------------------------------------------
 
-ci: signoff-function
+ci: model-test signoff-function

@@ -188,8 +188,9 @@ are listed in the following table.
    g0, g1, g2, g3, g4       reduce, blend    one stream a level, valid only, raster
                                              order, 10 bits for G0 and 13 for the
                                              rest. Blend accepts every sample.
-   in_allow                 blend, top       blend can absorb every result of one
-                                             more input sample.
+   in_allow                 blend, top       registered: one more input sample may be
+                                             sent in this cycle. Blend counts the
+                                             samples sent (in_valid).
    r0                       decompress,      R_0 in raster order, 12 bits, valid and
                             blend            ready, 1024 a tile, zeros with no
                                              reference.
@@ -199,17 +200,22 @@ are listed in the following table.
    base_ref                 store, blend     R4 (4 x 13) of a slot, valid before
                                              blend needs it.
    base_wr                  blend, store     B4 (4 x 13) of a slot, once a tile.
-   pack                     blend, compress  widths then samples of band 3, 2, 1, 0:
-                                             level (2), is_width, value (12), last.
-                                             valid and ready.
+   pack                     blend, compress  coarse lane: widths then samples of band
+                                             3, 2 and 1, level (2), is_width, value
+                                             (12), last. Valid and ready.
+   pack0                    blend, compress  fine lane: 16 transfers of four group
+                                             widths, then the 1024 samples of band 0.
+                                             Valid and ready.
    slot_rd                  store,           AXI read beats into prefetch buffer
                             decompress       slot, index (7), data (128), error;
                                              valid and ready.
    prefetch_done, coarse_   store,           slot filled; header checked and coarse
    ready                    decompress       bands decoded, with header_ok.
-   drain_rd                 store, compress  read of outgoing buffer words, request
-                                             with ready, fixed latency of 2 cycles.
+   drain_rd                 store, compress  read of outgoing buffer beats, request
+                                             with ready, fixed latency of 3 cycles.
    packed                   compress, store  slot packed, with its length in beats.
+   ref_release              blend, store and both lanes are done with the slot's
+                            decompress       reference, once for every tile.
    cfg, status              regs, store      configuration bundle and status events.
    ======================== ================ ==========================================
 

@@ -320,6 +320,12 @@ module tnr #(
   logic         pack_is_width;
   logic [11:0]  pack_value;
   logic         pack_last;
+  logic         pack0_valid;
+  logic         pack0_ready;
+  logic         pack0_slot;
+  logic         pack0_is_width;
+  logic [15:0]  pack0_value;
+  logic         pack0_last;
 
   tnr_blend #(
     .TILE_WIDTH (TILE_WIDTH)
@@ -339,6 +345,7 @@ module tnr #(
     .tile_drop         (tile_drop),
     .tile_drop_slot    (tile_drop_slot),
     .in_allow          (in_allow),
+    .in_valid          (in_valid),
     .g0_valid          (g0_valid),
     .g0_data           (g0_data),
     .g1_valid          (g1_valid),
@@ -375,6 +382,12 @@ module tnr #(
     .pack_is_width     (pack_is_width),
     .pack_value        (pack_value),
     .pack_last         (pack_last),
+    .pack0_valid       (pack0_valid),
+    .pack0_ready       (pack0_ready),
+    .pack0_slot        (pack0_slot),
+    .pack0_is_width    (pack0_is_width),
+    .pack0_value       (pack0_value),
+    .pack0_last        (pack0_last),
     .out_valid         (pix_out_valid),
     .out_ready         (pix_out_ready),
     .out_data          (pix_out_data),
@@ -471,6 +484,12 @@ module tnr #(
     .pack_is_width    (pack_is_width),
     .pack_value       (pack_value),
     .pack_last        (pack_last),
+    .pack0_valid      (pack0_valid),
+    .pack0_ready      (pack0_ready),
+    .pack0_slot       (pack0_slot),
+    .pack0_is_width   (pack0_is_width),
+    .pack0_value      (pack0_value),
+    .pack0_last       (pack0_last),
     .packed_valid     (packed_valid),
     .packed_slot      (packed_slot),
     .packed_beats     (packed_beats),
@@ -544,6 +563,8 @@ module tnr #(
     .pf_done_linear   (pf_done_linear),
     .ref_ready        (ref_ready),
     .ref_ok           (ref_ok),
+    .ref_release_valid (ref_release_valid),
+    .ref_release_slot  (ref_release_slot),
     .base_ref_valid   (base_ref_valid),
     .base_ref_slot    (base_ref_slot),
     .base_ref_data    (base_ref_data),
