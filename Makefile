@@ -7,7 +7,7 @@ PYTHON   ?= python3
 BUILD    := build
 THREADS  ?= 8
 
-.PHONY: all ci lint model-test cases bench signoff-function signoff-early signoff
+.PHONY: all ci lint model-test unit-reduce cases bench signoff-function signoff-early signoff
 
 all: ci
 
@@ -23,6 +23,9 @@ lint:
 model-test:
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py' -v
 
+unit-reduce:
+	bash tests/unit/reduce/run.sh 32
+
 cases:
 	$(PYTHON) tests/cases/generate.py
 
@@ -32,6 +35,48 @@ signoff-function:
 # ----------------------------------------------------------------------------
 # Models (outside CI)
 # ----------------------------------------------------------------------------
+
+MODEL_BUILD := $(BUILD)/model
+MODELS      := reference_messages base_store_pipeline
+RUMUR       := rumur --threads 2 --colour off
+
+# A variant is MODEL:CONSTANT:VALUE and must fail with the message after it
+MODEL_BROKEN := \
+  reference_messages:PREFETCH_HOLD:false:"reference is not the latest whole write" \
+  reference_messages:HOLD_UNTIL_B:false:"reference is not the latest whole write" \
+  reference_messages:FINE_STALL:false:"fine buffer written while a reader still needs it" \
+  base_store_pipeline:READ_AFTER_WRITE:false:"write-back of a copy that missed a later write" \
+  base_store_pipeline:MARGIN:0:"slot copy reused before its write-back ended"
+
+.PHONY: model model-selftest
+
+model:
+	@mkdir -p $(MODEL_BUILD)
+	@for m in $(MODELS); do \
+	  $(RUMUR) --output $(MODEL_BUILD)/$$m.c model/$$m.m || exit 1; \
+	  cc -std=c11 -O2 -mcx16 -o $(MODEL_BUILD)/$$m $(MODEL_BUILD)/$$m.c -lpthread || exit 1; \
+	  start=$$(date +%s); \
+	  timeout 300 $(MODEL_BUILD)/$$m > $(MODEL_BUILD)/$$m.log 2>&1; rc=$$?; \
+	  grep -A2 "^State Space Explored" $(MODEL_BUILD)/$$m.log | tail -1; \
+	  echo "$$m: exit $$rc in $$(( $$(date +%s) - start )) s"; \
+	  if [ $$rc -ne 0 ] || ! grep -q "No error found" $(MODEL_BUILD)/$$m.log; then \
+	    echo "$$m: FAIL, see $(MODEL_BUILD)/$$m.log"; exit 1; fi; \
+	done
+
+model-selftest:
+	@mkdir -p $(MODEL_BUILD)
+	@for v in $(MODEL_BROKEN); do \
+	  IFS=: read m name value message <<< "$$v"; \
+	  broken=$(MODEL_BUILD)/$${m}_$${name}; \
+	  sed -E "s/^(  $$name +: )[^;]+;/\1$$value;/" model/$$m.m > $$broken.m; \
+	  grep -Eq "^  $$name +: $$value;" $$broken.m || { echo "$$m: no constant $$name"; exit 1; }; \
+	  $(RUMUR) --output $$broken.c $$broken.m || exit 1; \
+	  cc -std=c11 -O2 -mcx16 -o $$broken $$broken.c -lpthread || exit 1; \
+	  timeout 300 $$broken > $$broken.log 2>&1; rc=$$?; \
+	  if [ $$rc -ne 1 ] || ! grep -q "$$message" $$broken.log; then \
+	    echo "$$m with $$name = $$value: no counterexample (exit $$rc)"; exit 1; fi; \
+	  echo "$$m with $$name = $$value: counterexample, $$(grep -c '^Rule' $$broken.log) steps"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Physical flow
@@ -56,6 +101,7 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 
 FLOW_UTILIZATION ?= $(shell sed -n 's/^export TNR_UTILIZATION *= *//p' flow/config.mk)
 FLOW_MARGIN      := $(shell sed -n 's/^export TNR_CORE_MARGIN *= *//p' flow/config.mk)
+FLOW_SLOW_LIBS = $(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
 FLOW_RTL = $(if $(TNR_SCRATCH_RTL),$(TNR_SCRATCH_RTL),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 FLOW_LIB = flow/lib
 
@@ -142,7 +188,8 @@ final:     $(STAMPS)/final.done
 # CI: synthesis through global placement, the placed-database checks and
 # the floorplan targets
 flow-ci: gplace
-	RESULTS_DIR=$(RESULTS) TNR_SDC_FILE=$(abspath constraints/tnr_func.sdc) \
+	TNR_PLACED_DB=$(RESULTS)/3_3_place_gp.odb TNR_SDC_FILE=$(abspath constraints/tnr_func.sdc) \
+	  TNR_LIBS="$(FLOW_SLOW_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(OPENROAD) $(FLOW_LIB)/check_placed.tcl
 	$(MAKE) --no-print-directory check-floorplan
 
