@@ -345,13 +345,14 @@ outcome, are listed in the following table.
    ================================= ===============================================
    Case                              Outcome
    ================================= ===============================================
-   Same DRAM slot read and written   The read of tile t (frame f+1) is issued one
-                                     tile ahead of its use. The write of tile t
-                                     (frame f) left the outgoing buffer before the
-                                     read's issue unless REF_RD_BASE and REF_WR_BASE
-                                     overlap and the frame has one tile. The block
-                                     does not order them: software must give each
-                                     frame distinct read and write buffers.
+   Same DRAM slot read and written   Frame f+1 reads the slots that frame f wrote.
+                                     The prefetch of a slot is not issued while a
+                                     tile in flight that writes the same address
+                                     still lacks its last write response, because
+                                     AXI does not order reads against writes. In
+                                     small frames this stalls the input. The read
+                                     and write buffers of one frame must not
+                                     overlap.
    Base-store words of two tiles     Consecutive tiles share a word. Tile t+1's
                                      read is issued only after tile t's
                                      write has completed, so it sees the new value.
