@@ -247,14 +247,53 @@ from its sample 0, is given in the following table.
                     outgoing buffer n mod 2; AXI drains it
    ================ ============================================================
 
-The pipeline depth of each unit and the resulting latency are given in
-section 3.1 once the RTL has fixed them.
+3.1 Pipeline depths
+-------------------
 
-3.1 Latency
+The depth of each lane, in cycles from issue, is given in the following
+table. An SRAM word read takes 3 cycles from grant to a usable sample.
+
+.. table:: Pipeline depths
+
+   ==================== ========= ==================================================
+   Lane                 Depth     Stages
+   ==================== ========= ==================================================
+   Reduce, G0 to G4     1 to 32   G1 at 8, G2 at 16, G3 at 24, G4 at 32 after the
+                                  input sample that completes them
+   Fine blend           12        detail, difference, multiply (2), blend,
+                                  magnitude, reciprocal multiply (2), sign, q and
+                                  width, write
+   Coarse blend         13        as the fine blend, with one stage to meet the
+                                  coarse reference; base value at 7, base_wr at 8
+   Coarse collapse      5         expand, add, write or row buffer
+   Fine collapse        7         expand, add, output FIFO, output register
+   ==================== ========= ==================================================
+
+3.2 Latency
 -----------
 
 The first output sample must leave at most 1,200 cycles after sample 0 of the
-tile is accepted, with no stalls.
+tile is accepted, with no stalls. The blend unit's own test, with the reduce
+chain's latencies and ideal neighbours, gives the events in the following
+table. The workload run of the top-level testbench gives the block's figure.
+
+.. table:: Latency of the blend unit alone
+
+   ===================================== ==========================
+   Event                                 Cycles after sample 0
+   ===================================== ==========================
+   last G4 sample                        1,055
+   base blend issued                     1,065
+   level 3 blend issued                  1,069
+   collapse of levels 3, 2 and 1 issued  1,089, 1,109 and 1,137
+   collapsed level 1 row 1 complete      1,172
+   first output sample                   1,184
+   ===================================== ==========================
+
+Two rules hold the figure under 1,200. A level 1 or level 2 block that needs
+one of the last two rows of the next coarser level waits until the base and
+level 3 are blended, and the coarse collapse claims the fine collapse's row
+buffer one row at a time.
 
 4 Memories
 ==========
@@ -275,6 +314,26 @@ Their use is given in the following table.
    Outgoing buffer      fakeram_256x64        2     one slot as written
    Fine tile buffer     fakeram_256x64        2     G0 then q0, four 16-bit lanes a
                                                     word, sample i in word i >> 2
-   Coarse tile buffer   fakeram7_128x64       2     G1 to G4 then q1 to q3 and B4,
-                                                    four 16-bit lanes a word
+   Coarse tile buffer   fakeram7_128x64       2     four 16-bit lanes a word, laid
+                                                    out as in the table below
    ==================== ===================== ===== =================================
+
+The coarse tile buffer keeps q2 and q3 apart from G2 and G3, because the
+level 1 and level 2 blends still read G2 and G3 as their expand input after
+levels 2 and 3 are quantized. Its words are given in the following table.
+
+.. table:: Coarse tile buffer words
+
+   ========== ===============================================
+   Words      Content
+   ========== ===============================================
+   0 to 63    G1, then q1 written in place
+   64 to 79   G2
+   80 to 83   G3
+   84         G4
+   85         B4
+   86 to 89   G'3 (collapsed level 3)
+   90 to 105  G'2 (collapsed level 2)
+   106 to 121 q2
+   122 to 125 q3
+   ========== ===============================================
