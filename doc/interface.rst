@@ -33,8 +33,9 @@ The block has two clock domains. They are asynchronous to each other.
 Each reset input is sampled by a three-stage synchronizer in its own domain.
 The synchronizer flops have no asynchronous clear, so both edges of a reset
 are synchronous to the clock before they reach any other flop. A reset
-therefore takes effect inside the block three clock edges after the input
-falls, and ends three edges after it rises. All other flops have a
+therefore reaches the flops that it clears on the third clock edge after
+the input falls, and those flops are clear after the fourth edge. It ends
+in the same way three edges after the input rises. All other flops have a
 synchronous reset or none. In shift mode (scan_mode = 1) both synchronized
 resets are held inactive.
 
@@ -66,7 +67,7 @@ alone and together, is given in the following table.
    Reset                Outcome
    ==================== ===================================================
    rst_n alone          pix_in_ready, pix_out_valid, every AXI valid and
-                        ready output go low within three clk edges. Tiles
+                        ready output are low from the fourth clk edge on. Tiles
                         in flight are lost without output. The registers
                         keep their values. After the reset the core asks
                         the register file to resend the configuration, and
