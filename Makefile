@@ -48,9 +48,13 @@ MODEL_BROKEN := \
   base_store_pipeline:READ_AFTER_WRITE:false:"write-back of a copy that missed a later write" \
   base_store_pipeline:MARGIN:0:"slot copy reused before its write-back ended"
 
-.PHONY: model model-selftest
+.PHONY: model model-selftest model-tools
 
-model:
+model-tools:
+	@command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
+	@command -v rumur > /dev/null || { echo "rumur is not installed"; exit 1; }
+
+model: model-tools
 	@mkdir -p $(MODEL_BUILD)
 	@for m in $(MODELS); do \
 	  $(RUMUR) --output $(MODEL_BUILD)/$$m.c model/$$m.m || exit 1; \
@@ -63,7 +67,7 @@ model:
 	    echo "$$m: FAIL, see $(MODEL_BUILD)/$$m.log"; exit 1; fi; \
 	done
 
-model-selftest:
+model-selftest: model-tools
 	@mkdir -p $(MODEL_BUILD)
 	@for v in $(MODEL_BROKEN); do \
 	  IFS=: read m name value message <<< "$$v"; \
@@ -117,7 +121,7 @@ define input_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan gplace place cts route final flow-ci check-floorplan check-floorplan-selftest FORCE
+.PHONY: synth floorplan gplace place cts route final flow-ci flow-report check-floorplan check-floorplan-selftest FORCE
 FORCE:
 
 $(STAMPS)/synth.hash: FORCE
@@ -161,11 +165,13 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/gplace.done
 	/usr/bin/time -f "place %e s" -o $(STAMPS)/place.time \
 	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(RESULTS)/3_place.odb $(FLOW_WORK)/tnr_placed.odb
+	$(MAKE) --no-print-directory flow-report FLOW_DB=$(FLOW_WORK)/tnr_placed.odb FLOW_VIEW=tnr_placed
 	touch $@
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	$(ORFS) clean_cts
 	/usr/bin/time -f "cts %e s" -o $(STAMPS)/cts.time $(ORFS) do-cts
+	$(MAKE) --no-print-directory flow-report FLOW_DB=$(RESULTS)/4_cts.odb FLOW_VIEW=tnr_cts
 	touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
@@ -174,8 +180,21 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
-	/usr/bin/time -f "final %e s" -o $(STAMPS)/final.time $(ORFS) finish
+	/usr/bin/time -f "final %e s" -o $(STAMPS)/final.time $(ORFS) do-finish do-gds
 	touch $@
+
+# Slow-corner timing and a picture of a database
+FLOW_DB   ?= $(FLOW_WORK)/tnr_placed.odb
+FLOW_VIEW ?= tnr_placed
+flow-report:
+	TNR_DB=$(FLOW_DB) TNR_SDC_FILE=$(abspath constraints/tnr_func.sdc) TNR_LIBS="$(FLOW_SLOW_LIBS)" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(if $(filter tnr_placed,$(FLOW_VIEW)),,TNR_CLOCK_TREE_BUILT=1) \
+	  $(OPENROAD) $(FLOW_LIB)/report_timing.tcl > $(FLOW_WORK)/$(FLOW_VIEW)_timing.txt
+	echo "read_db $(FLOW_DB); write_def $(FLOW_WORK)/$(FLOW_VIEW).def" > $(FLOW_WORK)/write_def.tcl
+	$(OPENROAD) $(FLOW_WORK)/write_def.tcl
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(FLOW_LIB)/picture.py \
+	  -rd def_file=$(FLOW_WORK)/$(FLOW_VIEW).def -rd out_file=$(FLOW_WORK)/$(FLOW_VIEW).png
+	grep -E "^(wns|tns|hold) " $(FLOW_WORK)/$(FLOW_VIEW)_timing.txt
 
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -185,18 +204,19 @@ cts:       $(STAMPS)/cts.done
 route:     $(STAMPS)/route.done
 final:     $(STAMPS)/final.done
 
-# CI: synthesis through global placement, the placed-database checks and
-# the floorplan targets
-flow-ci: gplace
-	TNR_PLACED_DB=$(RESULTS)/3_3_place_gp.odb TNR_SDC_FILE=$(abspath constraints/tnr_func.sdc) \
+# CI: synthesis through placement, the placed-database checks and the
+# floorplan targets. Placement is legalized, so that the supply and tap
+# checks see cells on their rows.
+flow-ci: place
+	TNR_PLACED_DB=$(FLOW_WORK)/tnr_placed.odb TNR_SDC_FILE=$(abspath constraints/tnr_func.sdc) \
 	  TNR_LIBS="$(FLOW_SLOW_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(OPENROAD) $(FLOW_LIB)/check_placed.tcl
 	$(MAKE) --no-print-directory check-floorplan
 
-CHECK_FLOORPLAN = TNR_CONFIG=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
+CHECK_FLOORPLAN = TNR_CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) $(OPENROAD) scripts/check_floorplan.tcl
 
 check-floorplan:
-	TNR_FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb TNR_PLACED_DB=$(RESULTS)/3_3_place_gp.odb $(CHECK_FLOORPLAN)
+	TNR_FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb TNR_PLACED_DB=$(FLOW_WORK)/tnr_placed.odb $(CHECK_FLOORPLAN)
 
 # The check must fail on the deliberately bad floorplan in tests/cases
 check-floorplan-selftest:

@@ -108,55 +108,77 @@ module tnr #(
   logic         tile_drop_slot;
 
   // --------------------------------------------------------------------------
-  // Input port: two-entry slice at the pins
+  // Input port: pin register and two-entry skid buffer
   // --------------------------------------------------------------------------
 
-  logic [1:0]   slice_count;
-  logic         slice_head;
-  logic         slice_tail;
-  logic [9:0]   slice_data   [2];
-  logic [1:0]   slice_plane  [2];
-  logic [15:0]  slice_tile   [2];
-  logic [39:0]  slice_weight [2];
-  logic         slice_push;
+  // The pin register loads in every cycle, so pix_in_valid fans out to one
+  // flop instead of to every data flop of the slice. A sample in it that the
+  // tag logic does not take at once moves into the skid buffer.
+  logic         land_valid;
+  logic [9:0]   land_data;
+  logic [1:0]   land_plane;
+  logic [15:0]  land_tile;
+  logic [39:0]  land_weight;
+  logic [1:0]   skid_count;
+  logic         skid_head;
+  logic         skid_tail;
+  logic [9:0]   skid_data   [2];
+  logic [1:0]   skid_plane  [2];
+  logic [15:0]  skid_tile   [2];
+  logic [39:0]  skid_weight [2];
+  logic         skid_push;
+  logic         skid_pop;
   logic         slice_pop;
-  logic [1:0]   slice_count_next;
-
-  assign slice_push = pix_in_valid & pix_in_ready;
+  logic         land_valid_next;
+  logic [1:0]   skid_count_next;
 
   always_ff @(posedge clk) begin
-    if (slice_push) begin
-      slice_data[slice_tail]   <= pix_in_data;
-      slice_plane[slice_tail]  <= pix_in_plane;
-      slice_tile[slice_tail]   <= pix_in_tile;
-      slice_weight[slice_tail] <= pix_in_weight;
+    land_data   <= pix_in_data;
+    land_plane  <= pix_in_plane;
+    land_tile   <= pix_in_tile;
+    land_weight <= pix_in_weight;
+  end
+
+  assign land_valid_next = pix_in_valid & pix_in_ready;
+  assign skid_pop        = slice_pop & (skid_count != 2'd0);
+  assign skid_push       = land_valid & ~(slice_pop & (skid_count == 2'd0));
+
+  always_ff @(posedge clk) begin
+    if (skid_push) begin
+      skid_data[skid_tail]   <= land_data;
+      skid_plane[skid_tail]  <= land_plane;
+      skid_tile[skid_tail]   <= land_tile;
+      skid_weight[skid_tail] <= land_weight;
     end
   end
 
   always_comb begin
-    slice_count_next = slice_count;
-    if (slice_push & ~slice_pop) begin
-      slice_count_next = slice_count + 2'd1;
+    skid_count_next = skid_count;
+    if (skid_push & ~skid_pop) begin
+      skid_count_next = skid_count + 2'd1;
     end
-    if (slice_pop & ~slice_push) begin
-      slice_count_next = slice_count - 2'd1;
+    if (skid_pop & ~skid_push) begin
+      skid_count_next = skid_count - 2'd1;
     end
   end
 
+  // Ready leaves room for the sample in the pin register and one more
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      slice_count  <= 2'd0;
-      slice_head   <= 1'b0;
-      slice_tail   <= 1'b0;
+      land_valid   <= 1'b0;
+      skid_count   <= 2'd0;
+      skid_head    <= 1'b0;
+      skid_tail    <= 1'b0;
       pix_in_ready <= 1'b0;
     end else begin
-      slice_count  <= slice_count_next;
-      pix_in_ready <= (slice_count_next != 2'd2);
-      if (slice_push) begin
-        slice_tail <= ~slice_tail;
+      land_valid   <= land_valid_next;
+      skid_count   <= skid_count_next;
+      pix_in_ready <= ({1'b0, skid_count_next} + {2'b00, land_valid_next}) <= 3'd1;
+      if (skid_push) begin
+        skid_tail <= ~skid_tail;
       end
-      if (slice_pop) begin
-        slice_head <= ~slice_head;
+      if (skid_pop) begin
+        skid_head <= ~skid_head;
       end
     end
   end
@@ -185,11 +207,11 @@ module tnr #(
   logic                  in_first;
   logic                  in_last;
 
-  assign head_valid  = (slice_count != 2'd0);
-  assign head_data   = slice_data[slice_head];
-  assign head_plane  = slice_plane[slice_head];
-  assign head_tile   = slice_tile[slice_head];
-  assign head_weight = slice_weight[slice_head];
+  assign head_valid  = (skid_count != 2'd0) | land_valid;
+  assign head_data   = (skid_count != 2'd0) ? skid_data[skid_head]   : land_data;
+  assign head_plane  = (skid_count != 2'd0) ? skid_plane[skid_head]  : land_plane;
+  assign head_tile   = (skid_count != 2'd0) ? skid_tile[skid_head]   : land_tile;
+  assign head_weight = (skid_count != 2'd0) ? skid_weight[skid_head] : land_weight;
 
   assign tag_change  = tile_open & head_valid & ~padding &
                        ((head_plane != open_plane) | (head_tile != open_tile));

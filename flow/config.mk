@@ -1,0 +1,105 @@
+# ----------------------------------------------------------------------------
+# config.mk    ORFS design settings for tnr
+# ----------------------------------------------------------------------------
+
+TNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+TNR_FLOW := $(TNR_ROOT)/flow/lib
+
+export DESIGN_NAME     = tnr
+export DESIGN_NICKNAME = tnr
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+TNR_RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TNR_ROOT)/design.json"))["files"]))')
+export VERILOG_FILES      = $(if $(TNR_SCRATCH_RTL),$(TNR_SCRATCH_RTL),$(addprefix $(TNR_ROOT)/,$(TNR_RTL_FILES)))
+export SYNTH_HDL_FRONTEND = slang
+
+# Every array in the RTL is made of flops (the SRAMs are macros), and
+# arrays written on several gated clocks can't be mapped as memories
+export SYNTH_SLANG_ARGS   = --no-implicit-memories
+export SDC_FILE           = $(TNR_ROOT)/constraints/tnr_func.sdc
+export TNR_SDC_FILE       = $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# The first Vt named gives the flops and the clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+TNR_SRAMS = fakeram7_2048x39 fakeram_256x128 fakeram_256x64 fakeram7_128x64
+TNR_SRAM_LIBS = $(foreach sram,$(TNR_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export ADDITIONAL_LEFS = $(foreach sram,$(TNR_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(TNR_SRAM_LIBS)
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(TNR_SRAM_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TNR_SRAM_LIBS)
+
+# DONT_USE_CELLS is set on make's command line (Makefile), because the
+# platform assigns it after this file is read
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export SYNTH_HIERARCHICAL     = 0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Die and core come from flow/lib/size.tcl, run on the synthesized netlist
+-include $(WORK_HOME)/tnr_size.mk
+
+export TNR_UTILIZATION   = 52
+export TNR_CORE_MARGIN   = 2.16
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 1.08
+export TNR_ROW_MIN_WIDTH = 14.0
+
+export FOOTPRINT_TCL       = $(TNR_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(TNR_FLOW)/scan_insert.tcl
+export MACRO_PLACEMENT_TCL = $(TNR_FLOW)/macros.tcl
+export TAPCELL_TCL         = $(TNR_FLOW)/tapcell.tcl
+export PDN_TCL             = $(TNR_FLOW)/pdn.tcl
+export LAYER_PARASITICS_FILE = $(TNR_FLOW)/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY        = 0.62
+export GPL_TIMING_DRIVEN    = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TNR_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TNR_FLOW)/place_post.tcl
+export TNR_SCAN_CHAINS      = 32
+export TNR_SCAN_MAX_LENGTH  = 500
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL            = $(TNR_FLOW)/cts_pre.tcl
+export POST_CTS_TCL           = $(TNR_FLOW)/cts_post.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export PRE_FINAL_REPORT_TCL  = $(TNR_FLOW)/setup.tcl
+export SKIP_REPORT_METRICS   = 1
