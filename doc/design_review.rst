@@ -9,7 +9,8 @@ Hanksite-TNR Design Review
 The plan was read against the requirements by readers who had no part in it.
 Each finding below gives a failing case worked through the plan, and the plan
 was changed before design work began. Findings 10 to 14 came from a second
-reading of the plan. The bench runs named in the last column are runs of the
+reading of the plan, and findings 15 and 16 from the ordering models
+(Hanksite-TNR Reference Store Models). The bench runs named in the last column are runs of the
 top-level testbench (tb/tnr_tb.sv) with the case of that name.
 
 1 Findings
@@ -56,6 +57,14 @@ is minor.
             accepted as valid in the next frame.           a whole frame has been stored.
    14   S   A tag outside the frame writes outside the     Out-of-range tiles make no base-store or       bench case framing
             reference buffer.                              DRAM access.
+   15   S   Frame f+1 reads the slots that frame f wrote.  The prefetch of a slot waits for the last      ordering model of the
+            With three tiles a frame the read of tile 0    write response of any tile in flight that      reference messages
+            is issued before its write has left, and AXI   writes the same address.                       (PREFETCH_HOLD,
+            orders no read against a write.                                                               HOLD_UNTIL_B variants)
+   16   M   A slot that frame f did not store (dropped     None yet. The header holds no frame number,    open, listed in
+            or out of range) is decoded in frame f+1       so the decoder cannot tell an older slot from  section 3
+            from an older write, whose header still        the expected one.
+            looks valid.
    ==== === ============================================== ============================================== ==========================
 
 2 Checks that held
@@ -66,3 +75,13 @@ area, pin counts (70 west, 13 east, 394 south, 151 north), port budgets (320,
 520 and 5,800 ps), SRAM clock-to-output with derate (240 ps), scan chain
 capacity (32 chains for up to 16,000 flops) and the base-store
 read-modify-write order were recomputed and held.
+
+3 Open weaknesses
+=================
+
+Finding 16 is not fixed. After a frame with a dropped or out-of-range tile,
+the same tile of the next frame blends with a reference two frames old, or,
+after a core reset within the last two frames, with a slot that may have been
+partly written before the reset. A frame number in bits 15 to 14 of the slot
+header, checked by the decoder, would close it. No bench case reaches it,
+because the case generator avoids the situation.

@@ -34,9 +34,9 @@ state.
    ========== ============== =============== ===============================
    Ports      Input delay    Output delay    Time left inside the block
    ========== ============== =============== ===============================
-   pix_       650 ps         650 ps          320 ps after 30 ps uncertainty
-   axi_       450 ps         450 ps          520 ps
-   apb_       4 ns           4 ns            5.8 ns
+   ``pix_``       650 ps         650 ps          320 ps after 30 ps uncertainty
+   ``axi_``       450 ps         450 ps          520 ps
+   ``apb_``       4 ns           4 ns            5.8 ns
    ========== ============== =============== ===============================
 
 3 Software sequence

@@ -95,7 +95,7 @@ first cycle after the reset ends.
 2 Ports
 =======
 
-Every pix_ and axi_ signal is registered at its pin. The only logic between a
+Every ``pix_`` and ``axi_`` signal is registered at its pin. The only logic between a
 pin and its register is one gate level on a handshake. The ports are listed
 in the following table.
 

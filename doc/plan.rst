@@ -29,17 +29,17 @@ square. The formats are given in the following table.
 
 .. table:: Formats
 
-   ============== ======================= ================ ===================
-   Quantity       Levels                  Format           Range
-   ============== ======================= ================ ===================
-   input p        0                       unsigned 10      0 to 1023
-   G_k            0 to 4                  unsigned 13, 10.3  0 to 8191
-   L_k, R_k, B_k  0 to 3                  signed 12, 10.1  -2048 to 2047
-   q_k            0 to 3                  signed 12        -2048 to 2047
-   B4, R4         4                       unsigned 13, 10.3  0 to 8191
-   weight w_k     0 to 4                  unsigned 8       0 to 255
-   bound e_k      0 to 3                  unsigned 4       0 to 15
-   ============== ======================= ================ ===================
+   ============== ============= =================== ===================
+   Quantity       Levels        Format              Range
+   ============== ============= =================== ===================
+   input p        0             unsigned 10         0 to 1023
+   G_k            0 to 4        unsigned 13, 10.3   0 to 8191
+   L_k, R_k, B_k  0 to 3        signed 12, 10.1     -2048 to 2047
+   q_k            0 to 3        signed 12           -2048 to 2047
+   B4, R4         4             unsigned 13, 10.3   0 to 8191
+   weight w_k     0 to 4        unsigned 8          0 to 255
+   bound e_k      0 to 3        unsigned 4          0 to 15
+   ============== ============= =================== ===================
 
 All shifts of signed values are arithmetic (floor). clamp(v, a, b) limits v
 to the range a to b, and c(i, n) limits an index to 0 to n-1, which gives the
@@ -92,7 +92,8 @@ clamp is needed.
 -------------
 
 The step of band k is s = 2 e_k + 1, with e_k from the tile's ERROR_BOUND.
-q_k = sign(B_k) floor((|B_k| + e_k) / s), so |B_k - q_k s| is at most e_k.
+q_k = sign(B_k) floor((abs(B_k) + e_k) / s), so abs(B_k - q_k s) is at most
+e_k.
 The RTL divides by a reciprocal: floor(n / s) = (n M_s) >> 17 with
 M_s = ceil(2^17 / s), exact for n below 4096 and s up to 31 (checked
 exhaustively by the model's self-test).
@@ -209,8 +210,8 @@ are listed in the following table.
    slot_rd                  store,           AXI read beats into prefetch buffer
                             decompress       slot, index (7), data (128), error;
                                              valid and ready.
-   prefetch_done, coarse_   store,           slot filled; header checked and coarse
-   ready                    decompress       bands decoded, with header_ok.
+   prefetch_done,           store,           slot filled; header checked and coarse
+   ref_ready                decompress       bands decoded, with ref_ok.
    drain_rd                 store, compress  read of outgoing buffer beats, request
                                              with ready, fixed latency of 3 cycles.
    packed                   compress, store  slot packed, with its length in beats.
