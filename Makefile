@@ -7,7 +7,7 @@ PYTHON   ?= python3
 BUILD    := build
 THREADS  ?= 8
 
-.PHONY: all ci lint model-test unit-reduce cases bench signoff-function signoff-early signoff
+.PHONY: all ci lint model-test unit-reduce cases signoff-function signoff-early
 
 all: ci
 
@@ -231,4 +231,7 @@ check-floorplan-selftest:
 # Sign-off and CI
 # ----------------------------------------------------------------------------
 
-ci: model-test signoff-function
+signoff-early: place
+	signoff run signoff/tnr.toml --early $(FLOW_WORK)/tnr_placed.odb
+
+ci: model-test signoff-function flow-ci signoff-early

@@ -55,7 +55,9 @@ h = (1, 4, 6, 4, 1) at offsets -2 to 2:
 * V[i][j] = sum over a of h[a] H[c(2i+a, n)][j]
 * G_k+1[i][j] = (V[i][j] + 128) >> 8
 
-The filter equals four cascaded two-sample sums, which the RTL uses.
+The filter equals four cascaded two-sample sums. The RTL uses the
+equivalent polyphase form, which keeps two partial sums a column in place of
+four rows, because only every other output row and column is kept.
 
 1.3 Expand
 ----------

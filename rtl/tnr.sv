@@ -162,6 +162,27 @@ module tnr #(
     end
   end
 
+  // Pin-side sample count. It restarts where a tag change opens a tile, so
+  // that the port can hold off the sample 0 of a tile that the sequencer
+  // will not take (ENABLE low, or no committed frame set).
+  logic [COUNT_BITS-1:0] pin_count;
+  logic [COUNT_BITS-1:0] pin_count_next;
+  logic                  tag_change;
+  logic                  in_valid;
+  logic                  first_ready;
+  logic                  pin_room;
+  logic                  pin_hold;
+
+  always_comb begin
+    pin_count_next = pin_count + COUNT_BITS'(land_valid_next);
+    if (tag_change & in_valid) begin
+      pin_count_next = COUNT_BITS'(skid_count) + COUNT_BITS'(land_valid) + COUNT_BITS'(land_valid_next);
+    end
+  end
+
+  assign pin_room = ({1'b0, skid_count_next} + {2'b00, land_valid_next}) <= 3'd1;
+  assign pin_hold = (pin_count_next == '0) & ~first_ready;
+
   // Ready leaves room for the sample in the pin register and one more
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -169,11 +190,13 @@ module tnr #(
       skid_count   <= 2'd0;
       skid_head    <= 1'b0;
       skid_tail    <= 1'b0;
+      pin_count    <= '0;
       pix_in_ready <= 1'b0;
     end else begin
       land_valid   <= land_valid_next;
       skid_count   <= skid_count_next;
-      pix_in_ready <= ({1'b0, skid_count_next} + {2'b00, land_valid_next}) <= 3'd1;
+      pin_count    <= pin_count_next;
+      pix_in_ready <= pin_room & ~pin_hold;
       if (skid_push) begin
         skid_tail <= ~skid_tail;
       end
@@ -198,11 +221,9 @@ module tnr #(
   logic [1:0]            open_plane;
   logic [15:0]           open_tile;
   logic                  open_slot;
-  logic                  tag_change;
   logic                  in_allow;
   logic                  first_valid;
   logic                  first_accept;
-  logic                  in_valid;
   logic [9:0]            in_sample;
   logic                  in_first;
   logic                  in_last;
@@ -550,6 +571,7 @@ module tnr #(
     .first_tile       (head_tile),
     .first_weight     (head_weight),
     .first_accept     (first_accept),
+    .first_ready      (first_ready),
     .tile_drop        (tile_drop),
     .tile_drop_slot   (tile_drop_slot),
     .tile_start       (tile_start),

@@ -54,26 +54,27 @@ module tnr_reduce #(
   // --------------------------------------------------------------------------
 
   // The first step filters p rather than G0 = 8 p, so its sums are three
-  // bits narrower and its rounding constant is 16 instead of 128.
+  // bits narrower and three fewer bits are dropped from them. It reads the
+  // G0 register, which stands for one cycle of its input delay.
 
   tnr_reduce_level #(
-    .SIZE        (TILE_WIDTH),
-    .IN_WIDTH    (10),
-    .ROUND_STAGE (4)
+    .SIZE     (TILE_WIDTH),
+    .IN_WIDTH (10),
+    .DELAY    (3)
   ) u_level1 (
     .clk       (clk),
     .reset     (reset),
     .scan_mode (scan_mode),
-    .in_valid  (in_valid),
-    .in_data   (in_sample),
+    .in_valid  (g0_valid),
+    .in_data   (g0_data),
     .out_valid (g1_valid),
     .out_data  (g1_data)
   );
 
   tnr_reduce_level #(
-    .SIZE        (TILE_WIDTH / 2),
-    .IN_WIDTH    (13),
-    .ROUND_STAGE (1)
+    .SIZE     (TILE_WIDTH / 2),
+    .IN_WIDTH (13),
+    .DELAY    (4)
   ) u_level2 (
     .clk       (clk),
     .reset     (reset),
@@ -85,9 +86,9 @@ module tnr_reduce #(
   );
 
   tnr_reduce_level #(
-    .SIZE        (TILE_WIDTH / 4),
-    .IN_WIDTH    (13),
-    .ROUND_STAGE (1)
+    .SIZE     (TILE_WIDTH / 4),
+    .IN_WIDTH (13),
+    .DELAY    (4)
   ) u_level3 (
     .clk       (clk),
     .reset     (reset),
@@ -99,9 +100,9 @@ module tnr_reduce #(
   );
 
   tnr_reduce_level #(
-    .SIZE        (TILE_WIDTH / 8),
-    .IN_WIDTH    (13),
-    .ROUND_STAGE (1)
+    .SIZE     (TILE_WIDTH / 8),
+    .IN_WIDTH (13),
+    .DELAY    (4)
   ) u_level4 (
     .clk       (clk),
     .reset     (reset),

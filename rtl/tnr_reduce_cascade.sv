@@ -1,13 +1,12 @@
 // ----------------------------------------------------------------------------
-// tnr_reduce_cascade.sv    Binomial 5-tap filter with decimation by two
+// tnr_reduce_cascade.sv    Polyphase binomial 5-tap filter, decimation by two
 // ----------------------------------------------------------------------------
 
 module tnr_reduce_cascade #(
-  parameter int LENGTH      = 32,
-  parameter int DEPTH       = 1,
-  parameter int WIDTH       = 13,
-  parameter int CARRY_STAGE = 0,
-  parameter int DROP        = 0
+  parameter int LENGTH = 32,
+  parameter int DEPTH  = 1,
+  parameter int WIDTH  = 13,
+  parameter int DROP   = 0
 ) (
   input  logic                    clk,
   input  logic                    reset,
@@ -18,17 +17,12 @@ module tnr_reduce_cascade #(
   output logic [WIDTH+3-DROP:0]   out_data
 );
 
-  localparam int WIDTH1         = WIDTH + 1;
-  localparam int WIDTH2         = WIDTH + 2;
-  localparam int WIDTH3         = WIDTH + 3;
-  localparam int WIDTH4         = WIDTH + 4;
+  localparam int SUM_WIDTH      = WIDTH + 4;
   localparam int POSITION_WIDTH = $clog2(LENGTH);
   localparam int INDEX_WIDTH    = $clog2(LENGTH * DEPTH);
 
-  localparam logic CARRY1 = CARRY_STAGE == 1;
-  localparam logic CARRY2 = CARRY_STAGE == 2;
-  localparam logic CARRY3 = CARRY_STAGE == 3;
-  localparam logic CARRY4 = CARRY_STAGE == 4;
+  // Half of the dropped weight, so the output rounds half up
+  localparam logic [SUM_WIDTH:0] ROUND = (SUM_WIDTH + 1)'(2 ** DROP) >> 1;
 
   // --------------------------------------------------------------------------
   // Position along the filter direction
@@ -39,6 +33,8 @@ module tnr_reduce_cascade #(
   logic [POSITION_WIDTH-1:0] position_next;
   logic                      first;
   logic                      last;
+  logic                      even;
+  logic                      close_slot;
   logic                      emit;
 
   // DEPTH interleaved lines share the filter, so the position is the index
@@ -50,147 +46,111 @@ module tnr_reduce_cascade #(
   // decode off the adder paths
   always_ff @(posedge clk) begin
     if (reset) begin
-      index <= '0;
-      first <= 1'b1;
-      last  <= 1'b0;
-      emit  <= 1'b0;
+      index      <= '0;
+      first      <= 1'b1;
+      last       <= 1'b0;
+      even       <= 1'b1;
+      close_slot <= 1'b1;
+      emit       <= 1'b0;
     end else if (in_valid) begin
-      index <= index_next;
-      first <= position_next == '0;
-      last  <= position_next == POSITION_WIDTH'(LENGTH - 1);
-      emit  <= position_next == POSITION_WIDTH'(LENGTH - 1) || (!position_next[0] && position_next != '0);
+      index      <= index_next;
+      first      <= position_next == '0;
+      last       <= position_next == POSITION_WIDTH'(LENGTH - 1);
+      even       <= !position_next[0];
+      close_slot <= ((position_next & POSITION_WIDTH'(2)) != '0) ^ !position_next[0];
+      emit       <= position_next == POSITION_WIDTH'(LENGTH - 1) || (!position_next[0] && position_next != '0);
     end
   end
 
   // --------------------------------------------------------------------------
-  // Two-sample sums
+  // Tap products
   // --------------------------------------------------------------------------
 
-  // Each stage adds its input to the previous input of the same line. At the
-  // first position the previous input is taken as the current one, which
-  // replicates the edge. Stages 3 and 4 need no such select, since their
-  // first results are never emitted. The extra chain sums a replica of the
-  // last sample, and stage 4 uses it at the last position.
+  // Output m takes the taps 1, 6, 1 from positions 2m-2, 2m, 2m+2 and 4, 4
+  // from 2m-1, 2m+1, so two outputs are open at a time. An even position
+  // closes the older one with 1 times itself and reopens it as output m+1,
+  // and adds 6 times itself and the rounding constant to the other. An odd
+  // position adds 4 times itself to both. The replicated edges fold into the
+  // end positions: the first opens output 0 with 11 times itself, and the
+  // last closes the final output with 5 times itself.
 
-  logic [WIDTH-1:0]  prior0;
-  logic [WIDTH1-1:0] prior1;
-  logic [WIDTH2-1:0] prior2;
-  logic [WIDTH3-1:0] prior3;
+  logic [SUM_WIDTH-1:0]  term_open;
+  logic [SUM_WIDTH-1:0]  term_close;
+  logic [SUM_WIDTH-1:0]  open_base;
+  logic [SUM_WIDTH-1:0]  open_even;
+  logic [SUM_WIDTH-1:0]  open_first;
+  logic [SUM_WIDTH-1:0]  close_last;
 
-  logic              valid1;
-  logic              valid2;
-  logic              valid3;
-  logic              first1;
-  logic              last1;
-  logic              last2;
-  logic              last3;
-  logic              emit1;
-  logic              emit2;
-  logic              emit3;
-  logic [WIDTH1-1:0] sum1;
-  logic [WIDTH2-1:0] sum2;
-  logic [WIDTH3-1:0] sum3;
-  logic [WIDTH1-1:0] extra1;
-  logic [WIDTH2-1:0] extra2;
-  logic [WIDTH3-1:0] extra3;
+  assign open_base  = first ? SUM_WIDTH'(in_data) << 3 : SUM_WIDTH'(in_data) << 2;
+  assign open_even  = even ? (SUM_WIDTH'(in_data) << 1) + ROUND[SUM_WIDTH-1:0] : '0;
+  assign open_first = first ? SUM_WIDTH'(in_data) : '0;
+  assign term_open  = open_base + open_even + open_first;
 
-  // The bits below DROP are kept only for their carry
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [WIDTH4-1:0] total;
-  /* verilator lint_on UNUSEDSIGNAL */
+  assign close_last = last ? SUM_WIDTH'(in_data) : '0;
+  assign term_close = even ? SUM_WIDTH'(in_data) : (SUM_WIDTH'(in_data) << 2) + close_last;
+
+  logic                  valid1;
+  logic                  emit1;
+  logic                  close1;
+  logic [1:0]            restart1;
+  logic [SUM_WIDTH-1:0]  term1 [2];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       valid1    <= 1'b0;
-      valid2    <= 1'b0;
-      valid3    <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       valid1    <= in_valid;
-      valid2    <= valid1;
-      valid3    <= valid2;
-      out_valid <= valid3 && emit3;
+      out_valid <= valid1 && emit1;
     end
   end
 
-  // Stage 1
+  // The two open outputs swap line slots at every even position, so that
+  // each slot always adds to its own head. Slot 1 closes first.
   always_ff @(posedge clk) begin
-    first1 <= first;
-    last1  <= last;
-    emit1  <= emit;
-    sum1   <= WIDTH1'(in_data) + WIDTH1'(first ? in_data : prior0) + WIDTH1'(CARRY1);
-    extra1 <= {in_data, CARRY1};
-  end
-
-  // Stage 2
-  always_ff @(posedge clk) begin
-    last2  <= last1;
-    emit2  <= emit1;
-    sum2   <= WIDTH2'(sum1) + WIDTH2'(first1 ? sum1 : prior1) + WIDTH2'(CARRY2);
-    extra2 <= WIDTH2'(extra1) + WIDTH2'(sum1) + WIDTH2'(CARRY2);
-  end
-
-  // Stage 3
-  always_ff @(posedge clk) begin
-    last3  <= last2;
-    emit3  <= emit2;
-    sum3   <= WIDTH3'(sum2) + WIDTH3'(prior2) + WIDTH3'(CARRY3);
-    extra3 <= WIDTH3'(extra2) + WIDTH3'(sum2) + WIDTH3'(CARRY3);
-  end
-
-  // Stage 4
-  assign total = WIDTH4'(sum3) + WIDTH4'(last3 ? extra3 : prior3) + WIDTH4'(CARRY4);
-
-  always_ff @(posedge clk) begin
-    out_data <= total[WIDTH4-1:DROP];
+    emit1       <= emit;
+    close1      <= close_slot;
+    restart1[0] <= first || (even && !close_slot);
+    restart1[1] <= even && close_slot;
+    term1[0]    <= close_slot ? term_open : term_close;
+    term1[1]    <= close_slot ? term_close : term_open;
   end
 
   // --------------------------------------------------------------------------
-  // Line buffers
+  // Open outputs
   // --------------------------------------------------------------------------
 
-  tnr_reduce_line #(
-    .DEPTH (DEPTH),
-    .WIDTH (WIDTH)
-  ) u_line0 (
-    .clk       (clk),
-    .scan_mode (scan_mode),
-    .push      (in_valid),
-    .in_data   (in_data),
-    .head      (prior0)
-  );
+  logic [SUM_WIDTH-1:0] head [2];
+  logic [SUM_WIDTH-1:0] result [2];
+  logic [SUM_WIDTH-1:0] update [2];
+
+  // The bits below DROP are kept only for their carry
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SUM_WIDTH-1:0] total;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      result[s] = head[s] + term1[s];
+      update[s] = restart1[s] ? term1[s] : result[s];
+    end
+  end
+
+  assign total = close1 ? result[1] : result[0];
+
+  always_ff @(posedge clk) begin
+    out_data <= total[SUM_WIDTH-1:DROP];
+  end
 
   tnr_reduce_line #(
     .DEPTH (DEPTH),
-    .WIDTH (WIDTH1)
-  ) u_line1 (
+    .WIDTH (2 * SUM_WIDTH)
+  ) u_line (
     .clk       (clk),
     .scan_mode (scan_mode),
     .push      (valid1),
-    .in_data   (sum1),
-    .head      (prior1)
-  );
-
-  tnr_reduce_line #(
-    .DEPTH (DEPTH),
-    .WIDTH (WIDTH2)
-  ) u_line2 (
-    .clk       (clk),
-    .scan_mode (scan_mode),
-    .push      (valid2),
-    .in_data   (sum2),
-    .head      (prior2)
-  );
-
-  tnr_reduce_line #(
-    .DEPTH (DEPTH),
-    .WIDTH (WIDTH3)
-  ) u_line3 (
-    .clk       (clk),
-    .scan_mode (scan_mode),
-    .push      (valid3),
-    .in_data   (sum3),
-    .head      (prior3)
+    .in_data   ({update[1], update[0]}),
+    .head      ({head[1], head[0]})
   );
 
 endmodule

@@ -14,6 +14,7 @@ module tnr_store #(
   input  logic [15:0]  first_tile,
   input  logic [39:0]  first_weight,
   output logic         first_accept,
+  output logic         first_ready,
   input  logic         tile_drop,
   input  logic         tile_drop_slot,
 
@@ -126,6 +127,7 @@ module tnr_store #(
     .first_tile        (first_tile),
     .first_weight      (first_weight),
     .first_accept      (first_accept),
+    .first_ready       (first_ready),
     .tile_drop         (tile_drop),
     .tile_start        (tile_start),
     .tile_slot         (tile_slot),

@@ -197,7 +197,11 @@ module tnr_store_base #(
       case (state)
         IDLE: begin
           if (write_start) begin
-            state <= TWO_WORDS ? WRITE_SECOND : WRITE_END;
+            if (TWO_WORDS) begin
+              state <= WRITE_SECOND;
+            end else begin
+              state <= WRITE_END;
+            end
           end else if (read_start) begin
             state <= DIVIDE;
           end
@@ -214,7 +218,11 @@ module tnr_store_base #(
           state <= CAPTURE_FIRST;
         end
         CAPTURE_FIRST: begin
-          state <= TWO_WORDS ? CAPTURE_SECOND : CAPTURE_END;
+          if (TWO_WORDS) begin
+            state <= CAPTURE_SECOND;
+          end else begin
+            state <= CAPTURE_END;
+          end
         end
         CAPTURE_SECOND: begin
           state <= CAPTURE_END;

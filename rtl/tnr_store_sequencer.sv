@@ -11,6 +11,7 @@ module tnr_store_sequencer (
   input  logic [15:0] first_tile,
   input  logic [39:0] first_weight,
   output logic        first_accept,
+  output logic        first_ready,
   input  logic        tile_drop,
 
   output logic        tile_start,
@@ -193,6 +194,7 @@ module tnr_store_sequencer (
   logic        other_in_range;
 
   logic        first_seen;
+  logic [1:0]  buffer_busy;
 
   // Resources and the tag compare are registered. Both only move towards a
   // pass while the sequencer waits, and the waiting sample cannot change
@@ -202,7 +204,7 @@ module tnr_store_sequencer (
       resources_ready <= 1'b0;
       first_seen      <= 1'b0;
     end else begin
-      resources_ready <= ((prefetch == PF_NONE) | (prefetch == PF_READY)) &
+      resources_ready <= ((prefetch == PF_NONE) | (prefetch == PF_READY)) & ~buffer_busy[tile_slot] &
                          base_free & ~drain_full & (state == WAIT);
       first_seen      <= first_valid & (state == WAIT);
     end
@@ -216,6 +218,7 @@ module tnr_store_sequencer (
   assign accept = (state == ARMED) & first_valid & cfg_enable;
 
   assign first_accept = accept;
+  assign first_ready  = cfg_enable & (state != NEED_SET);
   assign tile_start   = accept;
   assign tile_bound   = cfg_bound;
   assign tile_spare   = cfg_spare;
@@ -227,21 +230,33 @@ module tnr_store_sequencer (
       case (state)
         NEED_SET: begin
           if (take) begin
-            state <= (cfg_tiles_y == 14'd0 && cfg_tiles_c == 14'd0) ? EMPTY : PREPARE;
+            if (cfg_tiles_y == 14'd0 && cfg_tiles_c == 14'd0) begin
+              state <= EMPTY;
+            end else begin
+              state <= PREPARE;
+            end
           end
         end
         EMPTY: begin
           state <= EMPTY;
         end
         SUCCESSOR: begin
-          state <= (accept_in_range && frame_end) ? NEED_SET : PREPARE;
+          if (accept_in_range && frame_end) begin
+            state <= NEED_SET;
+          end else begin
+            state <= PREPARE;
+          end
         end
         PREPARE: begin
           state <= WAIT;
         end
         WAIT: begin
           if (check) begin
-            state <= match ? ARMED : OTHER_RANGE;
+            if (match) begin
+              state <= ARMED;
+            end else begin
+              state <= OTHER_RANGE;
+            end
           end
         end
         OTHER_RANGE: begin
@@ -283,7 +298,6 @@ module tnr_store_sequencer (
   // Prefetch of the predicted tile
   // --------------------------------------------------------------------------
 
-  logic [1:0]  buffer_busy;
   logic        prefetch_go;
   logic        prefetch_ok;
 
@@ -330,7 +344,11 @@ module tnr_store_sequencer (
         end
         default: begin
           if (state == PREPARE) begin
-            prefetch <= (set_ref_valid & predict_in_range) ? PF_ADDRESS : PF_NONE;
+            if (set_ref_valid && predict_in_range) begin
+              prefetch <= PF_ADDRESS;
+            end else begin
+              prefetch <= PF_NONE;
+            end
           end
         end
       endcase
