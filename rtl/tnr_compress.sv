@@ -161,6 +161,7 @@ module tnr_compress #(
   logic [7:0]  coarse_head_addr;
   logic [63:0] coarse_head_data;
   logic        coarse_head_tag;
+  logic [1:0]  coarse_head_store;
   logic        coarse_pop;
   logic        fine_head_valid;
   logic        fine_head_slot;
@@ -168,6 +169,7 @@ module tnr_compress #(
   logic [7:0]  fine_head_addr;
   logic [63:0] fine_head_data;
   logic        fine_head_tag;
+  logic [1:0]  fine_head_store;
   logic        fine_pop;
   logic [7:0]  fine_beats;
 
@@ -204,6 +206,7 @@ module tnr_compress #(
     .head_addr       (coarse_head_addr),
     .head_data       (coarse_head_data),
     .head_tag        (coarse_head_tag),
+    .head_store      (coarse_head_store),
     .head_pop        (coarse_pop)
   );
 
@@ -236,6 +239,7 @@ module tnr_compress #(
     .head_addr    (fine_head_addr),
     .head_data    (fine_head_data),
     .head_tag     (fine_head_tag),
+    .head_store   (fine_head_store),
     .head_pop     (fine_pop)
   );
 
@@ -313,8 +317,8 @@ module tnr_compress #(
     // only after its release. It still wins, so that its latency is fixed.
     assign drain_first  = drain_take & (dr_req_slot == 1'(s));
     assign drain_next   = drain_second & (drain_slot_1 == 1'(s));
-    assign fine_write   = fine_head_valid & fine_head_write & (fine_head_slot == 1'(s));
-    assign coarse_write = coarse_head_valid & coarse_head_write & (coarse_head_slot == 1'(s));
+    assign fine_write   = fine_head_store[s];
+    assign coarse_write = coarse_head_store[s];
 
     assign fine_grant[s]   = fine_write & ~drain_first & ~drain_next;
     assign coarse_grant[s] = coarse_write & ~drain_first & ~drain_next & ~fine_write;

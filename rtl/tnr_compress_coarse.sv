@@ -39,6 +39,7 @@ module tnr_compress_coarse #(
   output logic [7:0]       head_addr,
   output logic [63:0]      head_data,
   output logic             head_tag,
+  output logic [1:0]       head_store,
   input  logic             head_pop
 );
 
@@ -353,9 +354,7 @@ module tnr_compress_coarse #(
     end
   end
 
-  tnr_pack #(
-    .DEPTH (4)
-  ) u_pack (
+  tnr_pack u_pack (
     .clk        (clk),
     .reset      (reset),
     .scan_mode  (scan_mode),
@@ -376,6 +375,7 @@ module tnr_compress_coarse #(
     .head_addr  (head_addr),
     .head_data  (head_data),
     .head_tag   (head_tag),
+    .head_store (head_store),
     .head_pop   (head_pop)
   );
 

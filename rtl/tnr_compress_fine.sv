@@ -34,6 +34,7 @@ module tnr_compress_fine #(
   output logic [7:0]       head_addr,
   output logic [63:0]      head_data,
   output logic             head_tag,
+  output logic [1:0]       head_store,
   input  logic             head_pop
 );
 
@@ -351,9 +352,7 @@ module tnr_compress_fine #(
     endcase
   end
 
-  tnr_pack #(
-    .DEPTH (4)
-  ) u_pack (
+  tnr_pack u_pack (
     .clk        (clk),
     .reset      (reset),
     .scan_mode  (scan_mode),
@@ -374,6 +373,7 @@ module tnr_compress_fine #(
     .head_addr  (head_addr),
     .head_data  (head_data),
     .head_tag   (head_tag),
+    .head_store (head_store),
     .head_pop   (head_pop)
   );
 

@@ -54,8 +54,6 @@ module tnr_decompress #(
 
   localparam int FINE_GROUPS   = (TILE_WIDTH / 4) * (TILE_WIDTH / 4);
   localparam int FINE_BITS     = 4 * FINE_GROUPS;
-  localparam int COARSE_GROUPS = (TILE_WIDTH / 8) * (TILE_WIDTH / 8);
-  localparam int COARSE_BITS   = (4 * COARSE_GROUPS < 16) ? 16 : 4 * COARSE_GROUPS;
   localparam int SAMPLES       = TILE_WIDTH * TILE_WIDTH;
   localparam int SIZE_LOG      = $clog2(TILE_WIDTH);
 
@@ -155,12 +153,12 @@ module tnr_decompress #(
   logic                   coarse_job_start;
   logic                   coarse_job_abort;
   logic [15:0]            coarse_job_bit;
+  logic [15:0]            coarse_job_table_bit;
   logic [10:0]            coarse_job_count;
   logic [1:0]             coarse_job_mode;
   logic [2:0]             coarse_job_size_log;
   logic [3:0]             coarse_job_bound;
   logic                   coarse_idle;
-  logic [COARSE_BITS-1:0] coarse_widths;
   logic                   coarse_out_valid;
   logic [15:0]            coarse_out_data;
   logic                   coarse_rd_req;
@@ -171,13 +169,9 @@ module tnr_decompress #(
   logic                   decode_write_valid;
   logic [7:0]             decode_write_addr;
   logic [127:0]           decode_write_data;
-  logic                   fine_width_valid;
-  logic [3:0]             fine_width_index;
-  logic [15:0]            fine_width_data;
 
   tnr_decompress_decoder #(
-    .TILE_WIDTH (TILE_WIDTH),
-    .TABLE_BITS (COARSE_BITS)
+    .TILE_WIDTH (TILE_WIDTH)
   ) u_decoder (
     .clk              (clk),
     .reset            (reset),
@@ -200,77 +194,51 @@ module tnr_decompress #(
     .job_start        (coarse_job_start),
     .job_abort        (coarse_job_abort),
     .job_bit          (coarse_job_bit),
+    .job_table_bit    (coarse_job_table_bit),
     .job_count        (coarse_job_count),
     .job_mode         (coarse_job_mode),
     .job_size_log     (coarse_job_size_log),
     .job_bound        (coarse_job_bound),
     .job_idle         (coarse_idle),
-    .widths           (coarse_widths),
     .unpack_valid     (coarse_out_valid),
     .unpack_data      (coarse_out_data),
     .write_valid      (decode_write_valid),
     .write_addr       (decode_write_addr),
-    .write_data       (decode_write_data),
-    .fine_width_valid (fine_width_valid),
-    .fine_width_index (fine_width_index),
-    .fine_width_data  (fine_width_data)
+    .write_data       (decode_write_data)
   );
 
   tnr_unpack #(
-    .GROUPS    (COARSE_BITS / 4),
-    .OUT_DEPTH (8)
+    .BAND_LOG  (SIZE_LOG - 1),
+    .OUT_DEPTH (0)
   ) u_coarse_unpack (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_mode    (scan_mode),
-    .job_start    (coarse_job_start),
-    .job_abort    (coarse_job_abort),
-    .job_bit      (coarse_job_bit),
-    .job_count    (coarse_job_count),
-    .job_mode     (coarse_job_mode),
-    .job_size_log (coarse_job_size_log),
-    .job_bound    (coarse_job_bound),
-    .widths       (coarse_widths),
-    .idle         (coarse_idle),
-    .rd_req       (coarse_rd_req),
-    .rd_addr      (coarse_rd_addr),
-    .rd_grant     (coarse_rd_grant),
-    .rd_data      (coarse_rd_data),
-    .out_valid    (coarse_out_valid),
-    .out_ready    (1'b1),
-    .out_data     (coarse_out_data)
+    .clk           (clk),
+    .reset         (reset),
+    .scan_mode     (scan_mode),
+    .job_start     (coarse_job_start),
+    .job_abort     (coarse_job_abort),
+    .job_bit       (coarse_job_bit),
+    .job_count     (coarse_job_count),
+    .job_mode      (coarse_job_mode),
+    .job_size_log  (coarse_job_size_log),
+    .job_bound     (coarse_job_bound),
+    .job_table_bit (coarse_job_table_bit),
+    .idle          (coarse_idle),
+    .rd_req        (coarse_rd_req),
+    .rd_addr       (coarse_rd_addr),
+    .rd_grant      (coarse_rd_grant),
+    .rd_data       (coarse_rd_data),
+    .out_valid     (coarse_out_valid),
+    .out_ready     (1'b1),
+    .out_data      (coarse_out_data)
   );
 
   // --------------------------------------------------------------------------
   // Band 0 of each slot
   // --------------------------------------------------------------------------
 
-  logic [FINE_BITS-1:0] fine_widths [2];
-  logic [3:0]           fine_bound  [2];
-  logic [1:0]           fine_raw;
-  logic [7:0]           fine_start0 [2];
-  logic [1:0]           fine_width_clk;
-
-  for (genvar s = 0; s < 2; s++) begin : g_fine_table
-    tnr_clock_gate u_table_gate (
-      .clk         (clk),
-      .enable      (fine_width_valid && (decode_slot == 1'(s))),
-      .test_enable (scan_mode),
-      .gated_clk   (fine_width_clk[s])
-    );
-
-    logic [FINE_BITS-1:0] table_bits;
-
-    always_ff @(posedge fine_width_clk[s]) begin
-      for (int j = 0; j < FINE_BITS / 16; j++) begin
-        if (32'(fine_width_index) == j) begin
-          table_bits[16 * j +: 16] <= fine_width_data;
-        end
-      end
-    end
-
-    assign fine_widths[s] = table_bits;
-  end
+  logic [3:0] fine_bound  [2];
+  logic [1:0] fine_raw;
+  logic [7:0] fine_start0 [2];
 
   always_ff @(posedge clk) begin
     if (header_valid) begin
@@ -284,23 +252,25 @@ module tnr_decompress #(
   // Fine unpacker
   // --------------------------------------------------------------------------
 
-  logic        fine_job_slot;
-  logic [15:0] fine_job_bit;
-  logic [1:0]  fine_job_mode;
-  logic        fine_idle;
-  logic        fine_rd_req;
-  logic [6:0]  fine_rd_addr;
-  logic        fine_rd_grant;
-  logic        fine_fill_slot;
+  logic         fine_job_slot;
+  logic [15:0]  fine_job_bit;
+  logic [15:0]  fine_table_bit;
+  logic [1:0]   fine_job_mode;
+  logic         fine_idle;
+  logic         fine_rd_req;
+  logic [6:0]   fine_rd_addr;
+  logic         fine_rd_grant;
+  logic         fine_fill_slot;
   logic [127:0] fine_rd_data;
-  logic [15:0] fine_out_data;
-  logic        fine_with_ref;
+  logic [15:0]  fine_out_data;
+  logic         fine_with_ref;
 
-  assign fine_with_ref = use_ref[fine_slot] & ref_ok[fine_slot];
-  assign fine_start    = fine_idle & started[fine_slot] &
-                         (~use_ref[fine_slot] | ref_ready[fine_slot]);
-  assign fine_job_bit  = {2'b00, fine_start0[fine_slot], 6'd0} +
-                         (fine_raw[fine_slot] ? 16'd0 : 16'(FINE_BITS));
+  // the band's widths lead it in a packed band
+  assign fine_with_ref  = use_ref[fine_slot] & ref_ok[fine_slot];
+  assign fine_start     = fine_idle & started[fine_slot] &
+                          (~use_ref[fine_slot] | ref_ready[fine_slot]);
+  assign fine_table_bit = {2'b00, fine_start0[fine_slot], 6'd0};
+  assign fine_job_bit   = fine_table_bit + (fine_raw[fine_slot] ? 16'd0 : 16'(FINE_BITS));
 
   always_comb begin
     if (!fine_with_ref) begin
@@ -327,28 +297,28 @@ module tnr_decompress #(
   end
 
   tnr_unpack #(
-    .GROUPS    (FINE_GROUPS),
+    .BAND_LOG  (SIZE_LOG),
     .OUT_DEPTH (8)
   ) u_fine_unpack (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_mode    (scan_mode),
-    .job_start    (fine_start),
-    .job_abort    (1'b0),
-    .job_bit      (fine_job_bit),
-    .job_count    (11'(SAMPLES)),
-    .job_mode     (fine_job_mode),
-    .job_size_log (3'(SIZE_LOG)),
-    .job_bound    (fine_bound[fine_slot]),
-    .widths       (fine_widths[fine_job_slot]),
-    .idle         (fine_idle),
-    .rd_req       (fine_rd_req),
-    .rd_addr      (fine_rd_addr),
-    .rd_grant     (fine_rd_grant),
-    .rd_data      (fine_rd_data),
-    .out_valid    (r0_valid),
-    .out_ready    (r0_ready),
-    .out_data     (fine_out_data)
+    .clk           (clk),
+    .reset         (reset),
+    .scan_mode     (scan_mode),
+    .job_start     (fine_start),
+    .job_abort     (1'b0),
+    .job_bit       (fine_job_bit),
+    .job_count     (11'(SAMPLES)),
+    .job_mode      (fine_job_mode),
+    .job_size_log  (3'(SIZE_LOG)),
+    .job_bound     (fine_bound[fine_slot]),
+    .job_table_bit (fine_table_bit),
+    .idle          (fine_idle),
+    .rd_req        (fine_rd_req),
+    .rd_addr       (fine_rd_addr),
+    .rd_grant      (fine_rd_grant),
+    .rd_data       (fine_rd_data),
+    .out_valid     (r0_valid),
+    .out_ready     (r0_ready),
+    .out_data      (fine_out_data)
   );
 
   assign r0_data = fine_out_data[11:0];

@@ -3,8 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module tnr_decompress_decoder #(
-  parameter int TILE_WIDTH = 32,
-  parameter int TABLE_BITS = 64
+  parameter int TILE_WIDTH = 32
 ) (
   input  logic                  clk,
   input  logic                  reset,
@@ -31,22 +30,18 @@ module tnr_decompress_decoder #(
   output logic                  job_start,
   output logic                  job_abort,
   output logic [15:0]           job_bit,
+  output logic [15:0]           job_table_bit,
   output logic [10:0]           job_count,
   output logic [1:0]            job_mode,
   output logic [2:0]            job_size_log,
   output logic [3:0]            job_bound,
   input  logic                  job_idle,
-  output logic [TABLE_BITS-1:0] widths,
   input  logic                  unpack_valid,
   input  logic [15:0]           unpack_data,
 
   output logic                  write_valid,
   output logic [7:0]            write_addr,
-  output logic [127:0]          write_data,
-
-  output logic                  fine_width_valid,
-  output logic [3:0]            fine_width_index,
-  output logic [15:0]           fine_width_data
+  output logic [127:0]          write_data
 );
 
   localparam logic [1:0] MODE_TABLE = 2'd0;
@@ -61,10 +56,8 @@ module tnr_decompress_decoder #(
   localparam logic [2:0] STATE_BAND   = 3'd5;
   localparam logic [2:0] STATE_FINISH = 3'd6;
 
-  localparam logic [1:0] PHASE_HEADER = 2'd0;
-  localparam logic [1:0] PHASE_FINE   = 2'd1;
-  localparam logic [1:0] PHASE_WIDTHS = 2'd2;
-  localparam logic [1:0] PHASE_BAND   = 2'd3;
+  localparam logic PHASE_HEADER = 1'b0;
+  localparam logic PHASE_BAND   = 1'b1;
 
   // --------------------------------------------------------------------------
   // Band geometry
@@ -78,10 +71,6 @@ module tnr_decompress_decoder #(
     int quarter;
     quarter = band_size(level) / 4;
     return (quarter < 1) ? 1 : quarter * quarter;
-  endfunction
-
-  function automatic int width_fields(int level);
-    return (band_groups(level) + 3) / 4;
   endfunction
 
   function automatic int length_min(int level);
@@ -149,7 +138,7 @@ module tnr_decompress_decoder #(
   // Sequencer
   // --------------------------------------------------------------------------
 
-  logic [1:0]  phase;
+  logic        phase;
   logic [1:0]  level;
   logic [10:0] expected;
   logic [10:0] collected;
@@ -181,25 +170,18 @@ module tnr_decompress_decoder #(
         end
         STATE_WAIT: begin
           if (collect_done) begin
-            case (phase)
-              PHASE_HEADER: state <= STATE_CHECK;
-              PHASE_FINE:   state <= STATE_BAND;
-              PHASE_WIDTHS: state <= STATE_JOB;
-              default:      state <= (level == 2'd1) ? STATE_FINISH : STATE_BAND;
-            endcase
+            if (phase == PHASE_HEADER) begin
+              state <= STATE_CHECK;
+            end else begin
+              state <= (level == 2'd1) ? STATE_FINISH : STATE_BAND;
+            end
           end
         end
         STATE_CHECK: begin
           state <= STATE_BRANCH;
         end
         STATE_BRANCH: begin
-          if (!header_ok) begin
-            state <= STATE_FINISH;
-          end else if (raw[0]) begin
-            state <= STATE_BAND;
-          end else begin
-            state <= STATE_JOB;
-          end
+          state <= header_ok ? STATE_BAND : STATE_FINISH;
         end
         STATE_BAND: begin
           state <= STATE_JOB;
@@ -218,18 +200,9 @@ module tnr_decompress_decoder #(
         phase <= PHASE_HEADER;
         level <= 2'd0;
       end
-      STATE_BRANCH: begin
-        phase <= PHASE_FINE;
-        level <= 2'd0;
-      end
       STATE_BAND: begin
-        phase <= raw[level - 2'd1] ? PHASE_BAND : PHASE_WIDTHS;
+        phase <= PHASE_BAND;
         level <= level - 2'd1;
-      end
-      STATE_WAIT: begin
-        if (collect_done && (phase == PHASE_WIDTHS)) begin
-          phase <= PHASE_BAND;
-        end
       end
       default: begin
       end
@@ -257,40 +230,29 @@ module tnr_decompress_decoder #(
   assign job_abort = abort;
   assign band_bit  = {2'b00, start[level], 6'd0};
 
+  assign job_table_bit = band_bit;
+
   always_comb begin
     job_bit      = band_bit;
     job_count    = 11'd4;
     job_mode     = MODE_FIELD;
     job_size_log = 3'd0;
     job_bound    = 4'd0;
-    case (phase)
-      PHASE_HEADER: begin
-        job_bit = '0;
-      end
-      PHASE_FINE: begin
-        job_count = 11'(width_fields(0));
-      end
-      PHASE_WIDTHS: begin
-        for (int k = 1; k < 4; k++) begin
-          if (32'(level) == k) begin
-            job_count = 11'(width_fields(k));
+    if (phase == PHASE_HEADER) begin
+      job_bit = '0;
+    end else begin
+      job_bound = bound[level];
+      job_mode  = raw[level] ? MODE_RAW : MODE_TABLE;
+      for (int k = 1; k < 4; k++) begin
+        if (32'(level) == k) begin
+          job_count    = 11'(band_size(k) * band_size(k));
+          job_size_log = 3'($clog2(band_size(k)));
+          if (!raw[level]) begin
+            job_bit = band_bit + 16'(4 * band_groups(k));
           end
         end
       end
-      default: begin
-        job_bound = bound[level];
-        job_mode  = raw[level] ? MODE_RAW : MODE_TABLE;
-        for (int k = 1; k < 4; k++) begin
-          if (32'(level) == k) begin
-            job_count    = 11'(band_size(k) * band_size(k));
-            job_size_log = 3'($clog2(band_size(k)));
-            if (!raw[level]) begin
-              job_bit = band_bit + 16'(4 * band_groups(k));
-            end
-          end
-        end
-      end
-    endcase
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -348,24 +310,6 @@ module tnr_decompress_decoder #(
   assign header_bound0 = bound[0];
   assign header_raw0   = raw[0];
   assign header_start0 = start[0];
-
-  // --------------------------------------------------------------------------
-  // Widths
-  // --------------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (unpack_valid && (phase == PHASE_WIDTHS)) begin
-      for (int j = 0; j < TABLE_BITS / 16; j++) begin
-        if (32'(collected) == j) begin
-          widths[16 * j +: 16] <= unpack_data;
-        end
-      end
-    end
-  end
-
-  assign fine_width_valid = unpack_valid & (phase == PHASE_FINE);
-  assign fine_width_index = collected[3:0];
-  assign fine_width_data  = unpack_data;
 
   // --------------------------------------------------------------------------
   // Reconstructed words

@@ -1,10 +1,8 @@
 // ----------------------------------------------------------------------------
-// tnr_pack.sv    Bit packer into 64-bit words with write queue
+// tnr_pack.sv    Bit packer into 64-bit words with write hold
 // ----------------------------------------------------------------------------
 
-module tnr_pack #(
-  parameter int DEPTH = 4
-) (
+module tnr_pack (
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_mode,
@@ -27,6 +25,7 @@ module tnr_pack #(
   output logic [7:0]  head_addr,
   output logic [63:0] head_data,
   output logic        head_tag,
+  output logic [1:0]  head_store,
   input  logic        head_pop
 );
 
@@ -34,8 +33,7 @@ module tnr_pack #(
   localparam logic [1:0] KIND_FLUSH  = 2'd1;
   localparam logic [1:0] KIND_WORD   = 2'd2;
 
-  localparam int COUNT_BITS = $clog2(DEPTH) + 1;
-  localparam int INDEX_BITS = $clog2(DEPTH);
+  logic stall;
 
   // --------------------------------------------------------------------------
   // Stage 1: operation register and bit position
@@ -56,10 +54,12 @@ module tnr_pack #(
   logic [6:0]  fill_end;
   logic        op_clk;
 
+  // A held write stops stages 1 and 2, and op_space is low meanwhile, so
+  // the operation in stage 1 stays there.
   always_ff @(posedge clk) begin
     if (reset) begin
       valid_1 <= 1'b0;
-    end else begin
+    end else if (!stall) begin
       valid_1 <= op_valid;
     end
   end
@@ -89,7 +89,7 @@ module tnr_pack #(
   always_ff @(posedge clk) begin
     if (reset) begin
       fill <= '0;
-    end else if (valid_1) begin
+    end else if (valid_1 && !stall) begin
       case (kind_1)
         KIND_APPEND: fill <= fill_end[5:0];
         KIND_FLUSH:  fill <= '0;
@@ -112,19 +112,20 @@ module tnr_pack #(
   logic        slot_2;
   logic        discard_2;
   logic        tag_2;
+  logic        store_2;
   logic        shift_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       valid_2 <= 1'b0;
-    end else begin
+    end else if (!stall) begin
       valid_2 <= valid_1;
     end
   end
 
   tnr_clock_gate u_shift_gate (
     .clk         (clk),
-    .enable      (valid_1),
+    .enable      (valid_1 & ~stall),
     .test_enable (scan_mode),
     .gated_clk   (shift_clk)
   );
@@ -138,6 +139,11 @@ module tnr_pack #(
     slot_2    <= slot_1;
     discard_2 <= discard_1;
     tag_2     <= tag_1;
+    case (kind_1)
+      KIND_APPEND: store_2 <= ~discard_1 & fill_end[6];
+      KIND_FLUSH:  store_2 <= ~discard_1 & (fill != 6'd0);
+      default:     store_2 <= ~discard_1;
+    endcase
     if (kind_1 == KIND_WORD) begin
       shifted_2 <= {16'h0000, word_1};
     end else begin
@@ -182,11 +188,11 @@ module tnr_pack #(
         emit_data = shifted_2[63:0];
       end
     endcase
-    emit = emit & valid_2;
+    emit = emit & valid_2 & ~stall;
   end
 
   always_ff @(posedge clk) begin
-    if (valid_2) begin
+    if (valid_2 && !stall) begin
       case (kind_2)
         KIND_APPEND: begin
           if (wrap_2) begin
@@ -210,54 +216,62 @@ module tnr_pack #(
   end
 
   // --------------------------------------------------------------------------
-  // Write queue
+  // Write hold
   // --------------------------------------------------------------------------
 
-  logic [63:0]           queue_data  [DEPTH];
-  logic [7:0]            queue_addr  [DEPTH];
-  logic [DEPTH-1:0]      queue_slot;
-  logic [DEPTH-1:0]      queue_write;
-  logic [DEPTH-1:0]      queue_tag;
-  logic [INDEX_BITS-1:0] queue_head;
-  logic [INDEX_BITS-1:0] queue_tail;
-  logic [COUNT_BITS-1:0] queue_count;
-  logic                  queue_clk;
+  // A word goes to the buffer in the cycle in which it is formed. A word that
+  // loses the buffer port waits in the hold and stops the packer until it is
+  // written.
+  logic        hold_valid;
+  logic [63:0] hold_data;
+  logic [7:0]  hold_addr;
+  logic        hold_slot;
+  logic        hold_write;
+  logic        hold_tag;
+  logic        hold_clk;
 
-  tnr_clock_gate u_queue_gate (
+  assign stall = hold_valid;
+
+  tnr_clock_gate u_hold_gate (
     .clk         (clk),
     .enable      (emit),
     .test_enable (scan_mode),
-    .gated_clk   (queue_clk)
+    .gated_clk   (hold_clk)
   );
 
-  always_ff @(posedge queue_clk) begin
-    queue_data[queue_tail]  <= emit_data;
-    queue_addr[queue_tail]  <= emit_addr;
-    queue_slot[queue_tail]  <= slot_2;
-    queue_write[queue_tail] <= emit_write;
-    queue_tag[queue_tail]   <= tag_2;
+  always_ff @(posedge hold_clk) begin
+    hold_data  <= emit_data;
+    hold_addr  <= emit_addr;
+    hold_slot  <= slot_2;
+    hold_write <= emit_write;
+    hold_tag   <= tag_2;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      queue_head  <= '0;
-      queue_tail  <= '0;
-      queue_count <= '0;
+      hold_valid <= 1'b0;
+    end else if (hold_valid) begin
+      hold_valid <= ~head_pop;
     end else begin
-      queue_head  <= queue_head + INDEX_BITS'(head_pop);
-      queue_tail  <= queue_tail + INDEX_BITS'(emit);
-      queue_count <= queue_count + COUNT_BITS'(emit) - COUNT_BITS'(head_pop);
+      hold_valid <= emit & ~head_pop;
     end
   end
 
-  assign head_valid = (queue_count != '0);
-  assign head_slot  = queue_slot[queue_head];
-  assign head_write = queue_write[queue_head];
-  assign head_addr  = queue_addr[queue_head];
-  assign head_data  = queue_data[queue_head];
-  assign head_tag   = queue_tag[queue_head];
+  assign head_valid = hold_valid | emit;
+  assign head_slot  = hold_valid ? hold_slot  : slot_2;
+  assign head_write = hold_valid ? hold_write : emit_write;
+  assign head_addr  = hold_valid ? hold_addr  : emit_addr;
+  assign head_data  = hold_valid ? hold_data  : emit_data;
+  assign head_tag   = hold_valid ? hold_tag   : tag_2;
+  assign op_space   = ~hold_valid;
 
-  // Every operation in flight can still add one entry.
-  assign op_space = (32'(queue_count) + 32'(valid_1) + 32'(valid_2)) < DEPTH;
+  // buffer write by slot, decoded from registers to keep the port mux short
+  always_comb begin
+    if (hold_valid) begin
+      head_store = {hold_slot, ~hold_slot} & {2{hold_write}};
+    end else begin
+      head_store = {slot_2, ~slot_2} & {2{valid_2 & store_2}};
+    end
+  end
 
 endmodule

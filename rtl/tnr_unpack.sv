@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module tnr_unpack #(
-  parameter int GROUPS    = 64,
+  parameter int BAND_LOG  = 5,
   parameter int OUT_DEPTH = 8
 ) (
   input  logic                clk,
@@ -17,7 +17,7 @@ module tnr_unpack #(
   input  logic [1:0]          job_mode,
   input  logic [2:0]          job_size_log,
   input  logic [3:0]          job_bound,
-  input  logic [GROUPS*4-1:0] widths,
+  input  logic [15:0]         job_table_bit,
   output logic                idle,
 
   output logic                rd_req,
@@ -35,9 +35,10 @@ module tnr_unpack #(
   localparam logic [1:0] MODE_FIELD = 2'd2;
   localparam logic [1:0] MODE_ZERO  = 2'd3;
 
-  localparam int WORDS       = 3;
-  localparam int GROUP_BITS  = (GROUPS > 1) ? $clog2(GROUPS) : 1;
-  localparam int OUT_BITS    = $clog2(OUT_DEPTH);
+  localparam int WORDS       = 2;
+  localparam int ROW_LOG     = (BAND_LOG < 2) ? 2 : BAND_LOG;
+  localparam int ROW_BITS    = 1 << ROW_LOG;
+  localparam int OUT_BITS    = (OUT_DEPTH > 1) ? $clog2(OUT_DEPTH) : 1;
 
   localparam logic [1:0] STATE_IDLE  = 2'd0;
   localparam logic [1:0] STATE_PREP  = 2'd1;
@@ -122,38 +123,148 @@ module tnr_unpack #(
   end
 
   // --------------------------------------------------------------------------
+  // Width rows
+  // --------------------------------------------------------------------------
+
+  // A packed band's widths are read from the buffer one group row at a time,
+  // four sample rows of the band. The row in use and the one after it are
+  // kept, and the next is fetched as soon as a row is left.
+  logic [15:0]          row_bit;
+  logic [3:0]           rows_left;
+  logic [ROW_BITS-1:0]  row_current;
+  logic [ROW_BITS-1:0]  row_next;
+  logic                 current_valid;
+  logic                 next_valid;
+  logic                 row_want;
+  logic                 row_take;
+  logic                 row_fill;
+  logic [6:0]           row_offset;
+  logic [6:0]           row_shift;
+  logic [ROW_BITS-1:0]  row_data;
+  logic                 cross_next;
+  logic                 row_wait;
+  logic                 width_ok;
+  logic                 row_clk;
+
+  assign row_want = ((state == STATE_PREP) | (state == STATE_RUN)) & (mode == MODE_TABLE) &
+                    (rows_left != 4'd0) & ~row_fill & (~current_valid | ~next_valid);
+  assign row_take = row_want & rd_grant;
+
+  // index_next starts a group row, which is the end of the band after the
+  // last row has been fetched
+  always_comb begin
+    cross_next = 1'b0;
+    for (int l = 2; l <= 7; l++) begin
+      if (32'(size_log) == l) begin
+        cross_next = ((32'(index_next) & ((1 << (l + 2)) - 1)) == 0);
+      end
+    end
+  end
+
+  assign row_wait = (mode == MODE_TABLE) &
+                    (~width_ok | (cross_next & ~next_valid & ((rows_left != 4'd0) | row_fill)));
+
+  // A row lies at a multiple of its own size within the word.
+  always_comb begin
+    row_shift = {row_offset[6:2], 2'b00};
+    for (int l = 3; l <= ROW_LOG; l++) begin
+      if (32'(size_log) == l) begin
+        row_shift = row_offset & 7'(~((1 << l) - 1));
+      end
+    end
+  end
+
+  assign row_data = ROW_BITS'(rd_data >> row_shift);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_fill <= 1'b0;
+    end else begin
+      row_fill <= row_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_start) begin
+      row_bit       <= job_table_bit;
+      rows_left     <= (job_size_log > 3'd2) ? 4'(1 << (job_size_log - 3'd2)) : 4'd1;
+      current_valid <= 1'b0;
+      next_valid    <= 1'b0;
+    end else begin
+      if (row_take) begin
+        row_bit   <= row_bit + 16'(1 << ((size_log > 3'd2) ? size_log : 3'd2));
+        rows_left <= rows_left - 4'd1;
+      end
+      if (row_fill) begin
+        current_valid <= 1'b1;
+        next_valid    <= current_valid;
+      end else if (issue && cross_next) begin
+        next_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_take) begin
+      row_offset <= row_bit[6:0];
+    end
+  end
+
+  tnr_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (row_fill | (issue & cross_next)),
+    .test_enable (scan_mode),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    if (row_fill && !current_valid) begin
+      row_current <= row_data;
+    end else if (row_fill) begin
+      row_next <= row_data;
+    end else begin
+      row_current <= row_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Width of the next sample
   // --------------------------------------------------------------------------
 
   // The width is looked up one sample ahead so that the position adder starts
-  // from a register. Both candidate groups are formed before the issue
+  // from a register. Both candidate columns are formed before the issue
   // decision, which then only selects between them.
-  logic [GROUP_BITS-1:0] group_now;
-  logic [GROUP_BITS-1:0] group_next;
-  logic [GROUP_BITS-1:0] group;
-  logic [4:0]            width_lookup;
+  logic [ROW_LOG-3:0]  column_now;
+  logic [ROW_LOG-3:0]  column_next;
+  logic [ROW_LOG-3:0]  column;
+  logic [ROW_BITS-1:0] row;
+  logic [4:0]          width_lookup;
 
-  function automatic logic [GROUP_BITS-1:0] group_of(logic [10:0] sample, logic [2:0] band_log);
-    group_of = '0;
-    for (int l = 2; l <= 7; l++) begin
+  function automatic logic [ROW_LOG-3:0] column_of(logic [10:0] sample, logic [2:0] band_log);
+    column_of = '0;
+    for (int l = 3; l <= ROW_LOG; l++) begin
       if (32'(band_log) == l) begin
-        group_of = GROUP_BITS'(((32'(sample) >> (l + 2)) << (l - 2)) |
-                               ((32'(sample) >> 2) & ((1 << (l - 2)) - 1)));
+        column_of = (ROW_LOG - 2)'((32'(sample) >> 2) & ((1 << (l - 2)) - 1));
       end
     end
   endfunction
 
-  assign group_now  = group_of(index, size_log);
-  assign group_next = group_of(index_next, size_log);
-  assign group      = issue ? group_next : group_now;
+  assign column_now  = column_of(index, size_log);
+  assign column_next = column_of(index_next, size_log);
+  assign column      = issue ? column_next : column_now;
+  assign row         = (issue & cross_next) ? row_next : row_current;
 
   always_comb begin
     case (mode)
-      MODE_TABLE: width_lookup = {1'b0, widths[4 * group +: 4]};
+      MODE_TABLE: width_lookup = {1'b0, row[4 * column +: 4]};
       MODE_RAW:   width_lookup = 5'd12;
       MODE_FIELD: width_lookup = 5'd16;
       default:    width_lookup = 5'd0;
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    width_ok <= (issue & cross_next) | current_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -182,12 +293,12 @@ module tnr_unpack #(
   assign fetch_want  = ((state == STATE_PREP) | (state == STATE_RUN)) & (mode != MODE_ZERO) &
                        (32'(word_count) + 32'(outstanding) < WORDS);
   assign fetch_real  = ~fetch_word[8] & ~fetch_word[7];
-  assign rd_req      = fetch_want & fetch_real;
-  assign rd_addr     = fetch_word[6:0];
-  assign fetch_take  = fetch_want & (fetch_real ? rd_grant : 1'b1);
+  assign rd_req      = row_want | (fetch_want & fetch_real);
+  assign rd_addr     = row_want ? row_bit[13:7] : fetch_word[6:0];
+  assign fetch_take  = fetch_want & ~row_want & (fetch_real ? rd_grant : 1'b1);
   assign window_pop  = issue & advance & (mode != MODE_ZERO);
   assign window_push = fill_valid & (state != STATE_FLUSH) & (state != STATE_IDLE);
-  assign flush_clear = (state == STATE_FLUSH) & (outstanding == 2'd0);
+  assign flush_clear = (state == STATE_FLUSH) & (outstanding == 2'd0) & ~row_fill;
   assign fill_data   = fill_zero ? '0 : rd_data;
 
   always_ff @(posedge clk) begin
@@ -227,8 +338,10 @@ module tnr_unpack #(
     .gated_clk   (window_clk)
   );
 
-  // Shift register of words: window[0] holds the word of the last issued
-  // sample and window[1] the next.
+  // Two words: window[0] holds the word of the last issued sample and
+  // window[1] the next. A sample that starts a word never reaches the next
+  // one, because no field is wider than 16 bits, so only a sample in the
+  // last 16 bits of window[0] needs window[1].
   always_ff @(posedge window_clk) begin
     for (int k = 0; k < WORDS; k++) begin
       if (window_pop) begin
@@ -247,14 +360,14 @@ module tnr_unpack #(
   // Issue
   // --------------------------------------------------------------------------
 
-  logic [OUT_BITS:0] reserved;
-  logic              out_pop;
+  logic              spill;
   logic              window_ready;
+  logic              out_room;
 
-  assign window_ready = (mode == MODE_ZERO) | (32'(word_count) >= 2 + 32'(advance));
-  assign issue        = (state == STATE_RUN) & ~job_abort & window_ready &
-                        (32'(reserved) < OUT_DEPTH);
-  assign out_pop      = out_valid & out_ready;
+  assign spill        = (position[6:4] == 3'd7);
+  assign window_ready = (mode == MODE_ZERO) |
+                        (advance ? (word_count == 2'd2) : (word_count >= 2'd1 + 2'(spill)));
+  assign issue        = (state == STATE_RUN) & ~job_abort & window_ready & out_room & ~row_wait;
 
   // --------------------------------------------------------------------------
   // Extraction pipeline
@@ -387,32 +500,59 @@ module tnr_unpack #(
   // Output FIFO
   // --------------------------------------------------------------------------
 
-  logic [15:0]       out_entry [OUT_DEPTH];
-  logic [OUT_BITS-1:0] out_head;
-  logic [OUT_BITS-1:0] out_tail;
-  logic [OUT_BITS:0] out_count;
+  logic [15:0] out_value;
 
-  always_ff @(posedge clk) begin
-    if (valid_6) begin
-      out_entry[out_tail] <= is_field_6 ? value_6 : {{4{result[11]}}, result};
+  assign out_value = is_field_6 ? value_6 : {{4{result[11]}}, result};
+
+  // With no FIFO the consumer must take a sample in every cycle. The sample
+  // is still registered, because the clamp ends a full stage.
+  if (OUT_DEPTH == 0) begin : g_direct
+    always_ff @(posedge clk) begin
+      if (reset | job_abort) begin
+        out_valid <= 1'b0;
+      end else begin
+        out_valid <= valid_6;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (reset | job_abort) begin
-      out_head  <= '0;
-      out_tail  <= '0;
-      out_count <= '0;
-      reserved  <= '0;
-    end else begin
-      out_head  <= out_head + OUT_BITS'(out_pop);
-      out_tail  <= out_tail + OUT_BITS'(valid_6);
-      out_count <= out_count + (OUT_BITS + 1)'(valid_6) - (OUT_BITS + 1)'(out_pop);
-      reserved  <= reserved + (OUT_BITS + 1)'(issue) - (OUT_BITS + 1)'(out_pop);
+    always_ff @(posedge clk) begin
+      out_data <= out_value;
     end
-  end
 
-  assign out_valid = (out_count != '0);
-  assign out_data  = out_entry[out_head];
+    assign out_room = 1'b1;
+  end else begin : g_fifo
+    logic [15:0]         out_entry [OUT_DEPTH];
+    logic [OUT_BITS-1:0] out_head;
+    logic [OUT_BITS-1:0] out_tail;
+    logic [OUT_BITS:0]   out_count;
+    logic [OUT_BITS:0]   reserved;
+    logic                out_pop;
+
+    assign out_pop  = out_valid & out_ready;
+    assign out_room = (32'(reserved) < OUT_DEPTH);
+
+    always_ff @(posedge clk) begin
+      if (valid_6) begin
+        out_entry[out_tail] <= out_value;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset | job_abort) begin
+        out_head  <= '0;
+        out_tail  <= '0;
+        out_count <= '0;
+        reserved  <= '0;
+      end else begin
+        out_head  <= out_head + OUT_BITS'(out_pop);
+        out_tail  <= out_tail + OUT_BITS'(valid_6);
+        out_count <= out_count + (OUT_BITS + 1)'(valid_6) - (OUT_BITS + 1)'(out_pop);
+        reserved  <= reserved + (OUT_BITS + 1)'(issue) - (OUT_BITS + 1)'(out_pop);
+      end
+    end
+
+    assign out_valid = (out_count != '0);
+    assign out_data  = out_entry[out_head];
+  end
 
 endmodule

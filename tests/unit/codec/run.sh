@@ -24,12 +24,17 @@ verilator --binary --timing -j 2 -Wno-fatal \
   "$rtl/tnr_compress.sv" "$rtl/tnr_compress_coarse.sv" "$rtl/tnr_compress_fine.sv" \
   "$rtl/tnr_pack.sv" "$rtl/tnr_sram_outgoing.sv" "$rtl/tnr_clock_gate.sv" \
   "$macros/fakeram_256x64.v" "$macros/ICGx1_ASAP7_75t_R.v" > "$build/compress.log"
-# random stalls on every port, then none (rate figures)
-for gap in 0 30; do
-  "$build/compress/Vtb_tnr_compress" +cases="$build/cases" +seed="$seed" +gap=$gap \
-    > "$build/compress_run$gap.log"
-  grep -v "^RATE" "$build/compress_run$gap.log"
-  grep -q "^DONE tnr_compress" "$build/compress_run$gap.log"
+# no stalls (rate figures), random stalls on every port, and both packers
+# on one buffer at once
+for run in 0 30 lockstep; do
+  case $run in
+    lockstep) args="+gap=10 +lockstep=1" ;;
+    *)        args="+gap=$run" ;;
+  esac
+  "$build/compress/Vtb_tnr_compress" +cases="$build/cases" +seed="$seed" $args \
+    > "$build/compress_run$run.log"
+  grep -v "^RATE" "$build/compress_run$run.log"
+  grep -q "^DONE tnr_compress" "$build/compress_run$run.log"
   python3 "$here/codec_cases.py" check-compress --out "$build/cases" --seed "$seed"
 done
 # tile 0 waits for its own coarse bands, later tiles overlap them

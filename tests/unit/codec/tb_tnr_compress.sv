@@ -93,6 +93,7 @@ module tb_tnr_compress;
   string       dir;
   int          seed = 1;
   int          gap = 30;
+  int          lockstep = 0;
   int          tiles = 0;
   logic        slot_of   [MAX_TILES];
   logic [13:0] linear_of [MAX_TILES];
@@ -113,6 +114,7 @@ module tb_tnr_compress;
     end
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("gap=%d", gap));
+    void'($value$plusargs("lockstep=%d", lockstep));
     void'($urandom(seed));
     file = $fopen({dir, "/tiles.txt"}, "r");
     while ($fscanf(file, "%h %h %h %h %h", s, l, b, st, d) == 5) begin
@@ -178,6 +180,9 @@ module tb_tnr_compress;
     for (int t = 0; t < tiles; t++) begin
       int i;
       while (started <= t) @(negedge clk);
+      // With +lockstep the coarse stream of a tile waits for the fine stream
+      // of the tile before it, so both packers write the same buffer at once.
+      while ((lockstep != 0) && (fine_sent < t)) @(negedge clk);
       i = 0;
       while (i < COARSE_ITEMS) begin
         @(negedge clk);

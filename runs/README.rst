@@ -1,0 +1,25 @@
+.. ----------------------------------------------------------------------------
+.. README.rst    Hanksite-TNR flow runs and their records
+.. ----------------------------------------------------------------------------
+
+=================
+Hanksite-TNR Runs
+=================
+
+Every flow run that decided something is listed in the following table,
+failed ones too. Timing is at the SS corner (0.63 V, 100 C) with 5% OCV, 10%
+on the SRAMs and the specification's uncertainty, in the func mode. WNS and
+TNS are setup figures. Before the clock tree the clocks are ideal, so hold
+figures there mean little. Area is the synthesized standard-cell area. Run 1
+was made on the working tree before commit 1a529e0, which holds its fix
+(commit column "pre").
+
+.. table:: Runs
+
+   ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================
+   Run   Commit    Stage reached  WNS (ps)   TNS (ps)   Hold (ps) Overflow DRC   Area (um2) Record
+   ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================
+   1     pre       placement      -24.0      -1,637     -3.5      n/a      n/a   13,073     trial1.rst
+   2     1a529e0   placement,     -5.6       -8.8       -7.7      n/a      n/a   14,465     trial2.rst
+                   CTS failed
+   ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================
