@@ -290,7 +290,7 @@ table. The workload run of the top-level testbench gives the block's figure.
    level 3 blend issued                  1,069
    collapse of levels 3, 2 and 1 issued  1,089, 1,109 and 1,137
    collapsed level 1 row 1 complete      1,172
-   first output sample                   1,184
+   first output sample                   1,183
    ===================================== ==========================
 
 Two rules hold the figure under 1,200. A level 1 or level 2 block that needs
@@ -316,7 +316,9 @@ Their use is given in the following table.
                                                     words 128 to 255 R1 to R3 decoded
    Outgoing buffer      fakeram_256x64        2     one slot as written
    Fine tile buffer     fakeram_256x64        2     G0 then q0, four 16-bit lanes a
-                                                    word, sample i in word i >> 2
+                                                    word, sample i in word i >> 2;
+                                                    band 0 group widths in the
+                                                    spare upper bits (below)
    Coarse tile buffer   fakeram7_128x64       2     four 16-bit lanes a word, laid
                                                     out as in the table below
    ==================== ===================== ===== =================================
@@ -340,3 +342,8 @@ levels 2 and 3 are quantized. Its words are given in the following table.
    106 to 121 q2
    122 to 125 q3
    ========== ===============================================
+
+A q0 sample needs 12 of its lane's 16 bits. The fine blend writes the final
+width of each 4 x 4 group of band 0 into the spare upper 4 bits of the last
+two q0 words of every fourth row, and the band 0 pack reader reads those 16
+words before the samples, so no flop table of the 64 widths is kept.

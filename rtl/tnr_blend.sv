@@ -128,7 +128,7 @@ module tnr_blend #(
 
   logic [SB-1:0] g0_count;
   logic [2:0]    g0_in_seq;
-  logic [29:0]   g0_collect;
+  logic [39:0]   g0_collect;
   logic          g0_pending;
   logic [63:0]   g0_word;
   logic [7:0]    g0_addr;
@@ -150,17 +150,24 @@ module tnr_blend #(
     end
   end
 
+  // The word is written from the collect register in the cycle after its
+  // last sample, since level 0 has the first priority on its buffer
   always_ff @(posedge clk) begin
     if (g0_valid) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (g0_count[1:0] == 2'(lane)) begin
+          g0_collect[10*lane +: 10] <= g0_data;
+        end
+      end
       if (g0_count[1:0] == 2'd3) begin
-        g0_word <= {6'd0, g0_data, 6'd0, g0_collect[29:20], 6'd0, g0_collect[19:10], 6'd0, g0_collect[9:0]};
         g0_addr <= 8'(g0_count >> 2);
         g0_slot <= g0_in_seq[0];
-      end else begin
-        g0_collect[10*g0_count[1:0] +: 10] <= g0_data;
       end
     end
   end
+
+  assign g0_word = {6'd0, g0_collect[39:30], 6'd0, g0_collect[29:20], 6'd0, g0_collect[19:10], 6'd0,
+                    g0_collect[9:0]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -194,7 +201,7 @@ module tnr_blend #(
 
   logic [9:0]  gk_count [1:4];
   logic [2:0]  gk_in_seq [1:4];
-  logic [38:0] gk_collect [1:4];
+  logic [51:0] gk_collect [1:4];
   logic [4:1]  gk_valid;
   logic [12:0] gk_data [1:4];
   logic [4:1]  gk_pending;
@@ -244,18 +251,25 @@ module tnr_blend #(
       end
     end
 
+    // The word is written from the collect register itself. The next
+    // sample of a level comes at least two cycles later, and the level
+    // writes have the highest priorities, so the write is granted first.
     always_ff @(posedge clk) begin
       if (gk_valid[k]) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (gk_count[k][1:0] == 2'(lane)) begin
+            gk_collect[k][13*lane +: 13] <= gk_data[k];
+          end
+        end
         if ((gk_count[k][1:0] == 2'd3) || (gk_count[k] == 10'(SAMPLES - 1))) begin
-          gk_word[k] <= {3'd0, gk_data[k], 3'd0, gk_collect[k][38:26], 3'd0, gk_collect[k][25:13],
-                         3'd0, gk_collect[k][12:0]};
           gk_addr[k] <= 7'(level_address(k)) + 7'(gk_count[k] >> 2);
           gk_slot[k] <= gk_in_seq[k][0];
-        end else begin
-          gk_collect[k][13*gk_count[k][1:0] +: 13] <= gk_data[k];
         end
       end
     end
+
+    assign gk_word[k] = {3'd0, gk_collect[k][51:39], 3'd0, gk_collect[k][38:26], 3'd0, gk_collect[k][25:13],
+                         3'd0, gk_collect[k][12:0]};
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -306,48 +320,42 @@ module tnr_blend #(
   logic [2:0]  fb_seq;
   logic [8:0]  fb_words;
   logic [5:0]  fb_rows_written;
-  logic [5:0]  fb_pairs_done;
+  logic [5:0]  fb_rows_released;
   logic        fb_r0_done;
   logic        fb_r0_done_slot;
-  logic        width_slot;
-  logic [3:0]  width_index;
-  logic [15:0] width_value;
 
   tnr_blend_fine #(
     .TILE_WIDTH (N)
   ) u_fine (
-    .clk             (clk),
-    .reset           (reset),
-    .scan_mode       (scan_mode),
-    .slot_weight     ({slot_weight[1][7:0], slot_weight[0][7:0]}),
-    .slot_bound      ({slot_bound[1][3:0], slot_bound[0][3:0]}),
-    .slot_use_ref    (slot_use_ref),
-    .g1_valid        (g1_valid),
-    .g1_data         (g1_data),
-    .g1_rows_written (fb_rows_written),
-    .g1_pairs_done   (fb_pairs_done),
-    .g0_seq          (g0_seq),
-    .g0_words        (g0_words),
-    .r0_valid        (r0_valid),
-    .r0_ready        (r0_ready),
-    .r0_data         (r0_data),
-    .r0_done         (fb_r0_done),
-    .r0_done_slot    (fb_r0_done_slot),
-    .read_req        (fb_read_req),
-    .read_addr       (fb_read_addr),
-    .read_slot       (fb_read_slot),
-    .read_gnt        (fb_read_gnt),
-    .read_data       (fine_read_data),
-    .write_req       (fb_write_req),
-    .write_addr      (fb_write_addr),
-    .write_slot      (fb_write_slot),
-    .write_data      (fb_write_data),
-    .write_gnt       (fb_write_gnt),
-    .done_seq        (fb_seq),
-    .done_words      (fb_words),
-    .width_slot      (width_slot),
-    .width_index     (width_index),
-    .width_value     (width_value)
+    .clk              (clk),
+    .reset            (reset),
+    .scan_mode        (scan_mode),
+    .slot_weight      ({slot_weight[1][7:0], slot_weight[0][7:0]}),
+    .slot_bound       ({slot_bound[1][3:0], slot_bound[0][3:0]}),
+    .slot_use_ref     (slot_use_ref),
+    .g1_valid         (g1_valid),
+    .g1_data          (g1_data),
+    .g1_rows_written  (fb_rows_written),
+    .g1_rows_released (fb_rows_released),
+    .g0_seq           (g0_seq),
+    .g0_words         (g0_words),
+    .r0_valid         (r0_valid),
+    .r0_ready         (r0_ready),
+    .r0_data          (r0_data),
+    .r0_done          (fb_r0_done),
+    .r0_done_slot     (fb_r0_done_slot),
+    .read_req         (fb_read_req),
+    .read_addr        (fb_read_addr),
+    .read_slot        (fb_read_slot),
+    .read_gnt         (fb_read_gnt),
+    .read_data        (fine_read_data),
+    .write_req        (fb_write_req),
+    .write_addr       (fb_write_addr),
+    .write_slot       (fb_write_slot),
+    .write_data       (fb_write_data),
+    .write_gnt        (fb_write_gnt),
+    .done_seq         (fb_seq),
+    .done_words       (fb_words)
   );
 
   // Coarse blend
@@ -437,7 +445,7 @@ module tnr_blend #(
   // Coarse collapse
   logic        cc_g1_valid;
   logic [12:0] cc_g1_data;
-  logic [5:0]  fc_pairs_done;
+  logic [5:0]  fc_rows_released;
   logic        cc_window_req;
   logic [6:0]  cc_window_addr;
   logic        cc_window_slot;
@@ -455,33 +463,33 @@ module tnr_blend #(
   tnr_collapse_coarse #(
     .TILE_WIDTH (N)
   ) u_collapse_coarse (
-    .clk             (clk),
-    .reset           (reset),
-    .scan_mode       (scan_mode),
-    .slot_bound      ({slot_bound[1], slot_bound[0]}),
-    .blend_seq       (cb_seq),
-    .blend_started   (cb_started),
-    .blend_words_1   (cb_words_1),
-    .blend_words_2   (cb_words_2),
-    .blend_words_3   (cb_words_3),
-    .blend_base_done (cb_base_done),
-    .g1_valid        (cc_g1_valid),
-    .g1_data         (cc_g1_data),
-    .g1_pairs_done   (fc_pairs_done),
-    .window_req      (cc_window_req),
-    .window_addr     (cc_window_addr),
-    .window_slot     (cc_window_slot),
-    .window_gnt      (cc_window_gnt),
-    .band_req        (cc_band_req),
-    .band_addr       (cc_band_addr),
-    .band_slot       (cc_band_slot),
-    .band_gnt        (cc_band_gnt),
-    .read_data       (coarse_read_data),
-    .write_req       (cc_write_req),
-    .write_addr      (cc_write_addr),
-    .write_slot      (cc_write_slot),
-    .write_data      (cc_write_data),
-    .write_gnt       (cc_write_gnt)
+    .clk              (clk),
+    .reset            (reset),
+    .scan_mode        (scan_mode),
+    .slot_bound       ({slot_bound[1], slot_bound[0]}),
+    .blend_seq        (cb_seq),
+    .blend_started    (cb_started),
+    .blend_words_1    (cb_words_1),
+    .blend_words_2    (cb_words_2),
+    .blend_words_3    (cb_words_3),
+    .blend_base_done  (cb_base_done),
+    .g1_valid         (cc_g1_valid),
+    .g1_data          (cc_g1_data),
+    .g1_rows_released (fc_rows_released),
+    .window_req       (cc_window_req),
+    .window_addr      (cc_window_addr),
+    .window_slot      (cc_window_slot),
+    .window_gnt       (cc_window_gnt),
+    .band_req         (cc_band_req),
+    .band_addr        (cc_band_addr),
+    .band_slot        (cc_band_slot),
+    .band_gnt         (cc_band_gnt),
+    .read_data        (coarse_read_data),
+    .write_req        (cc_write_req),
+    .write_addr       (cc_write_addr),
+    .write_slot       (cc_write_slot),
+    .write_data       (cc_write_data),
+    .write_gnt        (cc_write_gnt)
   );
 
   // Fine collapse
@@ -497,32 +505,32 @@ module tnr_blend #(
 
   tnr_collapse_fine #(
     .TILE_WIDTH (N),
-    .OUT_DEPTH  (16)
+    .OUT_DEPTH  (8)
   ) u_collapse_fine (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_mode     (scan_mode),
-    .slot_bound    ({slot_bound[1][3:0], slot_bound[0][3:0]}),
-    .slot_drop     (slot_drop),
-    .g1_valid      (cc_g1_valid),
-    .g1_data       (cc_g1_data),
-    .g1_pairs_done (fc_pairs_done),
-    .q0_seq        (fb_seq),
-    .q0_words      (fb_words),
-    .read_req      (fc_read_req),
-    .read_addr     (fc_read_addr),
-    .read_slot     (fc_read_slot),
-    .read_gnt      (fc_read_gnt),
-    .read_data     (fine_read_data),
-    .consumed      (fc_consumed),
-    .consumed_slot (fc_consumed_slot),
-    .out_count     (out_count),
-    .out_push      (out_push),
-    .out_data      (out_push_data)
+    .clk              (clk),
+    .reset            (reset),
+    .scan_mode        (scan_mode),
+    .slot_bound       ({slot_bound[1][3:0], slot_bound[0][3:0]}),
+    .slot_drop        (slot_drop),
+    .g1_valid         (cc_g1_valid),
+    .g1_data          (cc_g1_data),
+    .g1_rows_released (fc_rows_released),
+    .q0_seq           (fb_seq),
+    .q0_words         (fb_words),
+    .read_req         (fc_read_req),
+    .read_addr        (fc_read_addr),
+    .read_slot        (fc_read_slot),
+    .read_gnt         (fc_read_gnt),
+    .read_data        (fine_read_data),
+    .consumed         (fc_consumed),
+    .consumed_slot    (fc_consumed_slot),
+    .out_count        (out_count),
+    .out_push         (out_push),
+    .out_data         (out_push_data)
   );
 
   tnr_output_port #(
-    .DEPTH (16)
+    .DEPTH (8)
   ) u_output (
     .clk       (clk),
     .reset     (reset),
@@ -560,9 +568,6 @@ module tnr_blend #(
     .coarse_widths    (cb_widths),
     .coarse_pack_seq  (pk_coarse_seq),
     .fine_seq         (fb_seq),
-    .fine_width_slot  (width_slot),
-    .fine_width_index (width_index),
-    .fine_width_value (width_value),
     .coarse_req       (pk_coarse_req),
     .coarse_addr      (pk_coarse_addr),
     .coarse_slot      (pk_coarse_slot),
@@ -809,7 +814,7 @@ module tnr_blend #(
   // the tile two earlier has read its bands.
   assign handover_ok = (collapse_used[next_buffer] > 9'(next_word)) &
                        (pack_used[next_buffer] > 9'(next_word));
-  assign rows_ok     = ~commits_row(next_count) | (6'(next_committed - fb_pairs_done) <= 6'd2);
+  assign rows_ok     = ~commits_row(next_count) | (6'(next_committed - fb_rows_released) <= 6'd3);
   assign pack_ok     = (next_count != '0) | (3'(next_seq - pk_coarse_seq) <= 3'd1);
 
   always_ff @(posedge clk) begin

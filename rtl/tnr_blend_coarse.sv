@@ -170,17 +170,17 @@ module tnr_blend_coarse #(
   logic          band_job_valid;
   logic [JW-1:0] band_job;
   logic          band_job_pop;
-  logic [2:0]    band_job_count;
+  logic [1:0]    band_job_count;
   logic          issue_job_valid;
   logic [JW-1:0] issue_job;
   logic          issue_job_pop;
-  logic [2:0]    issue_job_count;
+  logic [1:0]    issue_job_count;
 
-  assign job_room = (band_job_count < 3'd4) & (issue_job_count < 3'd4);
+  assign job_room = (band_job_count < 2'd2) & (issue_job_count < 2'd2);
 
   tnr_blend_fifo #(
     .WIDTH (JW),
-    .DEPTH (4)
+    .DEPTH (2)
   ) u_band_jobs (
     .clk        (clk),
     .reset      (reset),
@@ -194,7 +194,7 @@ module tnr_blend_coarse #(
 
   tnr_blend_fifo #(
     .WIDTH (JW),
-    .DEPTH (4)
+    .DEPTH (2)
   ) u_issue_jobs (
     .clk        (clk),
     .reset      (reset),
@@ -364,10 +364,12 @@ module tnr_blend_coarse #(
   assign band_job_pop = band_job_valid & band_ready;
   assign band_slot    = band_source[0];
 
+  logic [51:0] unused_band_word;
+
   tnr_blend_reader #(
     .AW    (7),
     .SW    (13),
-    .DEPTH (3)
+    .DEPTH (2)
   ) u_band (
     .clk          (clk),
     .reset        (reset),
@@ -385,6 +387,8 @@ module tnr_blend_coarse #(
     .rdata        (read_data),
     .sample_valid (band_valid),
     .sample_data  (band_sample),
+    .whole        (1'b0),
+    .word_data    (unused_band_word),
     .sample_pop   (go)
   );
 
@@ -439,34 +443,18 @@ module tnr_blend_coarse #(
   // Tile descriptor of the lane
   // ==========================================================================
 
+  // The descriptor of the lane's tile is read in place. The tile two later
+  // starts only after the coarse pack has read every band of this one, so
+  // the slot's fields hold until the lane is drained.
   logic [8:0]  lane_weight [1:4];
   logic [3:0]  lane_bound [1:3];
-  logic [12:0] base_reference [4];
 
-  always_ff @(posedge clk) begin
-    if (select && !started) begin
-      for (int k = 1; k <= 4; k++) begin
-        lane_weight[k] <= slot_use_ref[tile[0]] ? {1'b0, slot_weight[40*tile[0] + 8*k +: 8]} : 9'd256;
-      end
-      for (int k = 1; k <= 3; k++) begin
-        lane_bound[k] <= slot_bound[16*tile[0] + 4*k +: 4];
-      end
+  always_comb begin
+    for (int k = 1; k <= 4; k++) begin
+      lane_weight[k] = slot_use_ref[tile[0]] ? {1'b0, slot_weight[40*tile[0] + 8*k +: 8]} : 9'd256;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (select && select_base) begin
-      for (int i = 0; i < 4; i++) begin
-        base_reference[i] <= base_ref_data[13*i +: 13];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      base_ref_taken <= 1'b0;
-    end else begin
-      base_ref_taken <= select & select_base;
+    for (int k = 1; k <= 3; k++) begin
+      lane_bound[k] = slot_bound[16*tile[0] + 4*k +: 4];
     end
   end
 
@@ -526,12 +514,21 @@ module tnr_blend_coarse #(
     current_3 <= current_2;
   end
 
-  // The reference arrives three cycles after the request
+  // The reference arrives three cycles after the request. The store holds
+  // the base reference until it is taken, which is after its last sample.
   always_comb begin
     if (stage_base[3]) begin
-      reference_3 = $signed({1'b0, base_reference[stage_index[3][1:0]]});
+      reference_3 = $signed({1'b0, base_ref_data[13*stage_index[3][1:0] +: 13]});
     end else begin
       reference_3 = 14'($signed(rc_rsp_data));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      base_ref_taken <= 1'b0;
+    end else begin
+      base_ref_taken <= stage_valid[3] & stage_base[3] & (stage_index[3][1:0] == 2'd3);
     end
   end
 
@@ -562,7 +559,11 @@ module tnr_blend_coarse #(
 
   always_ff @(posedge clk) begin
     if (stage_valid[7] && stage_base[7]) begin
-      base_wr_data[13*stage_index[7][1:0] +: 13] <= blended[12:0];
+      for (int lane = 0; lane < 4; lane++) begin
+        if (stage_index[7][1:0] == 2'(lane)) begin
+          base_wr_data[13*lane +: 13] <= blended[12:0];
+        end
+      end
     end
   end
 
@@ -604,7 +605,11 @@ module tnr_blend_coarse #(
 
   always_ff @(posedge clk) begin
     if (q_valid) begin
-      collect[12*q_index[1:0] +: 12] <= quantized;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (q_index[1:0] == 2'(lane)) begin
+          collect[12*lane +: 12] <= quantized;
+        end
+      end
     end
   end
 

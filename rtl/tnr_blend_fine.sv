@@ -18,7 +18,7 @@ module tnr_blend_fine #(
   input  logic         g1_valid,
   input  logic [12:0]  g1_data,
   output logic [5:0]   g1_rows_written,
-  output logic [5:0]   g1_pairs_done,
+  output logic [5:0]   g1_rows_released,
 
   // Level 0 words in the tile buffer
   input  logic [2:0]   g0_seq,
@@ -45,12 +45,7 @@ module tnr_blend_fine #(
 
   // q0 words written of the tile in progress
   output logic [2:0]   done_seq,
-  output logic [8:0]   done_words,
-
-  // Group widths of band 0, four a read
-  input  logic         width_slot,
-  input  logic [3:0]   width_index,
-  output logic [15:0]  width_value
+  output logic [8:0]   done_words
 );
 
   localparam int N      = TILE_WIDTH;
@@ -72,18 +67,19 @@ module tnr_blend_fine #(
   logic [12:0] expanded;
 
   tnr_blend_rows #(
-    .W (N / 2)
+    .W    (N / 2),
+    .ROWS (4)
   ) u_rows (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_mode    (scan_mode),
-    .write_valid  (g1_valid),
-    .write_data   (g1_data),
-    .rows_written (g1_rows_written),
-    .pairs_done   (g1_pairs_done),
-    .column_valid (column_valid),
-    .column_data  (column_data),
-    .column_pop   (column_pop)
+    .clk           (clk),
+    .reset         (reset),
+    .scan_mode     (scan_mode),
+    .write_valid   (g1_valid),
+    .write_data    (g1_data),
+    .rows_written  (g1_rows_written),
+    .rows_released (g1_rows_released),
+    .column_valid  (column_valid),
+    .column_data   (column_data),
+    .column_pop    (column_pop)
   );
 
   tnr_expand_h u_expand (
@@ -124,10 +120,12 @@ module tnr_blend_fine #(
                       ((g0_ahead == 3'd0) & (g0_words > read_index));
   assign read_slot  = read_source[0];
 
+  logic [39:0] unused_reader_word;
+
   tnr_blend_reader #(
     .AW    (8),
     .SW    (10),
-    .DEPTH (3)
+    .DEPTH (2)
   ) u_reader (
     .clk          (clk),
     .reset        (reset),
@@ -145,6 +143,8 @@ module tnr_blend_fine #(
     .rdata        (read_data),
     .sample_valid (g0_valid),
     .sample_data  (g0_sample),
+    .whole        (1'b0),
+    .word_data    (unused_reader_word),
     .sample_pop   (go)
   );
 
@@ -154,8 +154,6 @@ module tnr_blend_fine #(
 
   logic [SB-1:0] issue_sample;
   logic [2:0]    issue_seq;
-  logic [8:0]    lane_weight [2];
-  logic [3:0]    lane_bound [2];
 
   assign go       = h_ready & g0_valid & r0_valid;
   assign r0_ready = go;
@@ -172,13 +170,16 @@ module tnr_blend_fine #(
     end
   end
 
-  // The lane keeps its own copy of the descriptor of each slot, taken with
-  // sample 0, since the store may already hold the tile two later.
-  always_ff @(posedge clk) begin
-    if (go && (issue_sample == '0)) begin
-      lane_weight[issue_seq[0]] <= slot_use_ref[issue_seq[0]] ?
-                                   {1'b0, slot_weight[8*issue_seq[0] +: 8]} : 9'd256;
-      lane_bound[issue_seq[0]]  <= slot_bound[4*issue_seq[0] +: 4];
+  // The descriptor of each slot is read in place. The tile two later starts
+  // only after the level 1 rows of the next tile have released this tile's
+  // last rows, which is long after its last sample has left the lane.
+  logic [8:0] lane_weight [2];
+  logic [3:0] lane_bound [2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      lane_weight[b] = slot_use_ref[b] ? {1'b0, slot_weight[8*b +: 8]} : 9'd256;
+      lane_bound[b]  = slot_bound[4*b +: 4];
     end
   end
 
@@ -280,9 +281,54 @@ module tnr_blend_fine #(
     end
   end
 
+  // ==========================================================================
+  // Group widths
+  // ==========================================================================
+
+  // The last words of every fourth row carry the final widths of the group
+  // row in their spare upper bits (four a word, in pack0 order), so the
+  // pack stream reads them from the tile buffer.
+  localparam int PARTS = (N / 4 + 3) / 4;
+
+  logic [3:0]        running_max [GROUPS];
+  logic [3:0]        group_width;
+  logic [LOG_N-3:0]  group_x;
+  logic              width_word;
+  logic [15:0]       width_nibbles;
+
+  assign group_x     = out_sample[LOG_N-1:2];
+  assign group_width = (width > running_max[group_x]) ? width : running_max[group_x];
+  assign width_word  = (out_sample[LOG_N+1:LOG_N] == 2'd3) & (32'(group_x) >= GROUPS - PARTS);
+
   always_ff @(posedge clk) begin
     if (out_valid) begin
-      collect[12*out_sample[1:0] +: 12] <= quantized;
+      if ((out_sample[LOG_N+1:LOG_N] == 2'd0) && (out_sample[1:0] == 2'd0)) begin
+        running_max[group_x] <= width;
+      end else begin
+        running_max[group_x] <= group_width;
+      end
+    end
+  end
+
+  always_comb begin
+    int group;
+    width_nibbles = '0;
+    for (int i = 0; i < 4; i++) begin
+      group = 4 * (32'(group_x) - (GROUPS - PARTS)) + i;
+      if ((group >= 0) && (group < GROUPS)) begin
+        width_nibbles[4*i +: 4] = (group == 32'(group_x)) ? group_width : running_max[group % GROUPS];
+      end
+    end
+  end
+
+
+  always_ff @(posedge clk) begin
+    if (out_valid) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (out_sample[1:0] == 2'(lane)) begin
+          collect[12*lane +: 12] <= quantized;
+        end
+      end
     end
   end
 
@@ -299,9 +345,9 @@ module tnr_blend_fine #(
   always_ff @(posedge clk) begin
     if (out_valid && (out_sample[1:0] == 2'd3)) begin
       for (int i = 0; i < 3; i++) begin
-        write_data[16*i +: 16] <= 16'($signed(collect[12*i +: 12]));
+        write_data[16*i +: 16] <= {width_word ? width_nibbles[4*i +: 4] : 4'd0, collect[12*i +: 12]};
       end
-      write_data[63:48] <= 16'(quantized);
+      write_data[63:48] <= {width_word ? width_nibbles[15:12] : 4'd0, quantized};
       write_addr        <= 8'(out_sample >> 2);
       write_slot        <= out_seq[0];
     end
@@ -319,45 +365,6 @@ module tnr_blend_fine #(
         done_seq   <= done_seq + 1'b1;
       end else begin
         done_words <= done_words + 1'b1;
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Group widths
-  // ==========================================================================
-
-  logic [3:0]        running_max [GROUPS];
-  logic [3:0]        group_width;
-  logic [LOG_N-3:0]  group_x;
-  logic [LOG_N-3:0]  group_y;
-  logic [3:0]        bank [2][GROUPS * GROUPS];
-
-  assign group_x     = out_sample[LOG_N-1:2];
-  assign group_y     = out_sample[SB-1:LOG_N+2];
-  assign group_width = (width > running_max[group_x]) ? width : running_max[group_x];
-
-  always_ff @(posedge clk) begin
-    if (out_valid) begin
-      if ((out_sample[LOG_N+1:LOG_N] == 2'd0) && (out_sample[1:0] == 2'd0)) begin
-        running_max[group_x] <= width;
-      end else begin
-        running_max[group_x] <= group_width;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (out_valid && (out_sample[LOG_N+1:LOG_N] == 2'd3) && (out_sample[1:0] == 2'd3)) begin
-      bank[out_seq[0]][{group_y, group_x}] <= group_width;
-    end
-  end
-
-  always_comb begin
-    width_value = '0;
-    for (int i = 0; i < 4; i++) begin
-      if (4 * width_index + i < GROUPS * GROUPS) begin
-        width_value[4*i +: 4] = bank[width_slot][(4 * width_index + i) % (GROUPS * GROUPS)];
       end
     end
   end

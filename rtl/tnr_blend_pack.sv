@@ -16,11 +16,8 @@ module tnr_blend_pack #(
   input  logic [167:0] coarse_widths,
   output logic [2:0]   coarse_pack_seq,
 
-  // Fine blend progress and widths
+  // Fine blend progress
   input  logic [2:0]   fine_seq,
-  output logic         fine_width_slot,
-  output logic [3:0]   fine_width_index,
-  input  logic [15:0]  fine_width_value,
 
   // Tile buffer reads
   output logic         coarse_req,
@@ -132,10 +129,12 @@ module tnr_blend_pack #(
     end
   end
 
+  logic [47:0] unused_coarse_reader_word;
+
   tnr_blend_reader #(
     .AW    (7),
     .SW    (12),
-    .DEPTH (3)
+    .DEPTH (2)
   ) u_coarse_reader (
     .clk          (clk),
     .reset        (reset),
@@ -153,6 +152,8 @@ module tnr_blend_pack #(
     .rdata        (coarse_data),
     .sample_valid (coarse_sample_valid),
     .sample_data  (coarse_sample_data),
+    .whole        (1'b0),
+    .word_data    (unused_coarse_reader_word),
     .sample_pop   (coarse_push & coarse_in_samples)
   );
 
@@ -222,16 +223,25 @@ module tnr_blend_pack #(
   // Band 0
   // ==========================================================================
 
+  localparam int ROW_WORDS  = N / 4;
+  localparam int PARTS      = (N / 4 + 3) / 4;
+  localparam int WIDTH_CMDS = N / 4;
+
   logic [2:0]  fine_tile;
   logic [2:0]  fine_ahead;
   logic        fine_open;
+  logic [3:0]  fine_cmds;
   logic        fine_in_samples;
   logic [3:0]  fine_transfer;
   logic [9:0]  fine_sample;
   logic        fine_cmd;
+  logic [7:0]  fine_cmd_addr;
+  logic [8:0]  fine_cmd_count;
   logic        fine_reader_idle;
   logic        fine_sample_valid;
-  logic [11:0] fine_sample_data;
+  logic [15:0] fine_sample_data;
+  logic [63:0] fine_word;
+  logic [15:0] fine_widths;
   logic [1:0]  fine_source;
   logic [8:0]  unused_fine_index;
   logic        fine_push;
@@ -240,30 +250,39 @@ module tnr_blend_pack #(
   logic [18:0] fine_item;
   logic [18:0] fine_head;
 
-  assign fine_ahead = fine_seq - fine_tile;
-  assign fine_cmd   = ~fine_open & fine_reader_idle & (fine_ahead != 3'd0) & (fine_ahead <= 3'd3);
+  // The widths sit in the upper bits of the last words of every fourth row,
+  // so one short range is read for each group row before the samples
+  assign fine_ahead     = fine_seq - fine_tile;
+  assign fine_cmd       = fine_reader_idle & (32'(fine_cmds) <= WIDTH_CMDS) &
+                          (fine_open | ((fine_ahead != 3'd0) & (fine_ahead <= 3'd3)));
+  assign fine_cmd_addr  = (32'(fine_cmds) == WIDTH_CMDS) ? 8'd0 :
+                          8'((4 * 32'(fine_cmds) + 3) * ROW_WORDS + ROW_WORDS - PARTS);
+  assign fine_cmd_count = (32'(fine_cmds) == WIDTH_CMDS) ? 9'(N * N / 4) : 9'(PARTS);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       fine_open <= 1'b0;
-    end else if (fine_cmd) begin
-      fine_open <= 1'b1;
+      fine_cmds <= '0;
     end else if (fine_push && fine_in_samples && (fine_sample == 10'(N * N - 1))) begin
       fine_open <= 1'b0;
+      fine_cmds <= '0;
+    end else if (fine_cmd) begin
+      fine_open <= 1'b1;
+      fine_cmds <= fine_cmds + 1'b1;
     end
   end
 
   tnr_blend_reader #(
     .AW    (8),
-    .SW    (12),
-    .DEPTH (3)
+    .SW    (16),
+    .DEPTH (2)
   ) u_fine_reader (
     .clk          (clk),
     .reset        (reset),
     .cmd_valid    (fine_cmd),
     .cmd_ready    (fine_reader_idle),
-    .cmd_addr     (8'd0),
-    .cmd_count    (9'(N * N / 4)),
+    .cmd_addr     (fine_cmd_addr),
+    .cmd_count    (fine_cmd_count),
     .cmd_source   ({1'b0, fine_tile[0]}),
     .next_index   (unused_fine_index),
     .allow        (1'b1),
@@ -274,20 +293,25 @@ module tnr_blend_pack #(
     .rdata        (fine_data),
     .sample_valid (fine_sample_valid),
     .sample_data  (fine_sample_data),
-    .sample_pop   (fine_push & fine_in_samples)
+    .whole        (~fine_in_samples),
+    .word_data    (fine_word),
+    .sample_pop   (fine_push)
   );
 
-  assign fine_slot        = fine_source[0];
-  assign fine_fire        = pack0_valid & pack0_ready;
-  assign fine_push        = fine_open & ((fine_count < 2'd2) | fine_fire) &
-                            (~fine_in_samples | fine_sample_valid);
-  assign fine_width_slot  = fine_tile[0];
-  assign fine_width_index = fine_transfer;
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      fine_widths[4*i +: 4] = fine_word[16*i + 12 +: 4];
+    end
+  end
+
+  assign fine_slot = fine_source[0];
+  assign fine_fire = pack0_valid & pack0_ready;
+  assign fine_push = fine_open & ((fine_count < 2'd2) | fine_fire) & fine_sample_valid;
 
   always_comb begin
-    fine_item = {fine_tile[0], 1'b1, fine_width_value, 1'b0};
+    fine_item = {fine_tile[0], 1'b1, fine_widths, 1'b0};
     if (fine_in_samples) begin
-      fine_item = {fine_tile[0], 1'b0, 4'd0, fine_sample_data, (fine_sample == 10'(N * N - 1))};
+      fine_item = {fine_tile[0], 1'b0, 4'd0, fine_sample_data[11:0], (fine_sample == 10'(N * N - 1))};
     end
   end
 

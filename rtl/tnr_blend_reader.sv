@@ -31,6 +31,8 @@ module tnr_blend_reader #(
   // Samples in order, four a word
   output logic           sample_valid,
   output logic [SW-1:0]  sample_data,
+  input  logic           whole,
+  output logic [4*SW-1:0] word_data,
   input  logic           sample_pop
 );
 
@@ -113,15 +115,16 @@ module tnr_blend_reader #(
     .count      (fifo_count)
   );
 
-  // Samples
+  // Samples, or whole words while whole is set
   assign sample_valid = fifo_valid;
   assign sample_data  = fifo_data[SW*lane +: SW];
-  assign word_pop     = sample_pop & (lane == 2'd3);
+  assign word_data    = fifo_data;
+  assign word_pop     = sample_pop & (whole | (lane == 2'd3));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       lane <= 2'd0;
-    end else if (sample_pop) begin
+    end else if (sample_pop && !whole) begin
       lane <= lane + 1'b1;
     end
   end

@@ -1,9 +1,10 @@
 // ----------------------------------------------------------------------------
-// tnr_blend_rows.sv    Four-row buffer of level 1 and its column sums
+// tnr_blend_rows.sv    Row buffer of level 1 and its column sums
 // ----------------------------------------------------------------------------
 
 module tnr_blend_rows #(
-  parameter int W = 16
+  parameter int W    = 16,
+  parameter int ROWS = 4
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -14,8 +15,8 @@ module tnr_blend_rows #(
   input  logic [12:0] write_data,
   output logic [5:0]  rows_written,
 
-  // Pairs of output rows whose rows the buffer no longer needs
-  output logic [5:0]  pairs_done,
+  // Rows no longer needed by the reader
+  output logic [5:0]  rows_released,
 
   // Vertically interpolated columns of every output row
   output logic        column_valid,
@@ -25,17 +26,21 @@ module tnr_blend_rows #(
 
   localparam int CW = $clog2(W);
 
-  logic [12:0]     row_head [4];
-  logic [3:0]      row_shift;
-  logic [3:0]      row_clk;
+  logic [12:0]     row_head [ROWS];
+  logic [ROWS-1:0] row_shift;
+  logic [ROWS-1:0] row_clk;
   logic [CW-1:0]   write_column;
+  logic [1:0]      write_slot;
 
   logic [CW:0]     out_row;
   logic [CW-1:0]   column;
   logic [5:0]      tile_base;
   logic [CW-1:0]   pair;
-  logic [CW-1:0]   row_above;
   logic [CW-1:0]   row_below;
+  logic [1:0]      slot_center;
+  logic [1:0]      slot_above;
+  logic [1:0]      slot_below;
+  logic            row_end;
   logic [5:0]      rows_present;
   logic            rows_ready;
   logic            issue;
@@ -45,17 +50,24 @@ module tnr_blend_rows #(
   logic [15:0]     column_sum;
   logic [2:0]      fifo_count;
 
+  function automatic logic [1:0] next_slot(input logic [1:0] slot);
+    next_slot = (slot == 2'(ROWS - 1)) ? 2'd0 : slot + 1'b1;
+  endfunction
+
   // ==========================================================================
   // Writer
   // ==========================================================================
 
+  // Row r of the running count goes into slot r mod ROWS
   always_ff @(posedge clk) begin
     if (reset) begin
       write_column <= '0;
+      write_slot   <= '0;
       rows_written <= '0;
     end else if (write_valid) begin
       write_column <= write_column + 1'b1;
       if (write_column == CW'(W - 1)) begin
+        write_slot   <= next_slot(write_slot);
         rows_written <= rows_written + 1'b1;
       end
     end
@@ -65,26 +77,36 @@ module tnr_blend_rows #(
   // Column reader
   // ==========================================================================
 
-  assign pair      = out_row[CW:1];
-  assign row_above = (pair == '0) ? pair : pair - 1'b1;
-  assign row_below = (pair == CW'(W - 1)) ? pair : pair + 1'b1;
+  assign pair       = out_row[CW:1];
+  assign row_below  = (pair == CW'(W - 1)) ? pair : pair + 1'b1;
+  assign row_end    = (column == CW'(W - 1));
+  assign slot_above = (pair == '0) ? slot_center : (slot_center == '0) ? 2'(ROWS - 1) : slot_center - 1'b1;
+  assign slot_below = (pair == CW'(W - 1)) ? slot_center : next_slot(slot_center);
 
   assign rows_present = rows_written - tile_base;
   assign rows_ready   = (rows_present > 6'(row_below));
   assign issue        = rows_ready & (fifo_count < 3'd4);
 
+  // The row above a pair is released once the even output row has taken
+  // its last column, because the odd row uses only the center and below.
   always_ff @(posedge clk) begin
     if (reset) begin
-      out_row    <= '0;
-      column     <= '0;
-      tile_base  <= '0;
-      pairs_done <= '0;
+      out_row       <= '0;
+      column        <= '0;
+      tile_base     <= '0;
+      rows_released <= '0;
+      slot_center   <= '0;
     end else if (issue) begin
       column <= column + 1'b1;
-      if (column == CW'(W - 1)) begin
+      if (row_end) begin
         out_row <= out_row + 1'b1;
         if (out_row[0]) begin
-          pairs_done <= pairs_done + 1'b1;
+          slot_center <= next_slot(slot_center);
+          if (pair == CW'(W - 1)) begin
+            rows_released <= rows_released + 1'b1;
+          end
+        end else if (pair != '0) begin
+          rows_released <= rows_released + 1'b1;
         end
         if (out_row == (CW + 1)'(2 * W - 1)) begin
           tile_base <= tile_base + 6'(W);
@@ -94,19 +116,19 @@ module tnr_blend_rows #(
   end
 
   // Every row in use turns once per output row, so its head is column 0
-  // again when the next output row starts.
+  // again when the next output row starts. The row above is left alone in
+  // the odd row, since the next row may already be written into its slot.
   always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      row_shift[s] = (write_valid & (rows_written[1:0] == s[1:0])) |
-                     (issue & ((row_above[1:0] == s[1:0]) |
-                               (pair[1:0] == s[1:0]) |
-                               (row_below[1:0] == s[1:0])));
+    for (int s = 0; s < ROWS; s++) begin
+      row_shift[s] = (write_valid & (write_slot == 2'(s))) |
+                     (issue & (((slot_above == 2'(s)) & ~out_row[0]) |
+                               (slot_center == 2'(s)) | (slot_below == 2'(s))));
     end
   end
 
-  assign tap_above  = row_head[row_above[1:0]];
-  assign tap_center = row_head[pair[1:0]];
-  assign tap_below  = row_head[row_below[1:0]];
+  assign tap_above  = row_head[slot_above];
+  assign tap_center = row_head[slot_center];
+  assign tap_below  = row_head[slot_below];
 
   always_comb begin
     if (out_row[0]) begin
@@ -135,7 +157,7 @@ module tnr_blend_rows #(
   // Rows
   // ==========================================================================
 
-  for (genvar s = 0; s < 4; s++) begin : g_row
+  for (genvar s = 0; s < ROWS; s++) begin : g_row
     tnr_clock_gate u_gate (
       .clk         (clk),
       .enable      (row_shift[s]),
@@ -149,7 +171,7 @@ module tnr_blend_rows #(
       for (int k = 0; k < W - 1; k++) begin
         row_data[k] <= row_data[k + 1];
       end
-      if (write_valid && (rows_written[1:0] == s[1:0])) begin
+      if (write_valid && (write_slot == 2'(s))) begin
         row_data[W - 1] <= write_data;
       end else begin
         row_data[W - 1] <= row_data[0];

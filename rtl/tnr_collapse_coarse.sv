@@ -20,10 +20,10 @@ module tnr_collapse_coarse #(
   input  logic [2:0]   blend_words_3,
   input  logic         blend_base_done,
 
-  // Rows of G'1 to the fine collapse, and the pairs it has finished
+  // Rows of G'1 to the fine collapse, and the rows it has released
   output logic         g1_valid,
   output logic [12:0]  g1_data,
-  input  logic [5:0]   g1_pairs_done,
+  input  logic [5:0]   g1_rows_released,
 
   // Tile buffer: window reads, band reads and G' writes
   output logic         window_req,
@@ -98,7 +98,7 @@ module tnr_collapse_coarse #(
             below = size_of(k + 1) - 1;
           end
           if (((k == 3) || (32'(next_pair[k + 1]) * 2 > below)) &&
-              ((k != 1) || (6'(rows_committed - g1_pairs_done) <= 6'd2))) begin
+              ((k != 1) || (6'(rows_committed - g1_rows_released) <= 6'd2))) begin
             select       = 1'b1;
             select_level = 2'(k);
             select_pair  = PB'(next_pair[k]);
@@ -346,6 +346,8 @@ module tnr_collapse_coarse #(
   assign band_job_pop = band_job_valid & band_ready;
   assign band_slot    = band_source[0];
 
+  logic [51:0] unused_band_word;
+
   tnr_blend_reader #(
     .AW    (7),
     .SW    (13),
@@ -367,6 +369,8 @@ module tnr_collapse_coarse #(
     .rdata        (read_data),
     .sample_valid (band_valid),
     .sample_data  (band_sample),
+    .whole        (1'b0),
+    .word_data    (unused_band_word),
     .sample_pop   (go)
   );
 
@@ -387,12 +391,12 @@ module tnr_collapse_coarse #(
   assign issue_width   = 5'(N >> (issue_level + 1));
   assign issue_last    = 6'({issue_width, 2'b00} - 7'd1);
   assign issue_index   = 8'(32'(issue_pair) * 2 * (N >> issue_level)) + 8'(issue_count);
-  // A G'1 row goes into the fine collapse's slot of the row four earlier,
-  // which is free once that lane has finished the pair two rows back.
+  // A G'1 row goes into the fine collapse's slot of the row three earlier,
+  // which is free once that lane has released it.
   logic [5:0] issue_row;
   logic       row_free;
 
-  assign row_free      = (issue_level != 2'd1) | (6'(issue_row - g1_pairs_done) <= 6'd2);
+  assign row_free      = (issue_level != 2'd1) | (6'(issue_row - g1_rows_released) <= 6'd2);
   assign go            = issue_job_valid & band_valid & h_ready & row_free;
   assign issue_job_pop = go & (issue_count == issue_last);
 
@@ -491,7 +495,11 @@ module tnr_collapse_coarse #(
 
   always_ff @(posedge clk) begin
     if (result_valid) begin
-      collect[13*result_index[1:0] +: 13] <= collapsed;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (result_index[1:0] == 2'(lane)) begin
+          collect[13*lane +: 13] <= collapsed;
+        end
+      end
     end
   end
 

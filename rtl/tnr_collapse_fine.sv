@@ -4,7 +4,7 @@
 
 module tnr_collapse_fine #(
   parameter int TILE_WIDTH = 32,
-  parameter int OUT_DEPTH  = 16
+  parameter int OUT_DEPTH  = 8
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -17,7 +17,7 @@ module tnr_collapse_fine #(
   // Rows of G'1 from the coarse collapse
   input  logic         g1_valid,
   input  logic [12:0]  g1_data,
-  output logic [5:0]   g1_pairs_done,
+  output logic [5:0]   g1_rows_released,
 
   // q0 words written by the fine blend
   input  logic [2:0]   q0_seq,
@@ -57,19 +57,22 @@ module tnr_collapse_fine #(
   logic [12:0] expanded;
   logic [5:0]  unused_rows;
 
+  // The coarse collapse writes a row only into a released slot, so three
+  // rows are enough here
   tnr_blend_rows #(
-    .W (N / 2)
+    .W    (N / 2),
+    .ROWS (3)
   ) u_rows (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_mode    (scan_mode),
-    .write_valid  (g1_valid),
-    .write_data   (g1_data),
-    .rows_written (unused_rows),
-    .pairs_done   (g1_pairs_done),
-    .column_valid (column_valid),
-    .column_data  (column_data),
-    .column_pop   (column_pop)
+    .clk           (clk),
+    .reset         (reset),
+    .scan_mode     (scan_mode),
+    .write_valid   (g1_valid),
+    .write_data    (g1_data),
+    .rows_written  (unused_rows),
+    .rows_released (g1_rows_released),
+    .column_valid  (column_valid),
+    .column_data   (column_data),
+    .column_pop    (column_pop)
   );
 
   tnr_expand_h u_expand (
@@ -109,10 +112,12 @@ module tnr_collapse_fine #(
                       ((q0_ahead == 3'd0) & (q0_words > read_index));
   assign read_slot  = read_source[0];
 
+  logic [47:0] unused_reader_word;
+
   tnr_blend_reader #(
     .AW    (8),
     .SW    (12),
-    .DEPTH (3)
+    .DEPTH (2)
   ) u_reader (
     .clk          (clk),
     .reset        (reset),
@@ -130,6 +135,8 @@ module tnr_collapse_fine #(
     .rdata        (read_data),
     .sample_valid (q0_valid),
     .sample_data  (q0_sample),
+    .whole        (1'b0),
+    .word_data    (unused_reader_word),
     .sample_pop   (go)
   );
 

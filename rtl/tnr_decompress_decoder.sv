@@ -276,7 +276,11 @@ module tnr_decompress_decoder #(
 
   always_ff @(posedge clk) begin
     if (header_take) begin
-      header[16 * collected[1:0] +: 16] <= unpack_data;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (collected[1:0] == 2'(lane)) begin
+          header[16 * lane +: 16] <= unpack_data;
+        end
+      end
     end
   end
 

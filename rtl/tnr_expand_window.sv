@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// tnr_expand_window.sv    Three coarse rows and their column sums
+// tnr_expand_window.sv    Column sums of three coarse rows
 // ----------------------------------------------------------------------------
 
 module tnr_expand_window (
@@ -22,43 +22,63 @@ module tnr_expand_window (
   input  logic        column_pop
 );
 
-  logic [12:0] window [3][8];
-  logic [2:0]  row_clk;
+  logic [127:0] even_sums;
+  logic [111:0] odd_sums;
+  logic [1:0]  half_clk;
+  logic [1:0]  odd_clk;
   logic        odd_row;
   logic [2:0]  column;
   logic        issue;
-  logic [2:0]  fifo_count;
-  logic [12:0] tap_above;
-  logic [12:0] tap_center;
-  logic [12:0] tap_below;
+  logic [1:0]  fifo_count;
   logic [15:0] column_sum;
 
   // ==========================================================================
-  // Rows
+  // Sums of the three rows
   // ==========================================================================
 
-  for (genvar r = 0; r < 3; r++) begin : g_row
-    tnr_clock_gate u_gate (
+  // The rows arrive above, center, below, so each column keeps its even
+  // sum (1, 6, 1) and its odd sum (center plus below) as they come in,
+  // instead of the three rows themselves
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    tnr_clock_gate u_even_gate (
       .clk         (clk),
-      .enable      (load_valid & (load_row == 2'(r))),
+      .enable      (load_valid & (load_half == 1'(h))),
       .test_enable (scan_mode),
-      .gated_clk   (row_clk[r])
+      .gated_clk   (half_clk[h])
     );
 
-    logic [12:0] row_data [8];
+    tnr_clock_gate u_odd_gate (
+      .clk         (clk),
+      .enable      (load_valid & (load_half == 1'(h)) & (load_row != 2'd0)),
+      .test_enable (scan_mode),
+      .gated_clk   (odd_clk[h])
+    );
 
-    always_ff @(posedge row_clk[r]) begin
-      for (int c = 0; c < 4; c++) begin
-        if (load_half) begin
-          row_data[c + 4] <= load_values[13*c +: 13];
+    for (genvar c = 0; c < 4; c++) begin : g_column
+      logic [12:0] value;
+      logic [15:0] even_sum;
+      logic [13:0] odd_sum;
+
+      assign value = load_values[13*c +: 13];
+
+      always_ff @(posedge half_clk[h]) begin
+        case (load_row)
+          2'd0:    even_sum <= 16'(value);
+          2'd1:    even_sum <= even_sum + {1'b0, value, 2'b00} + {2'b00, value, 1'b0};
+          default: even_sum <= even_sum + 16'(value);
+        endcase
+      end
+
+      always_ff @(posedge odd_clk[h]) begin
+        if (load_row == 2'd1) begin
+          odd_sum <= 14'(value);
         end else begin
-          row_data[c] <= load_values[13*c +: 13];
+          odd_sum <= odd_sum + 14'(value);
         end
       end
-    end
 
-    for (genvar c = 0; c < 8; c++) begin : g_column
-      assign window[r][c] = row_data[c];
+      assign even_sums[16*(4*h + c) +: 16] = even_sum;
+      assign odd_sums[14*(4*h + c) +: 14]  = odd_sum;
     end
   end
 
@@ -66,7 +86,7 @@ module tnr_expand_window (
   // Column sums
   // ==========================================================================
 
-  assign issue = busy & (fifo_count < 3'd4);
+  assign issue = busy & (fifo_count < 2'd2);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -90,22 +110,11 @@ module tnr_expand_window (
     end
   end
 
-  assign tap_above  = window[0][column];
-  assign tap_center = window[1][column];
-  assign tap_below  = window[2][column];
-
-  always_comb begin
-    if (odd_row) begin
-      column_sum = {1'b0, tap_center, 2'b00} + {1'b0, tap_below, 2'b00};
-    end else begin
-      column_sum = {3'b000, tap_above} + {1'b0, tap_center, 2'b00} +
-                   {2'b00, tap_center, 1'b0} + {3'b000, tap_below};
-    end
-  end
+  assign column_sum = odd_row ? {odd_sums[14*column +: 14], 2'b00} : even_sums[16*column +: 16];
 
   tnr_blend_fifo #(
     .WIDTH (16),
-    .DEPTH (4)
+    .DEPTH (2)
   ) u_columns (
     .clk        (clk),
     .reset      (reset),

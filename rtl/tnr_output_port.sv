@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module tnr_output_port #(
-  parameter int DEPTH = 16
+  parameter int DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -25,6 +25,10 @@ module tnr_output_port #(
   logic        skid_valid;
   logic [10:0] skid_data;
 
+  logic [$clog2(DEPTH+1)-1:0] fifo_count;
+
+  assign count = 5'(fifo_count);
+
   tnr_blend_fifo #(
     .WIDTH (11),
     .DEPTH (DEPTH)
@@ -36,7 +40,7 @@ module tnr_output_port #(
     .pop        (pop),
     .head_valid (head_valid),
     .head_data  (head_data),
-    .count      (count)
+    .count      (fifo_count)
   );
 
   // The FIFO is read on registered state only. out_ready drives just the

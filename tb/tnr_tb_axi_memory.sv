@@ -89,6 +89,25 @@ module tnr_tb_axi_memory (
   endfunction
 
   // ==========================================================================
+  // Idle payload
+  // ==========================================================================
+
+  // Response channels carry changing values while their valid is low, so a
+  // master that reads them without valid is seen. A generator of its own
+  // keeps the draws of the delays as they were.
+  logic [63:0] noise;
+
+  initial noise = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic logic [63:0] step_noise(input logic [63:0] value);
+    logic [63:0] next;
+    next = value ^ (value << 13);
+    next = next ^ (next >> 7);
+    next = next ^ (next << 17);
+    return next;
+  endfunction
+
+  // ==========================================================================
   // State
   // ==========================================================================
 
@@ -229,6 +248,12 @@ module tnr_tb_axi_memory (
     logic ar_accept;
     logic r_accept;
     logic b_accept;
+    logic r_offered;
+    logic b_offered;
+
+    noise     = step_noise(noise);
+    r_offered = 1'b0;
+    b_offered = 1'b0;
 
     aw_accept = axi_awvalid && axi_awready;
     w_accept  = axi_wvalid && axi_wready;
@@ -392,6 +417,7 @@ module tnr_tb_axi_memory (
           && cycle >= response_queue[0].ready_cycle) begin
         axi_bvalid <= 1'b1;
         axi_bresp  <= response_queue[0].error ? SLVERR : OKAY;
+        b_offered  = 1'b1;
         void'(response_queue.pop_front());
       end
 
@@ -442,6 +468,7 @@ module tnr_tb_axi_memory (
           axi_rdata  <= load(read_queue[0].address + 40'(16 * read_beat));
           axi_rresp  <= read_queue[0].error ? SLVERR : OKAY;
           axi_rlast  <= read_beat == read_queue[0].beats - 1;
+          r_offered  = 1'b1;
         end
       end
 
@@ -467,6 +494,14 @@ module tnr_tb_axi_memory (
       else
         axi_arready <= 1'b1;
     end
+
+    if (!r_offered && (r_accept || !axi_rvalid || !rst_n)) begin
+      axi_rdata <= {noise, ~noise};
+      axi_rresp <= noise[1:0];
+      axi_rlast <= noise[2];
+    end
+    if (!b_offered && (b_accept || !axi_bvalid || !rst_n))
+      axi_bresp <= noise[4:3];
 
     // DRAM contents at the end
     if (dram_check && !dram_checked) begin

@@ -93,7 +93,10 @@ module tnr_tb_checker (
   int           dropped;
   logic         reset_seen;
 
-  // Figures
+  // Figures, bounded by the tile period and latency of the schedule
+  localparam longint TILE_CYCLES_MAX    = 1088;
+  localparam longint LATENCY_CYCLES_MAX = 1200;
+
   int              frame_starts;
   logic            interval_open;
   logic            interval_clean;
@@ -103,6 +106,7 @@ module tnr_tb_checker (
   int              interval_count;
   longint unsigned latency_max;
   int              latency_count;
+  longint unsigned tile_cycles;
 
   initial begin
     tile_open       = 1'b0;
@@ -254,9 +258,15 @@ module tnr_tb_checker (
         else if (latency_count == 0)
           fail("workload: no output tile to measure latency on");
         else begin
-          $display("FIGURE tile_cycles %0d",
-                   (interval_sum + longint'(interval_count) - 1) / longint'(interval_count));
+          tile_cycles = (interval_sum + longint'(interval_count) - 1) / longint'(interval_count);
+          $display("FIGURE tile_cycles %0d", tile_cycles);
           $display("FIGURE latency_cycles %0d", latency_max);
+          if (tile_cycles > TILE_CYCLES_MAX)
+            fail($sformatf("workload: %0d cycles a tile, over %0d", tile_cycles,
+                           TILE_CYCLES_MAX));
+          if (latency_max > LATENCY_CYCLES_MAX)
+            fail($sformatf("workload: first output %0d cycles after sample 0, over %0d",
+                           latency_max, LATENCY_CYCLES_MAX));
         end
       end
     end

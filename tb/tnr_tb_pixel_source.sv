@@ -40,6 +40,7 @@ module tnr_tb_pixel_source (
   logic [9:0] samples [$];
   logic       gaps;
   string      case_name;
+  logic [9:0] noise;
 
   initial begin
     int          file;
@@ -52,6 +53,7 @@ module tnr_tb_pixel_source (
     pix_in_weight = 40'd0;
     acknowledge   = 1'b0;
     pointer       = 0;
+    noise         = 10'h2B5;
 
     gaps = $test$plusargs("in_gaps=1");
     if (!$value$plusargs("case=%s", case_name))
@@ -97,9 +99,11 @@ module tnr_tb_pixel_source (
   always @(posedge clk) begin
     logic accepted;
     logic resting;
+    logic sending;
 
     accepted = pix_in_valid && pix_in_ready;
     resting  = 1'b0;
+    sending  = pix_in_valid;
 
     if (request != taken) begin
       taken = request;
@@ -117,6 +121,7 @@ module tnr_tb_pixel_source (
         holding = 1'b0;
         busy    = 1'b0;
         resting = 1'b1;
+        sending = 1'b0;
         pix_in_valid <= 1'b0;
       end
     end
@@ -129,16 +134,19 @@ module tnr_tb_pixel_source (
       end
       if (accepted || !pix_in_valid) begin
         if (remaining == 0) begin
-          busy = 1'b0;
+          busy    = 1'b0;
+          sending = 1'b0;
           pix_in_valid <= 1'b0;
         end
         else if (gaps && gap > 0) begin
-          gap = gap - 1;
+          gap     = gap - 1;
+          sending = 1'b0;
           pix_in_valid <= 1'b0;
         end
         else begin
           if (pointer >= samples.size())
             fail("samples.hex has too few samples");
+          sending = 1'b1;
           pix_in_valid <= 1'b1;
           pix_in_data  <= samples[pointer];
           if (gaps && $urandom_range(0, 3) == 0)
@@ -162,8 +170,15 @@ module tnr_tb_pixel_source (
         pix_in_weight <= next.weight;
         pix_in_valid  <= 1'b1;
         pix_in_data   <= samples[pointer];
+        sending = 1'b1;
       end
     end
+
+    // The data input changes while valid is low, so that a sample taken
+    // without valid is seen. Tags and weight stay as the tile needs them.
+    noise = {noise[8:0], noise[9] ^ noise[6]};
+    if (!sending)
+      pix_in_data <= noise;
   end
 
 endmodule

@@ -390,8 +390,27 @@ def case_core_reset():
         whole(5, plane, tile, tiles)
     case.quiet()
     case.read(STATUS)
+
+    # reset, then a first frame with a dropped tile, which does not count as
+    # a stored frame, so the next frame still has no reference
+    case.core_reset()
+    whole(6, *order[0])
+    case.frame_set(1, BUFFER_A, BUFFER_B, 2, 1)
+    whole(6, *order[1], count=0x180)
+    for plane, tile, tiles in order[2:]:
+        whole(6, plane, tile, tiles)
+    for frame, buffers in ((7, (BUFFER_B, BUFFER_A)), (8, None)):
+        for index, (plane, tile, tiles) in enumerate(order):
+            whole(frame, plane, tile, tiles)
+            if index == 0 and buffers is not None:
+                case.frame_set(1, buffers[0], buffers[1], 2, 1)
+    case.quiet()
+    case.read(STATUS, 0x7)
+    case.write(STATUS, FRAMING)
+    case.read(STATUS)
     expect_reference(case, [False] * 4 + [True] + [False] * 4 + [True] * 4
-                     + [False] * 4 + [True] * 4)
+                     + [False] * 4 + [True] * 4
+                     + [False] * 3 + [False] * 4 + [True] * 4)
     return case
 
 

@@ -24,14 +24,14 @@ verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-s
   "$rtl/tnr_output_port.sv" "$rtl/tnr_sram_fine.sv" "$rtl/tnr_sram_coarse.sv" \
   "$rtl/tnr_clock_gate.sv" "$root/tb/macros/fakeram_256x64.v" \
   "$root/tb/macros/fakeram7_128x64.v" "$root/tb/macros/ICGx1_ASAP7_75t_R.v" \
-  "$here/tb_blend.sv" > "$out/build.log" 2>&1
+  "$here/tb_blend.sv" > "$out/build.log" 2>&1 || { echo "FAIL build, see $out/build.log"; exit 1; }
 
 # Full rate first, then stalls on every port
 status=0
 for run in \
     "+seed=1" \
     "+seed=2 +in_gap=10 +r0_gap=10 +rc_busy=20 +pack_busy=30 +out_busy=30" \
-    "+seed=3 +out_busy=70 +pack_busy=60" \
+    "+seed=3 +out_busy=70 +pack_busy=60 +pack0_pause=1200" \
     "+seed=4 +in_gap=50 +r0_gap=30 +rc_busy=50 +pack_busy=50 +out_busy=50"; do
   # shellcheck disable=SC2086
   "$out/obj/tb_blend" +vec="$out/vectors" +tiles=$tiles $run > "$out/run.log" 2>&1 || true

@@ -170,6 +170,7 @@ module tb_blend;
   int    rc_busy = 0;
   int    pack_busy = 0;
   int    out_busy = 0;
+  int    pack0_pause = 0;
   int    out_total = 0;
 
   function automatic int level_size(int k);
@@ -214,6 +215,7 @@ module tb_blend;
     void'($value$plusargs("rc_busy=%d", rc_busy));
     void'($value$plusargs("pack_busy=%d", pack_busy));
     void'($value$plusargs("out_busy=%d", out_busy));
+    void'($value$plusargs("pack0_pause=%d", pack0_pause));
     $readmemh({vector_dir, "/weight.hex"}, weight);
     $readmemh({vector_dir, "/bound.hex"}, bound);
     $readmemh({vector_dir, "/flags.hex"}, flags);
@@ -369,7 +371,9 @@ module tb_blend;
     end
 
     pack_ready  = !chance(pack_busy);
-    pack0_ready = !chance(pack_busy);
+    // A pause of pack0_pause cycles at the start of every 2048 makes the
+    // fine tile buffer hand-over hold the input
+    pack0_ready = !chance(pack_busy) && !((cycle % 2048) < pack0_pause);
     out_ready   = !chance(out_busy);
   endtask
 
@@ -507,27 +511,30 @@ module tb_blend;
 
   always @(posedge clk) begin
     if (!reset) begin
-      if (dut.g0_valid && (dut.g0_count[1:0] == 2'd3) && dut.g0_pending && !dut.g0_gnt) hazard("level 0 word");
+      if (dut.g0_valid && dut.g0_pending && !dut.g0_gnt) hazard("level 0 word");
       for (int k = 1; k <= 4; k++) begin
-        if (dut.gk_valid[k] && ((dut.gk_count[k][1:0] == 2'd3) || (int'(dut.gk_count[k]) == level_size(k) - 1)) &&
-            dut.gk_pending[k] && !dut.gk_gnt[k]) hazard($sformatf("level %0d word", k));
+        if (dut.gk_valid[k] && dut.gk_pending[k] && !dut.gk_gnt[k]) hazard($sformatf("level %0d word", k));
       end
       if (dut.u_fine.out_valid && (dut.u_fine.out_sample[1:0] == 2'd3) && dut.u_fine.pending_valid &&
           !dut.u_fine.write_gnt) hazard("q0 word");
       if (dut.u_coarse.q_valid && (dut.u_coarse.q_index[1:0] == 2'd3) && dut.u_coarse.q_pending &&
           !dut.u_coarse.q_gnt) hazard("coarse q word");
       if (dut.u_coarse.base_wr_valid && dut.u_coarse.base_pending && !dut.u_coarse.base_gnt) hazard("base word");
+      if (tile_start && (dut.u_fine.issue_seq[0] == tile_slot) &&
+          ((dut.u_fine.issue_sample != 0) || ((dut.u_fine.stage_valid & ~(dut.u_fine.stage_slot ^ {11{tile_slot}})) != 0)))
+        hazard("fine lane descriptor");
+      if (tile_start && (dut.u_coarse.seq[0] == tile_slot) && dut.u_coarse.started) hazard("coarse lane descriptor");
       if (dut.u_collapse_coarse.result_valid && (dut.u_collapse_coarse.result_level != 2'd1) &&
           (dut.u_collapse_coarse.result_index[1:0] == 2'd3) && dut.u_collapse_coarse.write_pending &&
           !dut.u_collapse_coarse.write_gnt) hazard("collapsed word");
       if (dut.u_fine.u_rows.write_valid && dut.u_fine.u_rows.issue &&
-          ((dut.u_fine.u_rows.rows_written[1:0] == dut.u_fine.u_rows.row_above[1:0]) ||
-           (dut.u_fine.u_rows.rows_written[1:0] == dut.u_fine.u_rows.pair[1:0]) ||
-           (dut.u_fine.u_rows.rows_written[1:0] == dut.u_fine.u_rows.row_below[1:0]))) hazard("G1 row buffer");
+          ((dut.u_fine.u_rows.write_slot == dut.u_fine.u_rows.slot_above) && !dut.u_fine.u_rows.out_row[0] ||
+           (dut.u_fine.u_rows.write_slot == dut.u_fine.u_rows.slot_center) ||
+           (dut.u_fine.u_rows.write_slot == dut.u_fine.u_rows.slot_below))) hazard("G1 row buffer");
       if (dut.u_collapse_fine.u_rows.write_valid && dut.u_collapse_fine.u_rows.issue &&
-          ((dut.u_collapse_fine.u_rows.rows_written[1:0] == dut.u_collapse_fine.u_rows.row_above[1:0]) ||
-           (dut.u_collapse_fine.u_rows.rows_written[1:0] == dut.u_collapse_fine.u_rows.pair[1:0]) ||
-           (dut.u_collapse_fine.u_rows.rows_written[1:0] == dut.u_collapse_fine.u_rows.row_below[1:0])))
+          ((dut.u_collapse_fine.u_rows.write_slot == dut.u_collapse_fine.u_rows.slot_above) && !dut.u_collapse_fine.u_rows.out_row[0] ||
+           (dut.u_collapse_fine.u_rows.write_slot == dut.u_collapse_fine.u_rows.slot_center) ||
+           (dut.u_collapse_fine.u_rows.write_slot == dut.u_collapse_fine.u_rows.slot_below)))
         hazard("G'1 row buffer");
     end
   end

@@ -7,26 +7,46 @@ reference, collapsed into the output tile, and stored again as compressed
 bands over a 128-bit AXI4 master. It is a flat ASAP7 block with 16 SRAMs,
 built for 1.0 GHz at the SS corner (0.63 V, 100 C).
 
-The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
-in [doc/interface.rst](doc/interface.rst), and the review findings with their
-tests are in [doc/design_review.rst](doc/design_review.rst).
+![Placed layout, run 2](runs/trial2_placed.png)
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
+are in [doc/interface.rst](doc/interface.rst), the review findings with their
+tests are in [doc/design_review.rst](doc/design_review.rst), the ordering
+models in [doc/models.rst](doc/models.rst) and the integration notes in
+[doc/integration.rst](doc/integration.rst). Flow runs are recorded in
+[runs/](runs/README.rst).
 
 ## Status
 
-The design is not signed off. No layout exists yet.
+The design is not signed off. The RTL passes its testbench, and the block has
+been placed at 1.0 GHz. The clock tree step has not completed yet, and no
+routed database, GDS or whole sign-off run exists. The RTL is not frozen.
 
-| Target | Limit | Measured | Run | State |
+The targets and the measured results are given below. Bench figures come from
+`signoff run signoff/tnr.toml --only design,bench` on the commit named;
+placement figures from the run named in runs/.
+
+| Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Core clock at SS | 1.0 GHz | not yet measured | | open |
-| Tile period | 1088 cycles | not yet measured | | open |
-| Tile latency | 1200 cycles | not yet measured | | open |
-| Utilization at start | 52% | not yet measured | | open |
-| SLVT share | 35% of cells | not yet measured | | open |
-| Static IR drop | 3% per rail | not yet measured | | open |
+| Tile period (bench_tile_cycles) | 1088 cycles | 1029 | e906315, bench workload | met |
+| Tile latency (bench_latency_cycles) | 1200 cycles | 1193 | e906315, bench workload | met |
+| Bench runs | 12 of 12 pass | 12 of 12 | e906315 | met |
+| Setup at SS after placement | within 50 ps of 1.0 ns | -5.6 ps | 1a529e0, run 2 | met at placement |
+| Setup and hold at SS and FF, routed | 0 ps | not reached | | open |
+| Utilization at start | 52% | 52.2% | run 1 | met |
+| Cells against the plan | about 50,000 | 89,559 synthesized | 1a529e0, run 2 | missed, listed |
+| Scan chains | 32 of at most 500 flops | 17,620 flops before the cuts of 48d72e7 | run 1 | open |
+| SLVT share | 35% of cells | not measured at full size | | open |
+| Static IR drop | 3% per rail | not reached | | open |
+| DRC, LVS, antennas | clean | not reached | | open |
 
 ## Test
 
-The test command is `bash .ci/run`, which runs `make ci`.
+The test command is `bash .ci/run`, which runs `make ci`: the model's
+self-tests, `signoff run signoff/tnr.toml --only lock,design,bench,mutants`,
+the flow through placement with the project's placed-design and floorplan
+checks (`make flow-ci`), and `signoff run --early` on the placed database.
+`make model` runs the Rumur ordering models outside CI.
 
 ## Tools
 
