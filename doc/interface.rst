@@ -76,7 +76,8 @@ alone and together, is given in the following table.
                         first sample accepted after the reset is sample 0
                         of a tile, and the sequencer predicts the first Y
                         tile of a frame.
-   presetn alone        apb_pready is low while presetn is low. Every
+   presetn alone        apb_pready is low from the fourth pclk edge after
+                        presetn falls until the reset ends. Every
                         register returns to its reset value. The register
                         file then sends the reset values to the core, which
                         stops accepting tiles (CTRL.ENABLE = 0) at the next
@@ -180,8 +181,8 @@ The registers are 32 bits wide and word aligned. Reads of undefined
 addresses return 0 and writes to them are ignored. No access gives
 PSLVERR. Writes to CTRL, ERROR_BOUND, SPARE and COMMIT, and every write
 that takes effect, are carried to the core by the crossing of section 4.3;
-apb_pready stays low until the core has taken the write, which takes at most
-six pclk cycles. The registers are listed in the following table.
+apb_pready stays low until the core has taken the write, which takes five
+pclk cycles with the crossing idle and up to seven behind another write. The registers are listed in the following table.
 
 .. table:: Register map
 
@@ -373,6 +374,39 @@ outcome, are listed in the following table.
    Two APB writes in a row           The second write waits (apb_pready low) until
                                      the first has reached the core.
    ================================= ===============================================
+
+5.8 Further rules
+-----------------
+
+The rules below complete the sections above. The reference model and the
+testbench follow them.
+
+* The slot of a frame set with REF_VALID = 1 is read whole (8 bursts), also
+  while the rule of section 5.6 still keeps the reference from use.
+* A read error drops the reference for the whole tile, sets AXI_ERROR and
+  skips the header check. A write error only sets AXI_ERROR.
+* FORMAT_ERROR is set only for a tile that would use its reference: REF_VALID
+  is 1, section 5.6 allows it, the tags match and the read had no error.
+* The header check covers the magic, the tile number and the band lengths.
+  Bits 15 to 14 and the raw flags against the lengths are not checked. A
+  band is read at the offset that the lengths give; a width above 12 reads
+  that many bits and keeps the low 12, and bits past the slot read as 0.
+* After an out-of-range tile the prediction does not move, so the same slot
+  is read again for the next tile.
+* The frame set is taken as soon as the prediction reaches a frame's first
+  tile and a set is pending: after sample 0 of the previous frame's last
+  tile, or at once after rst_n. ENABLE does not delay it.
+* Section 5.6 holds once the last sample of a frame's last tile has been
+  accepted and, since that frame's set was taken, its first tile matched and
+  no tile was mismatched, dropped or out of range. Only rst_n clears it.
+* presetn alone returns every register to its reset value, COMMIT_PENDING
+  included, and the APB side forgets the last committed set. The core gets
+  ENABLE = 0 and bounds of 0, and keeps the set in use and any pending set.
+* rst_n alone makes the last committed set pending again only if a set was
+  committed since the last presetn. After both resets the core waits for a
+  COMMIT.
+* A TILE_COUNT of zero for both planes stalls the block until a reset.
+* Undefined addresses and COMMIT read as 0.
 
 6 Compressed reference format
 =============================
