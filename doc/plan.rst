@@ -347,3 +347,129 @@ A q0 sample needs 12 of its lane's 16 bits. The fine blend writes the final
 width of each 4 x 4 group of band 0 into the spare upper 4 bits of the last
 two q0 words of every fourth row, and the band 0 pack reader reads those 16
 words before the samples, so no flop table of the 64 widths is kept.
+
+5 Clocks and modes
+==================
+
+The core clock clk runs at 1.0 GHz and the APB clock pclk at 100 MHz, with
+no phase relation. The timing targets are given in the following table.
+
+.. table:: Clock targets
+
+   ========== ========= ================= ================ ====================
+   Clock      Period    Setup uncertainty Hold uncertainty Modes
+   ========== ========= ================= ================ ====================
+   clk        1.0 ns    30 ps             8 ps             func
+   pclk       10 ns     200 ps            8 ps             func
+   clk, pclk  10 ns     30 ps             8 ps             shift
+   ========== ========= ================= ================ ====================
+
+In func mode scan_mode is 0 by case analysis and scan_en is left free, so
+that shift paths also get hold repair. In shift mode scan_en and scan_mode
+are 1, every clock gate passes its clock, and both synchronized resets are
+held inactive. Derates are 5% early and late on cells and nets, and 10% on
+the fakeram macros, which have a typical view only.
+
+Every crossing between clk and pclk is bounded by set_max_delay
+-ignore_clock_latency of one period of the faster clock (1.0 ns), with
+set_false_path -hold. rst_n and presetn enter their synchronizers under a
+bound of one period of their own clock.
+
+5.1 Port budgets
+----------------
+
+Port delays count from the mean clock arrival at the port registers. Each
+input is driven by BUFx4f_ASAP7_75t_R and each output sees 5 fF. The budgets
+are given in the following table.
+
+.. table:: Port budgets
+
+   ========= ========== ========== =========================================
+   Ports     Delay      Inside     Derivation
+   ========= ========== ========== =========================================
+   ``pix_``  650 ps     320 ps     1000 - 650 - 30
+   ``axi_``  450 ps     520 ps     1000 - 450 - 30
+   ``apb_``  4.0 ns     5.8 ns     10000 - 4000 - 200
+   ========= ========== ========== =========================================
+
+The pixel input budget allows one gate on the handshake only, so the pins
+load a register in every cycle and a two-entry skid buffer sits behind it.
+
+5.2 Scan
+--------
+
+The flops are swapped for SDFH scan flops after the floorplan and stitched
+by location after global placement into 32 chains of at most 500 flops each.
+Chains 0 to 30 hold the clk flops and chain 31 the pclk flops. No chain ends
+on the first stage of a synchronizer. SDFH has only an inverted output, so
+the chains invert. This needs at most 15,500 clk flops, and the RTL was cut
+to fit it (runs/trial1.rst).
+
+6 Floorplan
+===========
+
+The die is square and is sized by flow/lib/size.tcl from the synthesized
+area, counting every flop at the size of its scan flop, so that cells and
+macros fill 52% of the core at the start. The macros take 33,436 um2. Run 1
+gave a core of 299.16 um, 2.16 um inside a die of 303.48 um.
+
+The macro placement is given in the following table. The script finds each
+macro by its master name, and tells the fine tile buffers from the outgoing
+buffers by instance name. Facing pairs put their pins towards each other
+across a channel of about 12 um, which carries a soft blockage.
+
+.. table:: Macro placement (run 1)
+
+   ================ ===================== ===================== ===========
+   Macro            Lower left (um)       Upper right (um)      Orientation
+   ================ ===================== ===================== ===========
+   base_ram 0       2.160, 134.688        22.490, 301.288       MY
+   base_ram 1       34.506, 134.688       54.836, 301.288       R0
+   base_ram 2       54.864, 134.688       75.194, 301.288       MY
+   base_ram 3       87.210, 134.688       107.540, 301.288      R0
+   base_ram 4       195.912, 134.688      216.242, 301.288      MY
+   base_ram 5       228.258, 134.688      248.588, 301.288      R0
+   base_ram 6       248.616, 134.688      268.946, 301.288      MY
+   base_ram 7       280.962, 134.688      301.292, 301.288      R0
+   prefetch_ram 0   58.266, 2.160         74.986, 86.160        MY
+   prefetch_ram 1   86.994, 2.160         103.714, 86.160       R0
+   outgoing_ram 0   199.746, 2.160        216.466, 44.160       MY
+   outgoing_ram 1   228.474, 2.160        245.194, 44.160       R0
+   coarse_ram 0     121.014, 69.120       137.734, 90.720       MY
+   coarse_ram 1     121.014, 90.720       137.734, 112.320      MY
+   fine_ram 0       165.726, 48.720       182.446, 90.720       R0
+   fine_ram 1       165.726, 90.720       182.446, 132.720      R0
+   ================ ===================== ===================== ===========
+
+The base store fills the north corners. Clock, APB and scan pins sit in the
+north centre gap, the pixel input on the west edge, the pixel output on the
+east edge and the AXI pins on the south edge between the prefetch and the
+outgoing pairs. A soft blockage from (184.47, 48.72) to (204.47, 132.72),
+east of the fine tile buffers, is kept free for the coring change. Rows stop
+2.0 um (x) and 1.08 um (y) short of each macro, and row pieces under 14 um
+are removed.
+
+7 Power grid
+============
+
+Signals use M1 to M7. The grid has rails on M1 and M2 and straps up to M9,
+as given in the following table.
+
+.. table:: Power grid
+
+   ========== ======== ========= =======================================
+   Layer      Width    Pitch     Note
+   ========== ======== ========= =======================================
+   M1, M2     0.018    0.54      rails along the rows
+   M5         0.12     10.8
+   M6         0.288    10.8
+   M7         0.544    21.6      V6 cut pitch 0.08 um
+   M8         1.6      21.6
+   M9         1.6      21.6      V8 cut pitch 0.114 um
+   M5 (macro) 0.12     5.4       over each SRAM, joins its M4 pins to M6
+   ========== ======== ========= =======================================
+
+Static IR drop is judged with 2 mW for each 256x64 and 128x64 macro and
+4 mW for each larger one, fed at a 7 x 7 array of points on M9 at a pitch of
+43.2 um: VDD at x and y of 9.36, 52.56, 95.76, 138.96, 182.16, 225.36 and
+268.56 um, VSS at 27.76, 70.96, 114.16, 157.36, 200.56, 243.76 and 286.96 um.
