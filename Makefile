@@ -234,4 +234,4 @@ check-floorplan-selftest:
 signoff-early: place
 	signoff run signoff/tnr.toml --early $(FLOW_WORK)/tnr_placed.odb
 
-ci: model-test signoff-function flow-ci signoff-early
+ci: model-test signoff-function check-floorplan-selftest flow-ci signoff-early
