@@ -166,22 +166,27 @@ module tnr #(
   // that the port can hold off the sample 0 of a tile that the sequencer
   // will not take (ENABLE low, or no committed frame set).
   logic [COUNT_BITS-1:0] pin_count;
-  logic [COUNT_BITS-1:0] pin_count_next;
+  logic [COUNT_BITS-1:0] pin_count_stay;
+  logic [COUNT_BITS-1:0] pin_count_step;
   logic                  tag_change;
   logic                  in_valid;
   logic                  first_ready;
-  logic                  pin_room;
-  logic                  pin_hold;
+  logic                  ready_if_taken;
+  logic                  ready_if_idle;
 
   always_comb begin
-    pin_count_next = pin_count + COUNT_BITS'(land_valid_next);
+    pin_count_stay = pin_count;
     if (tag_change & in_valid) begin
-      pin_count_next = COUNT_BITS'(skid_count) + COUNT_BITS'(land_valid) + COUNT_BITS'(land_valid_next);
+      pin_count_stay = COUNT_BITS'(skid_count) + COUNT_BITS'(land_valid);
     end
   end
 
-  assign pin_room = ({1'b0, skid_count_next} + {2'b00, land_valid_next}) <= 3'd1;
-  assign pin_hold = (pin_count_next == '0) & ~first_ready;
+  assign pin_count_step = pin_count_stay + 1'b1;
+
+  // Both outcomes of the pin handshake are formed from registers, and
+  // pix_in_valid only selects between them, to keep the pin path short.
+  assign ready_if_taken = (skid_count_next == 2'd0) & ~((pin_count_step == '0) & ~first_ready);
+  assign ready_if_idle  = (skid_count_next != 2'd2) & ~((pin_count_stay == '0) & ~first_ready);
 
   // Ready leaves room for the sample in the pin register and one more
   always_ff @(posedge clk) begin
@@ -195,8 +200,8 @@ module tnr #(
     end else begin
       land_valid   <= land_valid_next;
       skid_count   <= skid_count_next;
-      pin_count    <= pin_count_next;
-      pix_in_ready <= pin_room & ~pin_hold;
+      pin_count    <= land_valid_next ? pin_count_step : pin_count_stay;
+      pix_in_ready <= land_valid_next ? ready_if_taken : ready_if_idle;
       if (skid_push) begin
         skid_tail <= ~skid_tail;
       end
