@@ -10,7 +10,9 @@ Every flow run that decided something is listed in the following table,
 failed ones too. Timing is at the SS corner (0.63 V, 100 C) with 5% OCV, 10%
 on the SRAMs and the specification's uncertainty, in the func mode. WNS and
 TNS are setup figures. Before the clock tree the clocks are ideal, so hold
-figures there mean little. Area is the synthesized standard-cell area. Run 1
+figures there mean little. Area is the synthesized standard-cell area
+without macros; for run 1 it is the figure of flow/lib/size.tcl, which counts
+every flop at the size of its scan flop. Run 1
 was made on the working tree before commit 1a529e0, which holds its fix
 (commit column "pre").
 
@@ -20,6 +22,8 @@ was made on the working tree before commit 1a529e0, which holds its fix
    Run   Commit    Stage reached  WNS (ps)   TNS (ps)   Hold (ps) Overflow DRC   Area (um2) Record
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================
    1     pre       placement      -24.0      -1,637     -3.5      n/a      n/a   13,073     trial1.rst
-   2     1a529e0   placement,     -5.6       -8.8       -7.7      n/a      n/a   14,465     trial2.rst
+   2     1a529e0   placement,     -5.6       -8.8       -7.7      n/a      n/a   11,485     trial2.rst
                    CTS failed
+   3     01040ec   CTS on run 2   -24.9      -1,728     +12.2     n/a      n/a   11,485     trial3.rst
+   4     3a2ac03   placement      -141.5     -4,764     -2.4      n/a      n/a   10,042     ci1.rst
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================
