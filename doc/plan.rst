@@ -41,6 +41,14 @@ square. The formats are given in the following table.
    bound e_k      0 to 3        unsigned 4          0 to 15
    ============== ============= =================== ===================
 
+TILE_WIDTH stays 32. The first synthesis gave 89,559 ASAP7 cells at width
+32 (runs/trial2.rst). A generic Yosys synthesis of the same RTL gave 51,959
+cells at width 32 and 47,133 at width 16, so width 16 would save only about
+9%, since most of the logic does not scale with the tile. Width 16 would also
+make band 3 a 2 x 2 band, smaller than one 4 x 4 group of the slot format.
+After the flop cuts the block synthesizes to 80,789 cells (runs/ci1.rst),
+which is over the plan's 50,000 and is listed as a miss.
+
 All shifts of signed values are arithmetic (floor). clamp(v, a, b) limits v
 to the range a to b, and c(i, n) limits an index to 0 to n-1, which gives the
 edge replication.
