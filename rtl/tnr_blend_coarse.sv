@@ -211,6 +211,7 @@ module tnr_blend_coarse #(
   // ==========================================================================
 
   logic          loading;
+  logic          load_slot;
   logic [1:0]    load_level;
   logic [PB-1:0] load_pair;
   logic [2:0]    load_issued;
@@ -222,12 +223,13 @@ module tnr_blend_coarse #(
   logic [4:0]    load_width;
   logic          window_busy;
   logic          window_start;
-  logic [1:0]    return_row [1:2];
-  logic [1:0]    return_half [1:2];
+  logic [1:0]    return_row [1:3];
+  logic [1:0]    return_half [1:3];
   logic [1:0]    return_lane [1:2];
-  logic [2:1]    return_valid;
+  logic [3:1]    return_valid;
   logic [63:0]   return_word;
   logic [63:0]   return_shifted;
+  logic [51:0]   return_values;
 
   assign front_idle = ~loading & ~window_busy & ~window_start;
   assign load_width = 5'(N >> (load_level + 1));
@@ -284,6 +286,7 @@ module tnr_blend_coarse #(
 
   always_ff @(posedge clk) begin
     if (select && !select_base) begin
+      load_slot  <= tile[0];
       load_level <= select_level;
       load_pair  <= select_pair;
     end
@@ -293,7 +296,7 @@ module tnr_blend_coarse #(
     if (reset) begin
       return_valid <= '0;
     end else begin
-      return_valid <= {return_valid[1], window_gnt};
+      return_valid <= {return_valid[2:1], window_gnt};
     end
   end
 
@@ -304,10 +307,19 @@ module tnr_blend_coarse #(
     return_row[2]  <= return_row[1];
     return_half[2] <= return_half[1];
     return_lane[2] <= return_lane[1];
+    return_row[3]  <= return_row[2];
+    return_half[3] <= return_half[2];
   end
 
-  assign return_word    = read_data[64*{1'b0, tile[0]} +: 64];
+  // The returned samples are registered before the window adds them. The
+  // window is still started from the last return, because its first column
+  // is read two cycles later.
+  assign return_word    = read_data[64*{1'b0, load_slot} +: 64];
   assign return_shifted = return_word >> (16 * return_lane[2]);
+
+  always_ff @(posedge clk) begin
+    return_values <= {return_shifted[60:48], return_shifted[44:32], return_shifted[28:16], return_shifted[12:0]};
+  end
 
   logic        column_valid;
   logic [15:0] column_data;
@@ -317,11 +329,10 @@ module tnr_blend_coarse #(
     .clk          (clk),
     .reset        (reset),
     .scan_mode    (scan_mode),
-    .load_valid   (return_valid[2]),
-    .load_row     (return_row[2]),
-    .load_half    (return_half[2][0]),
-    .load_values  ({return_shifted[60:48], return_shifted[44:32],
-                    return_shifted[28:16], return_shifted[12:0]}),
+    .load_valid   (return_valid[3]),
+    .load_row     (return_row[3]),
+    .load_half    (return_half[3][0]),
+    .load_values  (return_values),
     .start        (window_start),
     .half_width   (4'(load_width)),
     .busy         (window_busy),
@@ -440,30 +451,12 @@ module tnr_blend_coarse #(
   );
 
   // ==========================================================================
-  // Tile descriptor of the lane
-  // ==========================================================================
-
-  // The descriptor of the lane's tile is read in place. The tile two later
-  // starts only after the coarse pack has read every band of this one, so
-  // the slot's fields hold until the lane is drained.
-  logic [8:0]  lane_weight [1:4];
-  logic [3:0]  lane_bound [1:3];
-
-  always_comb begin
-    for (int k = 1; k <= 4; k++) begin
-      lane_weight[k] = slot_use_ref[tile[0]] ? {1'b0, slot_weight[40*tile[0] + 8*k +: 8]} : 9'd256;
-    end
-    for (int k = 1; k <= 3; k++) begin
-      lane_bound[k] = slot_bound[16*tile[0] + 4*k +: 4];
-    end
-  end
-
-  // ==========================================================================
   // Datapath
   // ==========================================================================
 
   logic [STAGES:1]    stage_valid;
   logic [STAGES:1]    stage_base;
+  logic [STAGES:1]    stage_slot;
   logic [1:0]         stage_level [1:STAGES];
   logic [7:0]         stage_index [1:STAGES];
   logic [12:0]        sample_1;
@@ -484,10 +477,12 @@ module tnr_blend_coarse #(
   end
 
   always_ff @(posedge clk) begin
+    stage_slot[1]  <= tile[0];
     stage_base[1]  <= issue_base;
     stage_level[1] <= issue_level;
     stage_index[1] <= issue_base ? 8'(issue_count) : issue_index;
     for (int s = 2; s <= STAGES; s++) begin
+      stage_slot[s]  <= stage_slot[s - 1];
       stage_base[s]  <= stage_base[s - 1];
       stage_level[s] <= stage_level[s - 1];
       stage_index[s] <= stage_index[s - 1];
@@ -496,6 +491,27 @@ module tnr_blend_coarse #(
 
   always_ff @(posedge clk) begin
     sample_1 <= band_sample;
+  end
+
+  // ==========================================================================
+  // Tile descriptor of the lane
+  // ==========================================================================
+
+  // The descriptor of the lane's tile is read in place. The tile two later
+  // starts only after the coarse pack has read every band of this one, so
+  // the slot's fields hold until the lane is drained. The slot that selects
+  // them travels with the samples to keep the lane's sequence count off the
+  // blend and quantizer paths.
+  logic [8:0]  lane_weight [1:4];
+  logic [3:0]  lane_bound [1:3];
+
+  always_comb begin
+    for (int k = 1; k <= 4; k++) begin
+      lane_weight[k] = slot_use_ref[stage_slot[3]] ? {1'b0, slot_weight[40*stage_slot[3] + 8*k +: 8]} : 9'd256;
+    end
+    for (int k = 1; k <= 3; k++) begin
+      lane_bound[k] = slot_bound[16*stage_slot[7] + 4*k +: 4];
+    end
   end
 
   assign difference = $signed({2'b00, sample_1}) - $signed({2'b00, expanded}) + 15'sd2;
@@ -645,35 +661,60 @@ module tnr_blend_coarse #(
   // Group widths
   // ==========================================================================
 
-  logic [3:0] group_width [2][21];
-  logic [4:0] group;
-  logic [3:0] group_max;
-  logic       group_first;
+  logic [3:0]  group_width [2][21];
+  logic [4:0]  group;
+  logic        group_first;
+  logic [41:0] group_select;
+  logic [3:0]  group_current;
+  logic [3:0]  group_max;
+  logic [1:0]  group_level;
+  logic [7:0]  group_index;
+
+  assign group_level = stage_level[STAGES - 1];
+  assign group_index = stage_index[STAGES - 1];
 
   always_comb begin
-    case (q_level)
-      2'd1: begin
-        group       = 5'(GROUP_1) + 5'((32'(q_index) / (4 * size_of(1))) * (size_of(1) / 4) +
-                                       (32'(q_index) % size_of(1)) / 4);
-        group_first = ((32'(q_index) / size_of(1)) % 4 == 0) & (q_index[1:0] == 2'd0);
-      end
-      2'd2: begin
-        group       = 5'(GROUP_2) + 5'((32'(q_index) / (4 * size_of(2))) * (size_of(2) / 4) +
-                                       (32'(q_index) % size_of(2)) / 4);
-        group_first = ((32'(q_index) / size_of(2)) % 4 == 0) & (q_index[1:0] == 2'd0);
-      end
-      default: begin
-        group       = 5'(GROUP_3);
-        group_first = (q_index == 8'd0);
-      end
+    case (group_level)
+      2'd1:    group = 5'(GROUP_1) + 5'((32'(group_index) / (4 * size_of(1))) * (size_of(1) / 4) +
+                                        (32'(group_index) % size_of(1)) / 4);
+      2'd2:    group = 5'(GROUP_2) + 5'((32'(group_index) / (4 * size_of(2))) * (size_of(2) / 4) +
+                                        (32'(group_index) % size_of(2)) / 4);
+      default: group = 5'(GROUP_3);
     endcase
   end
 
-  assign group_max = (width > group_width[tile[0]][group]) ? width : group_width[tile[0]][group];
+  // The group of a sample is decoded one stage ahead into a select of one
+  // slot and group, which keeps the index arithmetic and the decode off the
+  // read-modify-write of the widths
+  always_ff @(posedge clk) begin
+    group_select <= 42'(1) << (21 * stage_slot[STAGES - 1] + 32'(group));
+    case (group_level)
+      2'd1:    group_first <= ((32'(group_index) / size_of(1)) % 4 == 0) & (group_index[1:0] == 2'd0);
+      2'd2:    group_first <= ((32'(group_index) / size_of(2)) % 4 == 0) & (group_index[1:0] == 2'd0);
+      default: group_first <= (group_index == 8'd0);
+    endcase
+  end
+
+  always_comb begin
+    group_current = '0;
+    for (int b = 0; b < 2; b++) begin
+      for (int g = 0; g < 21; g++) begin
+        if (group_select[21*b + g]) begin
+          group_current = group_current | group_width[b][g];
+        end
+      end
+    end
+  end
+
+  assign group_max = (width > group_current) ? width : group_current;
 
   always_ff @(posedge clk) begin
-    if (q_valid) begin
-      group_width[tile[0]][group] <= group_first ? width : group_max;
+    for (int b = 0; b < 2; b++) begin
+      for (int g = 0; g < 21; g++) begin
+        if (q_valid && group_select[21*b + g]) begin
+          group_width[b][g] <= group_first ? width : group_max;
+        end
+      end
     end
   end
 
