@@ -81,8 +81,9 @@ set_output_delay {*}$apb_clock -max 4000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0    $apb_outputs
 
 # Scan pins carry only shift data, which the shift mode times. Here they get
-# a budget so that the flow sees their paths. Chain 31 is the APB domain's.
-# scan_en changes well ahead of a capture edge, so it gets 200 ps.
+# a fifth of the period as external delay, so that the flow sees their paths
+# and a chain end far from its pin still meets them. Chain 31 is the APB
+# domain's. scan_en changes well ahead of a capture edge, so it gets 200 ps.
 set core_scan_inputs  {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < 31} {incr chain} {
@@ -91,13 +92,13 @@ for {set chain 0} {$chain < 31} {incr chain} {
 }
 set_input_delay  {*}$core_clock -max 200 [get_ports scan_en]
 set_input_delay  {*}$core_clock -min 0   [get_ports scan_en]
-set_input_delay  {*}$core_clock -max 500 $core_scan_inputs
+set_input_delay  {*}$core_clock -max 200 $core_scan_inputs
 set_input_delay  {*}$core_clock -min 0   $core_scan_inputs
-set_output_delay {*}$core_clock -max 500 $core_scan_outputs
+set_output_delay {*}$core_clock -max 200 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0   $core_scan_outputs
-set_input_delay  {*}$apb_clock  -max 5000 [get_ports {scan_in[31]}]
+set_input_delay  {*}$apb_clock  -max 2000 [get_ports {scan_in[31]}]
 set_input_delay  {*}$apb_clock  -min 0    [get_ports {scan_in[31]}]
-set_output_delay {*}$apb_clock  -max 5000 [get_ports {scan_out[31]}]
+set_output_delay {*}$apb_clock  -max 2000 [get_ports {scan_out[31]}]
 set_output_delay {*}$apb_clock  -min 0    [get_ports {scan_out[31]}]
 
 # ----------------------------------------------------------------------------

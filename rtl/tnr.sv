@@ -162,11 +162,13 @@ module tnr #(
     end
   end
 
-  // Pin-side sample count. It restarts where a tag change opens a tile, so
-  // that the port can hold off the sample 0 of a tile that the sequencer
-  // will not take (ENABLE low, or no committed frame set).
+  // Pin-side sample count. It counts the samples that have passed the pin
+  // register, and restarts where a tag change opens a tile, so that the port
+  // can hold off the sample 0 of a tile that the sequencer will not take
+  // (ENABLE low, or no committed frame set).
   logic [COUNT_BITS-1:0] pin_count;
   logic [COUNT_BITS-1:0] pin_count_stay;
+  logic [COUNT_BITS-1:0] pin_count_next;
   logic [COUNT_BITS-1:0] pin_count_step;
   logic                  tag_change;
   logic                  in_valid;
@@ -177,16 +179,17 @@ module tnr #(
   always_comb begin
     pin_count_stay = pin_count;
     if (tag_change & in_valid) begin
-      pin_count_stay = COUNT_BITS'(skid_count) + COUNT_BITS'(land_valid);
+      pin_count_stay = COUNT_BITS'(skid_count);
     end
   end
 
-  assign pin_count_step = pin_count_stay + 1'b1;
+  assign pin_count_next = pin_count_stay + COUNT_BITS'(land_valid);
+  assign pin_count_step = pin_count_next + 1'b1;
 
   // Both outcomes of the pin handshake are formed from registers, and
   // pix_in_valid only selects between them, to keep the pin path short.
   assign ready_if_taken = (skid_count_next == 2'd0) & ~((pin_count_step == '0) & ~first_ready);
-  assign ready_if_idle  = (skid_count_next != 2'd2) & ~((pin_count_stay == '0) & ~first_ready);
+  assign ready_if_idle  = (skid_count_next != 2'd2) & ~((pin_count_next == '0) & ~first_ready);
 
   // Ready leaves room for the sample in the pin register and one more
   always_ff @(posedge clk) begin
@@ -200,7 +203,7 @@ module tnr #(
     end else begin
       land_valid   <= land_valid_next;
       skid_count   <= skid_count_next;
-      pin_count    <= land_valid_next ? pin_count_step : pin_count_stay;
+      pin_count    <= pin_count_next;
       pix_in_ready <= land_valid_next ? ready_if_taken : ready_if_idle;
       if (skid_push) begin
         skid_tail <= ~skid_tail;
