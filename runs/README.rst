@@ -27,4 +27,5 @@ was made on the working tree before commit 1a529e0, which holds its fix
    3     01040ec   CTS on run 2   -24.9      -1,728     +12.2     n/a      n/a   11,485     trial3.rst
    4     3a2ac03   placement      -141.5     -4,764     -2.4      n/a      n/a   10,042     ci1.rst
    5     01040ec   placement      -35.5      -99.3      n/a       n/a      n/a   10,090     ci2.rst
+   6     01040ec   CTS on run 5   -24.6      -35.5      +9.5      n/a      n/a   10,090     ci2_cts.rst
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================

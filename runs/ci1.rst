@@ -2,9 +2,9 @@
 .. ci1.rst    First CI run of the flow on the cut RTL
 .. ----------------------------------------------------------------------------
 
-=========================================
+==================================
 Run 4: First CI Run on the Cut RTL
-=========================================
+==================================
 
 Run 4 is `bash .ci/run` on a clean clone of commit 3a2ac03, after the flop
 cuts in the reduce chain, the codec and the blend unit. Model self-tests,

@@ -2,9 +2,9 @@
 .. ci2.rst    Second CI run, the first that passed
 .. ----------------------------------------------------------------------------
 
-==================================
+================================
 Run 5: Second CI Run, First Pass
-==================================
+================================
 
 Run 5 is `bash .ci/run` on a clean clone of commit 01040ec, with an empty
 HOME. Every step passed: model self-tests, design, bench (12 runs), mutants,

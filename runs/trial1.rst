@@ -2,9 +2,9 @@
 .. trial1.rst    First placement of the full RTL
 .. ----------------------------------------------------------------------------
 
-===========================================
+======================================
 Run 1: First Placement of the Full RTL
-===========================================
+======================================
 
 The first full synthesis gave 89,164 cells, 17,620 flops and 13,073 um2 of
 standard cells beside 33,436 um2 of macros. flow/lib/size.tcl made the core

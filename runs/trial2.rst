@@ -2,9 +2,9 @@
 .. trial2.rst    Placement with the pin register, and a failed clock tree
 .. ----------------------------------------------------------------------------
 
-==========================================================
+=========================================================
 Run 2: Placement with the Pin Register, Failed Clock Tree
-==========================================================
+=========================================================
 
 Run 2 used commit 1a529e0 with one change outside the repository: the scan
 chain limit was raised from 500 to 600 flops, because the clk domain still

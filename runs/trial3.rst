@@ -2,9 +2,9 @@
 .. trial3.rst    Clock tree on the run-2 placement
 .. ----------------------------------------------------------------------------
 
-=======================================
+========================================
 Run 3: Clock Tree on the Run-2 Placement
-=======================================
+========================================
 
 Run 3 repeated the clock tree step of run 2 on the same placement after the
 clock hook was corrected (commit 01040ec holds the hook and the hold margin).
