@@ -31,6 +31,8 @@ The block has two clock domains. They are asynchronous to each other.
 -------------------------
 
 Each reset input is sampled by a three-stage synchronizer in its own domain.
+In the core domain the third stage is copied, one flop for each unit, so that
+no single flop drives the whole reset net.
 The synchronizer flops have no asynchronous clear, so both edges of a reset
 are synchronous to the clock before they reach any other flop. A reset
 therefore reaches the flops that it clears on the third clock edge after

@@ -70,14 +70,23 @@ module tnr #(
   // Resets
   // --------------------------------------------------------------------------
 
-  logic core_reset;
-  logic apb_reset;
+  logic       core_reset;
+  logic       reset_reduce;
+  logic       reset_blend;
+  logic       reset_decompress;
+  logic       reset_compress;
+  logic       reset_store;
+  logic       reset_regs;
+  logic       apb_reset;
 
-  tnr_reset_sync u_core_reset_sync (
+  // One copy of the core reset for each unit and one for the input port
+  tnr_reset_sync #(
+    .COPIES (7)
+  ) u_core_reset_sync (
     .clk        (clk),
     .reset_n_in (rst_n),
     .scan_mode  (scan_mode),
-    .reset      (core_reset)
+    .reset      ({reset_regs, reset_store, reset_compress, reset_decompress, reset_blend, reset_reduce, core_reset})
   );
 
   tnr_reset_sync u_apb_reset_sync (
@@ -327,7 +336,7 @@ module tnr #(
     .TILE_WIDTH (TILE_WIDTH)
   ) u_reduce (
     .clk        (clk),
-    .reset      (core_reset),
+    .reset      (reset_reduce),
     .scan_mode  (scan_mode),
     .in_valid   (in_valid),
     .in_sample  (in_sample),
@@ -382,7 +391,7 @@ module tnr #(
     .TILE_WIDTH (TILE_WIDTH)
   ) u_blend (
     .clk               (clk),
-    .reset             (core_reset),
+    .reset             (reset_blend),
     .scan_mode         (scan_mode),
     .tile_start        (tile_start),
     .tile_slot         (tile_slot),
@@ -461,7 +470,7 @@ module tnr #(
     .TILE_WIDTH (TILE_WIDTH)
   ) u_decompress (
     .clk               (clk),
-    .reset             (core_reset),
+    .reset             (reset_decompress),
     .scan_mode         (scan_mode),
     .tile_start        (tile_start),
     .tile_slot         (tile_slot),
@@ -515,7 +524,7 @@ module tnr #(
     .TILE_WIDTH (TILE_WIDTH)
   ) u_compress (
     .clk              (clk),
-    .reset            (core_reset),
+    .reset            (reset_compress),
     .scan_mode        (scan_mode),
     .tile_start       (tile_start),
     .tile_slot        (tile_slot),
@@ -572,7 +581,7 @@ module tnr #(
     .TILE_WIDTH (TILE_WIDTH)
   ) u_store (
     .clk              (clk),
-    .reset            (core_reset),
+    .reset            (reset_store),
     .scan_mode        (scan_mode),
     .first_valid      (first_valid),
     .first_plane      (head_plane),
@@ -666,7 +675,7 @@ module tnr #(
     .pclk             (pclk),
     .apb_reset        (apb_reset),
     .clk              (clk),
-    .core_reset       (core_reset),
+    .core_reset       (reset_regs),
     .apb_paddr        (apb_paddr),
     .apb_psel         (apb_psel),
     .apb_penable      (apb_penable),
