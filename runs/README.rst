@@ -28,4 +28,7 @@ was made on the working tree before commit 1a529e0, which holds its fix
    4     3a2ac03   placement      -141.5     -4,764     -2.4      n/a      n/a   10,042     ci1.rst
    5     01040ec   placement      -35.5      -99.3      n/a       n/a      n/a   10,090     ci2.rst
    6     01040ec   CTS on run 5   -24.6      -35.5      +9.5      n/a      n/a   10,090     ci2_cts.rst
+   7     6673218   placement      -115.1     -14,245    n/a       n/a      n/a   10,159     ci3.rst
+   8     01040ec   GRT on run 6,  n/a        n/a        n/a       0        n/a   10,090     ci2_route.rst
+                   repair failed
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================
