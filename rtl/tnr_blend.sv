@@ -769,15 +769,12 @@ module tnr_blend #(
 
   logic [SB-1:0] in_count;
   logic [2:0]    in_seq;
-  logic [SB-1:0] next_count;
-  logic [2:0]    next_seq;
+  logic [SB-1:0] sent_count;
+  logic [2:0]    sent_seq;
   logic [5:0]    rows_committed;
-  logic [5:0]    next_committed;
-  logic [7:0]    next_word;
-  logic          next_buffer;
-  logic          handover_ok;
-  logic          rows_ok;
-  logic          pack_ok;
+  logic [5:0]    sent_committed;
+  logic          allow_if_sent;
+  logic          allow_if_idle;
 
   function automatic logic commits_row(input logic [SB-1:0] sample);
     logic [LOG_N-1:0] y;
@@ -786,42 +783,52 @@ module tnr_blend #(
                   (((y[0] == 1'b0) & (y >= LOG_N'(2))) | (y == LOG_N'(N - 1)));
   endfunction
 
+  // The level 0 word of the next sample must be free of the tile two
+  // earlier, the level 1 row it starts must not overwrite a row that the
+  // fine lane still reads, and a tile starts only after the coarse pack of
+  // the tile two earlier has read its bands.
+  function automatic logic allow_next(input logic [SB-1:0] count,
+                                      input logic [2:0]    seq,
+                                      input logic [5:0]    committed);
+    logic [7:0] word;
+    logic       buffer;
+    logic       handover_ok;
+    logic       rows_ok;
+    logic       pack_ok;
+    word        = 8'(count >> 2);
+    buffer      = seq[0];
+    handover_ok = (collapse_used[buffer] > 9'(word)) & (pack_used[buffer] > 9'(word));
+    rows_ok     = ~commits_row(count) | (6'(committed - fb_rows_released) <= 6'd3);
+    pack_ok     = (count != '0) | (3'(seq - pk_coarse_seq) <= 3'd1);
+    allow_next  = handover_ok & rows_ok & pack_ok;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (reset) begin
       in_count       <= '0;
       in_seq         <= '0;
       rows_committed <= '0;
     end else if (in_valid) begin
-      in_count <= in_count + 1'b1;
-      if (in_count == SB'(N * N - 1)) begin
-        in_seq <= in_seq + 1'b1;
-      end
-      if (commits_row(in_count)) begin
-        rows_committed <= rows_committed + 1'b1;
-      end
+      in_count       <= sent_count;
+      in_seq         <= sent_seq;
+      rows_committed <= sent_committed;
     end
   end
 
-  assign next_count     = in_count + SB'(in_valid);
-  assign next_seq       = in_seq + 3'((in_valid && (in_count == SB'(N * N - 1))) ? 1 : 0);
-  assign next_committed = rows_committed + 6'((in_valid && commits_row(in_count)) ? 1 : 0);
-  assign next_word      = 8'(next_count >> 2);
-  assign next_buffer    = next_seq[0];
+  assign sent_count     = in_count + 1'b1;
+  assign sent_seq       = in_seq + 3'((in_count == SB'(N * N - 1)) ? 1 : 0);
+  assign sent_committed = rows_committed + 6'(commits_row(in_count) ? 1 : 0);
 
-  // The level 0 word of the next sample must be free of the tile two
-  // earlier, the level 1 row it starts must not overwrite a row that the
-  // fine lane still reads, and a tile starts only after the coarse pack of
-  // the tile two earlier has read its bands.
-  assign handover_ok = (collapse_used[next_buffer] > 9'(next_word)) &
-                       (pack_used[next_buffer] > 9'(next_word));
-  assign rows_ok     = ~commits_row(next_count) | (6'(next_committed - fb_rows_released) <= 6'd3);
-  assign pack_ok     = (next_count != '0) | (3'(next_seq - pk_coarse_seq) <= 3'd1);
+  // Both outcomes are formed from registers, and in_valid, which comes late
+  // from the input port, only selects between them
+  assign allow_if_sent = allow_next(sent_count, sent_seq, sent_committed);
+  assign allow_if_idle = allow_next(in_count, in_seq, rows_committed);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       in_allow <= 1'b0;
     end else begin
-      in_allow <= handover_ok & rows_ok & pack_ok;
+      in_allow <= in_valid ? allow_if_sent : allow_if_idle;
     end
   end
 
