@@ -31,4 +31,5 @@ was made on the working tree before commit 1a529e0, which holds its fix
    7     6673218   placement      -115.1     -14,245    n/a       n/a      n/a   10,159     ci3.rst
    8     01040ec   GRT on run 6,  n/a        n/a        n/a       0        n/a   10,090     ci2_route.rst
                    repair failed
+   9     2cce2cd   placement      -60.4      -60.4      n/a       n/a      n/a   10,175     ci4.rst
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================

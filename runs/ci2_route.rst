@@ -2,9 +2,9 @@
 .. ci2_route.rst    Global route on the run-6 clock tree
 .. ----------------------------------------------------------------------------
 
-=======================================
+=====================================
 Run 8: Global Route on the Run-6 Tree
-=======================================
+=====================================
 
 Run 8 continued run 6 (commit 01040ec) with `make route`. Global routing on
 M2 to M7 finished in 14 s with no overflow:

@@ -2,9 +2,9 @@
 .. ci3.rst    Third CI run and the reset net
 .. ----------------------------------------------------------------------------
 
-===================================
+==================================
 Run 7: Third CI Run, the Reset Net
-===================================
+==================================
 
 Run 7 is `bash .ci/run` on a clean clone of commit 6673218, which holds the
 coarse blend pipelining, the pin count off the pin path and the func-mode
@@ -35,4 +35,4 @@ the margin was a matter of chance.
 The third stage is now one kit flop for each unit (seven copies). Synthesis
 merges equal registers, so the copies are instances of DFFHQNx1_ASAP7_75t_R,
 which it keeps apart. The reset still reaches the flops on the third clock
-edge (commit 8 in the table: the run after this one).
+edge (commit 2cce2cd, run 9).
