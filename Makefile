@@ -114,6 +114,7 @@ SYNTH_INPUTS     = design.json flow/config.mk constraints/tnr_func.sdc $(FLOW_RT
 FLOORPLAN_INPUTS = $(FLOW_WORK)/tnr_utilization $(addprefix $(FLOW_LIB)/,size.tcl setup.tcl regions.tcl pins.tcl scan_insert.tcl macros.tcl tapcell.tcl pdn.tcl)
 GPLACE_INPUTS    = $(addprefix $(FLOW_LIB)/,trace.tcl scan_stitch.tcl)
 CTS_INPUTS       = $(addprefix $(FLOW_LIB)/,cts_pre.tcl cts_post.tcl)
+ROUTE_INPUTS     = $(FLOW_LIB)/route_pre.tcl
 
 define input_hash
 	@mkdir -p $(STAMPS)
@@ -136,7 +137,7 @@ $(STAMPS)/place.hash: $(STAMPS)/gplace.hash FORCE
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 	$(call input_hash,$< $(CTS_INPUTS))
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
-	$(call input_hash,$<)
+	$(call input_hash,$< $(ROUTE_INPUTS))
 $(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
 	$(call input_hash,$<)
 

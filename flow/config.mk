@@ -104,5 +104,6 @@ export POST_CTS_TCL           = $(TNR_FLOW)/cts_post.tcl
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(TNR_FLOW)/route_pre.tcl
 export PRE_FINAL_REPORT_TCL  = $(TNR_FLOW)/setup.tcl
 export SKIP_REPORT_METRICS   = 1
