@@ -32,5 +32,6 @@ was made on the working tree before commit 1a529e0, which holds its fix
    8     01040ec   GRT on run 6,  n/a        n/a        n/a       0        n/a   10,090     ci2_route.rst
                    repair failed
    9     2cce2cd   placement      -60.4      -60.4      n/a       n/a      n/a   10,175     ci4.rst
+   10    84237f4   placement      +13.2      0.0        -2.8      n/a      n/a   10,164     ci5.rst
    11    01040ec   GRT on run 6   -20.8      -37.6      +5.0      0        n/a   10,090     ci2_route2.rst
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================

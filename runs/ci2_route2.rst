@@ -2,9 +2,9 @@
 .. ci2_route2.rst    Global route on the run-6 tree with the row hook
 .. ----------------------------------------------------------------------------
 
-=================================================
+================================================
 Run 11: Global Route on the Run-6 Tree, Row Hook
-=================================================
+================================================
 
 Run 11 repeated the global route stage of run 8 from the run-6 clock tree
 database (commit 01040ec) with the pre-global-route hook of commit 5d7f8ab.

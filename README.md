@@ -7,7 +7,7 @@ reference, collapsed into the output tile, and stored again as compressed
 bands over a 128-bit AXI4 master. It is a flat ASAP7 block with 16 SRAMs,
 built for 1.0 GHz at the SS corner (0.63 V, 100 C).
 
-![Placed layout, run 4](runs/ci1_placed.png)
+![Placed layout, run 10](runs/ci5_placed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review findings with their
@@ -19,10 +19,11 @@ models in [doc/models.rst](doc/models.rst) and the integration notes in
 ## Status
 
 The design is not signed off. The RTL passes its testbench and the mutants
-check, and the block has been placed at 1.0 GHz. The clock tree step has run
-on an earlier placement only, and no routed database, GDS or whole sign-off
-run exists. The RTL is not frozen. Open items are listed in signoff/pending
-and in the run records.
+check, and the block meets 1.0 GHz at SS after placement. The clock tree and
+global route have run on an earlier commit only, and no detailed route, GDS
+or whole sign-off run exists, so no check after placement has a verdict.
+The RTL is not frozen. Open items are listed in signoff/pending and in the
+run records.
 
 The targets and the measured results are given below. Bench figures come from
 `signoff run signoff/tnr.toml --only design,bench` on the commit named;
@@ -30,16 +31,18 @@ placement figures from the run named in runs/.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Tile period (bench_tile_cycles) | 1088 cycles | 1027 | 01040ec, bench workload | met |
-| Tile latency (bench_latency_cycles) | 1200 cycles | 1190 | 01040ec, bench workload | met |
-| Bench runs | 12 of 12 pass | 12 of 12 | 01040ec | met |
-| Mutants | 26 of 30, 14 of 20 control | met, 3 survivors listed | 3a2ac03, run 4 | met |
-| Setup at SS after placement | within 50 ps of 1.0 ns | -141.5 ps | 3a2ac03, run 4 | open, fixes in 01040ec |
-| Setup and hold at SS and FF, routed | 0 ps | not reached | | open |
-| Utilization at start | 52% | 52.1% | 3a2ac03, run 4 | met |
-| Cells against the plan | about 50,000 | 80,789 synthesized | 3a2ac03, run 4 | missed, listed |
-| Scan chains | 32 of at most 500 flops | 31 of 437 and 1 of 367 | 3a2ac03, run 4 | met at placement |
-| SLVT share | 35% of cells | 6.3% at placement | 3a2ac03, run 4 | met at placement |
+| Tile period (bench_tile_cycles) | 1088 cycles | 1027 | 84237f4, run 10 | met |
+| Tile latency (bench_latency_cycles) | 1200 cycles | 1190 | 84237f4, run 10 | met |
+| Bench runs | 12 of 12 pass | 12 of 12 | 84237f4, run 10 | met |
+| Mutants | 26 of 30, 14 of 20 control | met, 2 survivors listed | 84237f4, run 10 | met |
+| Setup at SS after placement | within 50 ps of 1.0 ns | +13.2 ps | 84237f4, run 10 | met at placement |
+| Setup and hold at SS after the clock tree | 0 ps | -24.6 ps, hold +9.5 ps | 01040ec, run 6 | open |
+| Global route overflow | 0 | 0 | 01040ec, run 11 | met on an older commit |
+| Setup and hold at SS and FF, routed and extracted | 0 ps | not reached | | open |
+| Utilization at start | 52% | 52.2% | 84237f4, run 10 | met |
+| Cells against the plan | about 50,000 | 81,805 synthesized | 84237f4, run 10 | missed, listed |
+| Scan chains | 32 of at most 500 flops | 31 of 440 to 441, 1 of 367 | 84237f4, run 10 | met at placement |
+| SLVT share | 35% of cells | 5.9% at placement | 84237f4, run 10 | met at placement |
 | Static IR drop | 3% per rail | not reached | | open |
 | DRC, LVS, antennas | clean | not reached | | open |
 
