@@ -55,7 +55,8 @@ read and write buffers of a frame must not overlap.
 4 Hand-off views
 ================
 
-The hand-off views (GDS, LEF, Liberty for the slow and fast corners, netlist,
-SPEF and SDC by mode) are built by ``make handoff`` into build/handoff/. Each
-Liberty view is written in a session with one corner loaded, from an SDC
-without a driving cell on the clock ports.
+The hand-off views are GDS, LEF, Liberty for the slow and fast corners,
+netlist, SPEF and SDC by mode. No routed database exists yet, so the target
+that builds them (``make handoff``) is not written. Each Liberty view will be
+written in a session with one corner loaded, from an SDC without a driving
+cell on the clock ports.
