@@ -7,7 +7,7 @@ PYTHON   ?= python3
 BUILD    := build
 THREADS  ?= 8
 
-.PHONY: all ci lint model-test unit-reduce cases signoff-function signoff-early
+.PHONY: all ci lint model-test unit-reduce cases signoff-function signoff-early check-final signoff
 
 all: ci
 
@@ -31,6 +31,19 @@ cases:
 
 signoff-function:
 	signoff run signoff/tnr.toml --only lock,design,bench,mutants
+
+# ----------------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------------
+
+.PHONY: four-state-sim four-state-sim-selftest
+
+four-state-sim:
+	bash scripts/four_state_sim.sh $(BUILD)/fourstate/sim
+
+# The check must fail on copies of the RTL with one reset removed
+four-state-sim-selftest:
+	bash scripts/four_state_sim.sh --selftest $(BUILD)/fourstate/selftest
 
 # ----------------------------------------------------------------------------
 # Models (outside CI)
@@ -235,4 +248,18 @@ check-floorplan-selftest:
 signoff-early: place
 	signoff run signoff/tnr.toml --early $(FLOW_WORK)/tnr_placed.odb
 
-ci: model-test signoff-function check-floorplan-selftest flow-ci signoff-early
+# The targets that the sign-off command does not measure, on the final layout
+check-final: final
+	TNR_FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb TNR_PLACED_DB=$(RESULTS)/6_final.odb $(CHECK_FLOORPLAN)
+
+# Layout to GDS, the project's own checks, then the whole sign-off run. Every
+# step runs, and the target fails if any of them failed.
+signoff: final
+	@status=0; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory scan-shift-sim || status=1; \
+	$(MAKE) --no-print-directory four-state-sim || status=1; \
+	signoff run signoff/tnr.toml || status=1; \
+	exit $$status
+
+ci: model-test four-state-sim four-state-sim-selftest signoff-function check-floorplan-selftest flow-ci signoff-early

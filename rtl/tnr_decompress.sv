@@ -264,9 +264,15 @@ module tnr_decompress #(
   logic [127:0] fine_rd_data;
   logic [15:0]  fine_out_data;
   logic         fine_with_ref;
+  logic [3:0]   fine_job_bound;
 
   // the band's widths lead it in a packed band
   assign fine_with_ref  = use_ref[fine_slot] & ref_ok[fine_slot];
+
+  // Without a reference the bound is taken as 0. fine_bound holds no header
+  // yet after reset, and an unknown bound times zero stays unknown in
+  // four-state simulation.
+  assign fine_job_bound = fine_with_ref ? fine_bound[fine_slot] : 4'd0;
   assign fine_start     = fine_idle & started[fine_slot] &
                           (~use_ref[fine_slot] | ref_ready[fine_slot]);
   assign fine_table_bit = {2'b00, fine_start0[fine_slot], 6'd0};
@@ -309,7 +315,7 @@ module tnr_decompress #(
     .job_count     (11'(SAMPLES)),
     .job_mode      (fine_job_mode),
     .job_size_log  (3'(SIZE_LOG)),
-    .job_bound     (fine_bound[fine_slot]),
+    .job_bound     (fine_job_bound),
     .job_table_bit (fine_table_bit),
     .idle          (fine_idle),
     .rd_req        (fine_rd_req),
