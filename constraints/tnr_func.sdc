@@ -101,6 +101,11 @@ set_input_delay  {*}$apb_clock  -min 0    [get_ports {scan_in[31]}]
 set_output_delay {*}$apb_clock  -max 2000 [get_ports {scan_out[31]}]
 set_output_delay {*}$apb_clock  -min 0    [get_ports {scan_out[31]}]
 
+# scan_en also reaches the pclk flops of chain 31, where the crossing bound
+# below would count the core tree's mean arrival against it. Those paths get
+# the 2000 ps of chain 31 instead.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
+
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------

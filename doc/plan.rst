@@ -454,8 +454,9 @@ north centre gap, the pixel input on the west edge, the pixel output on the
 east edge and the AXI pins on the south edge between the prefetch and the
 outgoing pairs. A soft blockage from (184.47, 48.72) to (204.47, 132.72),
 east of the fine tile buffers, is kept free for the coring change. Rows stop
-2.0 um (x) and 1.08 um (y) short of each macro, and row pieces under 14 um
-are removed.
+2.0 um (x) and 1.08 um (y) short of each macro, and row pieces under 6 um
+are removed. The 8 um rows left in each pin channel hold the SRAM clock
+buffers and the hold buffers of the SRAM inputs next to their pins.
 
 7 Power grid
 ============

@@ -63,7 +63,7 @@ export TNR_UTILIZATION   = 52
 export TNR_CORE_MARGIN   = 2.16
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 1.08
-export TNR_ROW_MIN_WIDTH = 14.0
+export TNR_ROW_MIN_WIDTH = 6.0
 
 export FOOTPRINT_TCL       = $(TNR_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(TNR_FLOW)/scan_insert.tcl

@@ -2,8 +2,9 @@
 # tapcell.tcl    Row keep-outs around macros, end caps and taps
 # ----------------------------------------------------------------------------
 
-# Rows stop a halo short of every macro. Row pieces shorter than the
-# minimum width are removed, since the tap rule can't be met in them.
+# Rows stop a halo short of every macro. The 8 um pieces in the pin channels
+# of facing pairs stay, so that SRAM clock and hold buffers sit next to the
+# pins. Shorter pieces are removed.
 cut_rows \
   -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x  $::env(MACRO_ROWS_HALO_X) \

@@ -45,15 +45,26 @@ proc tnr::clock_domain {inst} {
 }
 
 # A synchronizer's first stage takes its D straight from a register of
-# the other clock domain
+# the other clock domain, or from an asynchronous reset pin through
+# buffers and inverters
 proc tnr::first_stage {inst domains} {
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL"} {
     return 0
   }
   set source [tnr::driver $net]
-  if {$source eq "" || [string match "*BTerm*" $source]} {
+  for {set depth 0} {$depth < 8 && $source ne "" && ![string match "*BTerm*" $source]} {incr depth} {
+    set cell [$source getInst]
+    if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+      break
+    }
+    set source [tnr::driver [[$cell findITerm A] getNet]]
+  }
+  if {$source eq ""} {
     return 0
+  }
+  if {[string match "*BTerm*" $source]} {
+    return [expr {[$source getName] in {rst_n presetn}}]
   }
   set cell [$source getInst]
   if {![dict exists $domains [$cell getName]]} {
