@@ -6,9 +6,13 @@ include = "signoff/tnr.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The database can be judged at an earlier stage (-D stage=3_place)
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/tnr/base/1_synth.v"
-odb   = "build/flow/results/asap7/tnr/base/6_final.odb"
+odb   = "build/flow/results/asap7/tnr/base/$stage.odb"
 gds   = "build/flow/results/asap7/tnr/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
@@ -54,6 +58,31 @@ stage  = "layout"
 reason = "scan flops are swapped in after floorplan and the chains are stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "both resets are asserted asynchronously and released through their own synchronizers (Interface, section 1.1)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_apb.config_request", "u_regs.u_apb.status_acknowledge", "u_regs.u_core.config_acknowledge", "u_regs.u_core.status_request"]
+reason = "four-phase request and acknowledge of the configuration and status transfers, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_apb.hold_*"]
+reason = "configuration words are held in the APB domain from request to acknowledge, and the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_core.report_*"]
+reason = "status words are held in the core domain from request to acknowledge, and the APB side takes them on the synchronized status request"
+
+# ----------------------------------------------------------------------------
 # Port environment beyond the specification's budgets
 # ----------------------------------------------------------------------------
 
@@ -94,3 +123,29 @@ output_ns = [0.0, 4.0]
 name    = "*"
 driver  = "BUFx4f_ASAP7_75t_R"
 load_ff = 5.0
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Static drop is fed at the 7 x 7 array of M9 points of the power grid plan,
+# not at every strap
+[power]
+sources.VDD = [
+  ["M9", 9.36, 9.36], ["M9", 52.56, 9.36], ["M9", 95.76, 9.36], ["M9", 138.96, 9.36], ["M9", 182.16, 9.36], ["M9", 225.36, 9.36], ["M9", 268.56, 9.36],
+  ["M9", 9.36, 52.56], ["M9", 52.56, 52.56], ["M9", 95.76, 52.56], ["M9", 138.96, 52.56], ["M9", 182.16, 52.56], ["M9", 225.36, 52.56], ["M9", 268.56, 52.56],
+  ["M9", 9.36, 95.76], ["M9", 52.56, 95.76], ["M9", 95.76, 95.76], ["M9", 138.96, 95.76], ["M9", 182.16, 95.76], ["M9", 225.36, 95.76], ["M9", 268.56, 95.76],
+  ["M9", 9.36, 138.96], ["M9", 52.56, 138.96], ["M9", 95.76, 138.96], ["M9", 138.96, 138.96], ["M9", 182.16, 138.96], ["M9", 225.36, 138.96], ["M9", 268.56, 138.96],
+  ["M9", 9.36, 182.16], ["M9", 52.56, 182.16], ["M9", 95.76, 182.16], ["M9", 138.96, 182.16], ["M9", 182.16, 182.16], ["M9", 225.36, 182.16], ["M9", 268.56, 182.16],
+  ["M9", 9.36, 225.36], ["M9", 52.56, 225.36], ["M9", 95.76, 225.36], ["M9", 138.96, 225.36], ["M9", 182.16, 225.36], ["M9", 225.36, 225.36], ["M9", 268.56, 225.36],
+  ["M9", 9.36, 268.56], ["M9", 52.56, 268.56], ["M9", 95.76, 268.56], ["M9", 138.96, 268.56], ["M9", 182.16, 268.56], ["M9", 225.36, 268.56], ["M9", 268.56, 268.56],
+]
+sources.VSS = [
+  ["M9", 27.76, 27.76], ["M9", 70.96, 27.76], ["M9", 114.16, 27.76], ["M9", 157.36, 27.76], ["M9", 200.56, 27.76], ["M9", 243.76, 27.76], ["M9", 286.96, 27.76],
+  ["M9", 27.76, 70.96], ["M9", 70.96, 70.96], ["M9", 114.16, 70.96], ["M9", 157.36, 70.96], ["M9", 200.56, 70.96], ["M9", 243.76, 70.96], ["M9", 286.96, 70.96],
+  ["M9", 27.76, 114.16], ["M9", 70.96, 114.16], ["M9", 114.16, 114.16], ["M9", 157.36, 114.16], ["M9", 200.56, 114.16], ["M9", 243.76, 114.16], ["M9", 286.96, 114.16],
+  ["M9", 27.76, 157.36], ["M9", 70.96, 157.36], ["M9", 114.16, 157.36], ["M9", 157.36, 157.36], ["M9", 200.56, 157.36], ["M9", 243.76, 157.36], ["M9", 286.96, 157.36],
+  ["M9", 27.76, 200.56], ["M9", 70.96, 200.56], ["M9", 114.16, 200.56], ["M9", 157.36, 200.56], ["M9", 200.56, 200.56], ["M9", 243.76, 200.56], ["M9", 286.96, 200.56],
+  ["M9", 27.76, 243.76], ["M9", 70.96, 243.76], ["M9", 114.16, 243.76], ["M9", 157.36, 243.76], ["M9", 200.56, 243.76], ["M9", 243.76, 243.76], ["M9", 286.96, 243.76],
+  ["M9", 27.76, 286.96], ["M9", 70.96, 286.96], ["M9", 114.16, 286.96], ["M9", 157.36, 286.96], ["M9", 200.56, 286.96], ["M9", 243.76, 286.96], ["M9", 286.96, 286.96],
+]
