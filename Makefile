@@ -135,7 +135,7 @@ define input_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan gplace place cts route final flow-ci flow-report check-floorplan check-floorplan-selftest FORCE
+.PHONY: synth floorplan gplace place cts grt route final flow-ci flow-report check-floorplan check-floorplan-selftest FORCE
 FORCE:
 
 $(STAMPS)/synth.hash: FORCE
@@ -188,13 +188,24 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	$(MAKE) --no-print-directory flow-report FLOW_DB=$(RESULTS)/4_cts.odb FLOW_VIEW=tnr_cts
 	touch $@
 
-$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+# Global route is judged on its own before the detailed route starts
+$(STAMPS)/grt.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) clean_route
-	/usr/bin/time -f "route %e s" -o $(STAMPS)/route.time $(ORFS) do-route
+	/usr/bin/time -f "grt %e s" -o $(STAMPS)/grt.time $(ORFS) do-5_1_grt
+	$(PYTHON) $(FLOW_LIB)/congestion.py $(RESULTS)/route.guide \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_WORK)/tnr_congestion.png
+	$(MAKE) --no-print-directory flow-report FLOW_DB=$(RESULTS)/5_1_grt.odb FLOW_VIEW=tnr_grt
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/grt.done
+	/usr/bin/time -f "route %e s" -o $(STAMPS)/route.time \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 	/usr/bin/time -f "final %e s" -o $(STAMPS)/final.time $(ORFS) do-finish do-gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(FLOW_LIB)/picture.py \
+	  -rd def_file=$(RESULTS)/6_final.def -rd out_file=$(FLOW_WORK)/tnr_final.png
 	touch $@
 
 # Slow-corner timing and a picture of a database
@@ -215,6 +226,7 @@ floorplan: $(STAMPS)/floorplan.done
 gplace:    $(STAMPS)/gplace.done
 place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
+grt:       $(STAMPS)/grt.done
 route:     $(STAMPS)/route.done
 final:     $(STAMPS)/final.done
 
