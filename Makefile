@@ -30,7 +30,7 @@ cases:
 	$(PYTHON) tests/cases/generate.py
 
 signoff-function:
-	signoff run signoff/tnr.toml --only lock,design,bench,mutants
+	signoff run signoff/tnr.toml --only lock,design,bench,coverage,mutants
 
 # ----------------------------------------------------------------------------
 # Four-state simulation
@@ -254,6 +254,33 @@ check-floorplan-selftest:
 	@echo "check_floorplan rejected the bad floorplan"
 
 # ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+SCAN_DB    ?= $(RESULTS)/6_final.odb
+SCAN_BUILD := $(BUILD)/scan-shift
+SCAN_SIM    = TNR_LIBS="$(FLOW_SLOW_LIBS)" $(PYTHON) scripts/scan_shift_sim.py --jobs 3
+
+.PHONY: scan-shift-sim scan-shift-sim-selftest
+
+scan-shift-sim:
+	$(SCAN_SIM) --db $(SCAN_DB) --out $(SCAN_BUILD)
+
+# The check must reject a netlist with one scan enable tied low, one left
+# open and the scan inputs of two neighbouring flops swapped
+SCAN_SELFTEST := $(SCAN_BUILD)/selftest
+scan-shift-sim-selftest:
+	TNR_LIBS="$(FLOW_SLOW_LIBS)" $(PYTHON) scripts/scan_shift_corrupt.py --db $(SCAN_DB) --out $(SCAN_SELFTEST)
+	@if $(SCAN_SIM) --netlist $(SCAN_SELFTEST)/tnr_corrupt.v --out $(SCAN_SELFTEST) \
+	    > $(SCAN_SELFTEST)/selftest.log 2>&1; then \
+	  echo "scan_shift_sim passed a corrupted netlist"; exit 1; fi
+	@for item in "chain 3: verilator seed 1: scan_out\[3\] differs" "chain 3: icarus: scan_out\[3\] is x" \
+	    "chain 11: icarus: scan_out\[11\] is x" "scan flops on no chain: 1 " "scan shift FAIL"; do \
+	  grep -q "$$item" $(SCAN_SELFTEST)/selftest.log || { echo "scan_shift_sim missed: $$item"; exit 1; }; done
+	@grep -E "^FAIL|scan shift" $(SCAN_SELFTEST)/selftest.log
+	@echo "scan_shift_sim rejected the corrupted netlist"
+
+# ----------------------------------------------------------------------------
 # Sign-off and CI
 # ----------------------------------------------------------------------------
 
@@ -274,4 +301,6 @@ signoff: final
 	signoff run signoff/tnr.toml || status=1; \
 	exit $$status
 
+# CI simulates the chains of the placed database, since it stops there
 ci: model-test four-state-sim four-state-sim-selftest signoff-function check-floorplan-selftest flow-ci signoff-early
+	$(MAKE) --no-print-directory scan-shift-sim scan-shift-sim-selftest SCAN_DB=$(FLOW_WORK)/tnr_placed.odb
