@@ -482,3 +482,43 @@ Static IR drop is judged with 2 mW for each 256x64 and 128x64 macro and
 4 mW for each larger one, fed at a 7 x 7 array of points on M9 at a pitch of
 43.2 um: VDD at x and y of 9.36, 52.56, 95.76, 138.96, 182.16, 225.36 and
 268.56 um, VSS at 27.76, 70.96, 114.16, 157.36, 200.56, 243.76 and 286.96 um.
+
+8 Verification and sign-off
+===========================
+
+The RTL is checked by the testbench against the bit-exact model, and the
+layout by the sign-off command (``signoff run signoff/tnr.toml``), which
+judges function, logic, timing, layout and the kit's decks. The checks that
+the command does not make are the project's own and are listed in the
+following table. Each of them has a self-test that must see it fail on a bad
+input.
+
+.. table:: Project checks
+
+   ========================= ================================== ==========================================
+   Check                     Target                             Self-test
+   ========================= ================================== ==========================================
+   ``make four-state-sim``   no unknown control output after    copies of the RTL with one reset removed
+                             reset, and no unknown data under
+                             its valid, in Icarus from all-X
+   ``make scan-shift-sim``   every chain shifts 1,100 random    one scan enable tied low, one left open,
+                             bits with its traced length and    two scan inputs swapped
+                             polarity, in Verilator and Icarus
+   ``make check-final``      square outline, 52% utilization    a floorplan with a non-square outline, a
+                             at the start, macro and pin        turned macro, M9 as top routing layer and
+                             edges, grid on M8 and M9, chains   a pixel pin on the wrong edge
+                             of at most 500 flops in one
+                             domain, signals on M1 to M7,
+                             SLVT at most 35% of the cells
+   ========================= ================================== ==========================================
+
+The four-state simulation runs one tile after both resets, with idle cycles
+and an APB set-up before it. It treats ``pix_out_last`` and ``axi_wlast`` as
+data, so they may be unknown while their valid is low. Icarus takes an
+unknown condition as false, so a register that an unknown condition would
+clear is not seen. The scan shift simulation has no delays, so hold on the
+chains rests on the shift mode's timing.
+
+In function mode ``scan_en`` is free, with the budget of the scan ports, so
+that the flow repairs hold on the shift paths. Its changes between shift and
+capture are timed in neither mode, since no at-speed capture is specified.
