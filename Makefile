@@ -281,6 +281,93 @@ scan-shift-sim-selftest:
 	@echo "scan_shift_sim rejected the corrupted netlist"
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR        ?= $(BUILD)/handoff
+HANDOFF_DB         ?= $(RESULTS)/6_final.odb
+HANDOFF_GDS        ?= $(RESULTS)/6_final.gds
+HANDOFF_PARASITICS ?= extract
+HANDOFF_SELFTEST   := $(BUILD)/handoff-selftest
+FLOW_FAST_LIBS      = $(shell $(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
+
+# Each session runs on one thread, at most three side by side
+HANDOFF_SESSION = env TNR_HANDOFF_STEP=$$step TNR_HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+  TNR_HANDOFF_DB=$(abspath $(HANDOFF_DB)) TNR_HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) \
+  TNR_SLOW_LIBS="$$(cat $(HANDOFF_DIR)/logs/slow_libs.txt)" TNR_FAST_LIBS="$$(cat $(HANDOFF_DIR)/logs/fast_libs.txt)" \
+  TNR_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  openroad -no_init -no_splash -exit -threads 1 $(FLOW_LIB)/handoff.tcl
+
+# A check step is MODE-CORNER
+HANDOFF_CHECK = env TNR_HANDOFF_DIR=$(abspath $(1)) TNR_CHECK_MODE=$${step%-*} TNR_CHECK_CORNER=$${step\#*-} \
+  TNR_LIBS="$$(cat $(1)/logs/$${step\#*-}_libs.txt)" sta -no_init -no_splash -exit scripts/check_handoff.tcl
+
+# The libraries of both corners, listed once for every session
+define handoff_libraries
+	@mkdir -p $(1)/logs
+	@echo $(FLOW_SLOW_LIBS) > $(1)/logs/slow_libs.txt
+	@echo $(FLOW_FAST_LIBS) > $(1)/logs/fast_libs.txt
+endef
+
+# Steps $(1) side by side, logged in $(2)/logs, with command $(3). Fails
+# once all have ended if any of them failed.
+define handoff_sessions
+status=0; pids=; \
+	for step in $(1); do \
+	  /usr/bin/time -f "$$step %e s" -a -o $(2)/logs/time.txt $(3) > $(2)/logs/$$step.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for step in $(1); do \
+	  grep -E "^(Error|FAIL|hand-off check|pix_out_data)" $(2)/logs/$$step.log | sed "s/^/$$step: /"; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: handoff handoff-views handoff-check handoff-check-selftest
+
+handoff: final
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-check
+
+# The corner sessions write the SPEF files that the mode sessions read
+handoff-views:
+	rm -rf $(HANDOFF_DIR)
+	$(call handoff_libraries,$(HANDOFF_DIR))
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/tnr.gds
+	@$(call handoff_sessions,slow fast layout,$(HANDOFF_DIR),$(HANDOFF_SESSION))
+	@$(call handoff_sessions,func shift,$(HANDOFF_DIR),$(HANDOFF_SESSION))
+	@cat $(HANDOFF_DIR)/logs/time.txt
+
+# Function mode is read at the slow corner and shift at the fast one, so
+# that every SDC and SPEF file is read once
+handoff-check:
+	$(call handoff_libraries,$(HANDOFF_DIR))
+	@$(call handoff_sessions,func-slow shift-fast,$(HANDOFF_DIR),$(call HANDOFF_CHECK,$(HANDOFF_DIR)))
+
+# The check must fail on copies of the views with the slow model in place
+# of the fast one, a pin left out of the slow model, an empty abstract and
+# a reference pin that the netlist does not have
+handoff-check-selftest:
+	rm -rf $(HANDOFF_SELFTEST)
+	$(call handoff_libraries,$(HANDOFF_SELFTEST))
+	for view in $(abspath $(HANDOFF_DIR))/*.*; do ln -s $$view $(HANDOFF_SELFTEST)/; done
+	rm $(HANDOFF_SELFTEST)/tnr_fast.lib $(HANDOFF_SELFTEST)/tnr_slow.lib $(HANDOFF_SELFTEST)/tnr.lef $(HANDOFF_SELFTEST)/tnr_func.sdc
+	cp $(HANDOFF_DIR)/tnr_slow.lib $(HANDOFF_SELFTEST)/tnr_fast.lib
+	sed '/pin("pix_out_last")/,/^    }$$/d' $(HANDOFF_DIR)/tnr_slow.lib > $(HANDOFF_SELFTEST)/tnr_slow.lib
+	touch $(HANDOFF_SELFTEST)/tnr.lef
+	sed 's/-reference_pin \[get_pins {/&missing\//' $(HANDOFF_DIR)/tnr_func.sdc > $(HANDOFF_SELFTEST)/tnr_func.sdc
+	@! grep -q 'pin("pix_out_last")' $(HANDOFF_SELFTEST)/tnr_slow.lib || { echo "pix_out_last was not removed"; exit 1; }
+	@grep -q "missing/" $(HANDOFF_SELFTEST)/tnr_func.sdc || { echo "no reference pin was renamed"; exit 1; }
+	@if ($(call handoff_sessions,func-slow shift-fast,$(HANDOFF_SELFTEST),$(call HANDOFF_CHECK,$(HANDOFF_SELFTEST)))) \
+	    > $(HANDOFF_SELFTEST)/logs/selftest.log 2>&1; then \
+	  echo "check_handoff passed broken views"; exit 1; fi
+	@for item in "tnr_fast.lib: .* clock-to-output tables are not below tnr_slow.lib's" "tnr_slow.lib: no pin pix_out_last" \
+	    "tnr.lef is empty" "tnr_func.sdc: .*missing/.* not found"; do \
+	  grep -q "$$item" $(HANDOFF_SELFTEST)/logs/selftest.log || { echo "check_handoff missed: $$item"; exit 1; }; done
+	@grep -E "FAIL" $(HANDOFF_SELFTEST)/logs/selftest.log
+	@echo "check_handoff rejected the broken views"
+
+# ----------------------------------------------------------------------------
 # Sign-off and CI
 # ----------------------------------------------------------------------------
 

@@ -55,8 +55,28 @@ read and write buffers of a frame must not overlap.
 4 Hand-off views
 ================
 
-The hand-off views are GDS, LEF, Liberty for the slow and fast corners,
-netlist, SPEF and SDC by mode. No routed database exists yet, so the target
-that builds them (``make handoff``) is not written. Each Liberty view will be
-written in a session with one corner loaded, from an SDC without a driving
-cell on the clock ports.
+``make handoff`` builds the views from the routed database into
+build/handoff and checks them (``make handoff-check``). They are given in the
+following table.
+
+.. table:: Hand-off views
+
+   ============================== ===============================================
+   File                           Content
+   ============================== ===============================================
+   tnr.gds                        layout, with the kit's cells merged
+   tnr.lef                        abstract; M1 to M7 blocked, M8 open between
+                                  the straps and M9 between the supply pins
+   tnr.v, tnr_pg.v                netlist, without and with supply pins
+   tnr_slow.lib, tnr_fast.lib     timing models at SS and FF, function mode
+   tnr_slow.spef, tnr_fast.spef   extracted parasitics
+   tnr_func.sdc, tnr_shift.sdc    constraints by mode
+   ============================== ===============================================
+
+Each Liberty view is written in a session with only its corner's libraries
+loaded, from the function-mode SDC without set_driving_cell, so that no arc
+holds a port driver. ASAP7 has one set of extraction rules, so both SPEF
+files are the same. The SDC files name the register that each port budget
+counts from. Each model arc holds one delay, close to the late arrival and
+without derate, so hold across the block's ports must be checked flat at the
+top. There is no shift-mode model.

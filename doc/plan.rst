@@ -380,8 +380,17 @@ the fakeram macros, which have a typical view only.
 
 Every crossing between clk and pclk is bounded by set_max_delay
 -ignore_clock_latency of one period of the faster clock (1.0 ns), with
-set_false_path -hold. rst_n and presetn enter their synchronizers under a
-bound of one period of their own clock.
+set_false_path -hold. The paths from scan_en to the pclk flops are bounded
+by 2.0 ns instead, the budget of chain 31. rst_n and presetn enter their
+synchronizers under a bound of one period of their own clock.
+
+Both clock trees start at the north centre and are built of LVT buffers
+(BUFx4 to BUFx12). Clock nets are routed on M4 and above and are estimated
+with M5's resistance and capacitance. The SRAM clock pins are taken off the
+tree builder, which would give them a macro tree of their own, and each is
+hung on the register tree through a BUFx16f placed next to its pin. The SDC
+is read again once the tree is built, so that the port budgets count from
+the tree's mean arrival at the registers.
 
 5.1 Port budgets
 ----------------

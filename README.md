@@ -49,10 +49,19 @@ placement figures from the run named in runs/.
 ## Test
 
 The test command is `bash .ci/run`, which runs `make ci`: the model's
-self-tests, `signoff run signoff/tnr.toml --only lock,design,bench,mutants`,
-the flow through placement with the project's placed-design and floorplan
-checks (`make flow-ci`), and `signoff run --early` on the placed database.
-`make model` runs the Rumur ordering models outside CI.
+self-tests, the four-state simulation and its self-test,
+`signoff run signoff/tnr.toml --only lock,design,bench,coverage,mutants`,
+the floorplan check's self-test, the flow through placement with the
+project's placed-design and floorplan checks (`make flow-ci`),
+`signoff run --early` on the placed database, and the scan shift simulation
+of the placed database with its self-test. `make model` runs the Rumur
+ordering models outside CI.
+
+`make signoff` builds the layout to GDS (about two hours on 8 threads) and
+runs the project's own checks on it (`make check-final`, `make scan-shift-sim`,
+`make four-state-sim`) and then the whole `signoff run signoff/tnr.toml`.
+Each flow stage keeps its database under build/flow and reruns only when
+the content of its inputs changes.
 
 ## Tools
 
