@@ -433,7 +433,9 @@ gave a core of 299.16 um, 2.16 um inside a die of 303.48 um.
 The macro placement is given in the following table. The script finds each
 macro by its master name, and tells the fine tile buffers from the outgoing
 buffers by instance name. Facing pairs put their pins towards each other
-across a channel of about 12 um, which carries a soft blockage.
+across a channel of about 12 um, which carries a soft blockage. The
+stacked tile buffers keep a gap of 0.48 um, since the lowest pin of the
+upper macro would otherwise touch the M4 obstruction of the lower one.
 
 .. table:: Macro placement (run 1)
 

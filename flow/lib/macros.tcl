@@ -68,18 +68,22 @@ set width [lindex $tnr::buffer_size 0]
 tnr::place_pair {*}$outgoing $tnr::outgoing_x0 $tnr::core_y0 $width
 
 # Center: fine tile buffers stacked with pins facing west onto the blend
-# lanes, coarse tile buffers stacked with pins facing east onto them
+# lanes, coarse tile buffers stacked with pins facing east onto them.
+# Abutted, the lowest pin of the upper macro lies on the lower macro's M4
+# obstruction (a spacing marker that no routing can clear), so each stack
+# keeps a gap of ten M4 tracks.
+set stack_gap 0.48
 lassign $tnr::buffer_size width height
 set fine_x [expr {$tnr::center_x + $tnr::lane_half_width}]
 tnr::place [lindex $fine 0] $fine_x $tnr::fine_y0 R0
-tnr::place [lindex $fine 1] $fine_x [expr {$tnr::fine_y0 + $height}] R0
-set fine_top [expr {$tnr::fine_y0 + 2 * $height}]
+tnr::place [lindex $fine 1] $fine_x [expr {$tnr::fine_y0 + $height + $stack_gap}] R0
+set fine_top [expr {$tnr::fine_y0 + 2 * $height + $stack_gap}]
 
 lassign $tnr::coarse_size coarse_width coarse_height
 set coarse_x [expr {$tnr::center_x - $tnr::lane_half_width - $coarse_width}]
 set coarse_y [expr {$tnr::fine_y0 + $height - $coarse_height}]
 tnr::place [lindex $coarse 0] $coarse_x $coarse_y MY
-tnr::place [lindex $coarse 1] $coarse_x [expr {$coarse_y + $coarse_height}] MY
+tnr::place [lindex $coarse 1] $coarse_x [expr {$coarse_y + $coarse_height + $stack_gap}] MY
 
 # ----------------------------------------------------------------------------
 # Blockages
