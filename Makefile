@@ -126,6 +126,7 @@ FLOW_LIB = flow/lib
 SYNTH_INPUTS     = design.json flow/config.mk constraints/tnr_func.sdc $(FLOW_RTL)
 FLOORPLAN_INPUTS = $(FLOW_WORK)/tnr_utilization $(addprefix $(FLOW_LIB)/,size.tcl setup.tcl regions.tcl pins.tcl scan_insert.tcl macros.tcl tapcell.tcl pdn.tcl)
 GPLACE_INPUTS    = $(addprefix $(FLOW_LIB)/,trace.tcl scan_stitch.tcl)
+PLACE_INPUTS     = $(FLOW_LIB)/place_post.tcl
 CTS_INPUTS       = $(addprefix $(FLOW_LIB)/,cts_pre.tcl cts_post.tcl)
 ROUTE_INPUTS     = $(FLOW_LIB)/route_pre.tcl
 
@@ -146,7 +147,7 @@ $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
 $(STAMPS)/gplace.hash: $(STAMPS)/floorplan.hash FORCE
 	$(call input_hash,$< $(GPLACE_INPUTS))
 $(STAMPS)/place.hash: $(STAMPS)/gplace.hash FORCE
-	$(call input_hash,$<)
+	$(call input_hash,$< $(PLACE_INPUTS))
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 	$(call input_hash,$< $(CTS_INPUTS))
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE

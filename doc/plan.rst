@@ -481,9 +481,9 @@ as given in the following table.
    Layer      Width    Pitch     Note
    ========== ======== ========= =======================================
    M1, M2     0.018    0.54      rails along the rows
-   M5         0.12     10.8
-   M6         0.288    10.8
-   M7         0.544    21.6      V6 cut pitch 0.08 um
+   M5         0.12     5.4
+   M6         0.288    5.4
+   M7         0.544    10.8      V6 cut pitch 0.08 um
    M8         1.6      21.6
    M9         1.6      21.6      V8 cut pitch 0.114 um
    M5 (macro) 0.12     5.4       over each SRAM, joins its M4 pins to M6

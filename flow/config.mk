@@ -88,10 +88,12 @@ export TNR_SCAN_MAX_LENGTH  = 500
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
 
-# Hold is repaired to 5 ps beyond the SDC's 8 ps uncertainty, which covers
-# the gap between placement parasitics and extraction. At 20 ps nearly every
-# scan input of the 17,600 core flops fell inside the margin.
-export HOLD_SLACK_MARGIN      = 5
+# Hold is repaired to 12 ps beyond the SDC's 8 ps uncertainty, which covers
+# the gap between global-route parasitics and extraction. At 5 ps the
+# extracted layout missed by up to 13 ps at the scan inputs and 7 ps at the
+# SRAM inputs. At 20 ps nearly every scan input of the 17,600 core flops
+# fell inside the margin.
+export HOLD_SLACK_MARGIN      = 12
 export SETUP_SLACK_MARGIN     = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L

@@ -11,7 +11,7 @@ patience = 4
 stage = "6_final"
 
 [files]
-synth = "build/flow/results/asap7/tnr/base/1_synth.v"
+synth = "build/flow/results/asap7/tnr/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/tnr/base/$stage.odb"
 gds   = "build/flow/results/asap7/tnr/base/6_final.gds"
 

@@ -94,12 +94,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set members [concat [lreplace $members $k $k] [list [lindex $members $k]]]
   }
 
+  # Each scan input reaches its chain through a buffer at the pin
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in_chain$chain"]
-    $scan_in connect $previous
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in_chain$chain"]
+    $scan_in connect $port_net
   }
+  set in_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer$chain"]
+  set previous [odb::dbNet_create $block "scan_in_buffered$chain"]
+  [$in_buffer findITerm A] connect $port_net
+  [$in_buffer findITerm Y] connect $previous
+  $in_buffer setLocation {*}[[$scan_in getBBox] ll]
+  $in_buffer setPlacementStatus PLACED
   foreach inst $members {
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} {
