@@ -58,6 +58,34 @@ stage  = "layout"
 reason = "scan flops are swapped in after floorplan and the chains are stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]",
+          "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]",
+          "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]",
+          "axi_awaddr[4]", "axi_awaddr[5]", "axi_awaddr[6]", "axi_awaddr[7]",
+          "axi_arburst", "axi_awburst", "axi_arsize", "axi_awsize", "axi_wstrb"]
+reason = "every burst is INCR of 128-bit beats on a 256-byte boundary, with all strobes set (Interface, section 2.3)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arlen", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "read bursts are always 16 beats and write bursts at most 16 (Interface, section 2.3)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_pslverr", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "no access gives PSLVERR, and no register has bits 31 and 30 (Interface, section 3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the registers are word aligned, and no register has bits 31 and 30 (Interface, section 3)"
+
+# ----------------------------------------------------------------------------
 # Clock domain crossings
 # ----------------------------------------------------------------------------
 
