@@ -14,7 +14,9 @@ figures there mean little. Area is the synthesized standard-cell area
 without macros; for run 1 it is the figure of flow/lib/size.tcl, which counts
 every flop at the size of its scan flop. Run 1
 was made on the working tree before commit 1a529e0, which holds its fix
-(commit column "pre").
+(commit column "pre"). From run 12 on, the timing figures are the sign-off
+run's, extracted, with hold the worst of SS, TT and FF, and DRC counts the
+router's markers (the kit's deck found none).
 
 .. table:: Runs
 
@@ -34,4 +36,6 @@ was made on the working tree before commit 1a529e0, which holds its fix
    9     2cce2cd   placement      -60.4      -60.4      n/a       n/a      n/a   10,175     ci4.rst
    10    84237f4   placement      +13.2      0.0        -2.8      n/a      n/a   10,164     ci5.rst
    11    01040ec   GRT on run 6   -20.8      -37.6      +5.0      0        n/a   10,090     ci2_route2.rst
+   12    7d2dcbb   GDS, whole     +1.7       0.0        -13.4     0        2     10,177     full1.rst
+                   sign-off
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================
