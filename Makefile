@@ -129,6 +129,7 @@ GPLACE_INPUTS    = $(addprefix $(FLOW_LIB)/,trace.tcl scan_stitch.tcl)
 PLACE_INPUTS     = $(FLOW_LIB)/place_post.tcl
 CTS_INPUTS       = $(addprefix $(FLOW_LIB)/,cts_pre.tcl cts_post.tcl)
 ROUTE_INPUTS     = $(FLOW_LIB)/route_pre.tcl
+ECO_INPUTS       = $(FLOW_LIB)/eco.tcl
 
 define input_hash
 	@mkdir -p $(STAMPS)
@@ -136,7 +137,7 @@ define input_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan gplace place cts grt route final flow-ci flow-report check-floorplan check-floorplan-selftest FORCE
+.PHONY: synth floorplan gplace place cts grt route eco final flow-ci flow-report check-floorplan check-floorplan-selftest FORCE
 FORCE:
 
 $(STAMPS)/synth.hash: FORCE
@@ -152,7 +153,9 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 	$(call input_hash,$< $(CTS_INPUTS))
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call input_hash,$< $(ROUTE_INPUTS))
-$(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
+$(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
+	$(call input_hash,$< $(ECO_INPUTS))
+$(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
 	$(call input_hash,$<)
 
 # Each stage keeps its database in $(RESULTS) and its time in $(STAMPS)
@@ -203,7 +206,14 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+# The ECO reads the routed and filled database and writes 5_route.odb,
+# which the final stage reads
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
+	/usr/bin/time -f "eco %e s" -o $(STAMPS)/eco.time \
+	  $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_LIB)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
 	/usr/bin/time -f "final %e s" -o $(STAMPS)/final.time $(ORFS) do-finish do-gds
 	QT_QPA_PLATFORM=offscreen klayout -zz -r $(FLOW_LIB)/picture.py \
 	  -rd def_file=$(RESULTS)/6_final.def -rd out_file=$(FLOW_WORK)/tnr_final.png
@@ -229,6 +239,7 @@ place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
 grt:       $(STAMPS)/grt.done
 route:     $(STAMPS)/route.done
+eco:       $(STAMPS)/eco.done
 final:     $(STAMPS)/final.done
 
 # CI: synthesis through placement, the placed-database checks and the
