@@ -533,3 +533,13 @@ chains rests on the shift mode's timing.
 In function mode ``scan_en`` is free, with the budget of the scan ports, so
 that the flow repairs hold on the shift paths. Its changes between shift and
 capture are timed in neither mode, since no at-speed capture is specified.
+
+8.1 RTL freeze
+--------------
+
+The RTL is frozen at commit 84462b8, the last change that the first whole
+sign-off run called for (the unknown first tile that the four-state
+simulation found). From then on an RTL change needs a reason from a report,
+a review finding or a failing test, which is written in its commit message
+and in the run records. Coverage (lines 99.1%, branches 98.1% at the freeze)
+runs in CI with the bench and the mutants check.

@@ -102,11 +102,15 @@ dict for {name buffer} $upsize {
 puts [format "eco: mean clk arrival %.1f ps, %d tree buffers upsized: %s" $mean [dict size $upsize] [dict keys $upsize]]
 
 # ----------------------------------------------------------------------------
-# Hold
+# Slew, setup and hold
 # ----------------------------------------------------------------------------
 
-# The parasitics are extracted, so a margin of 5 ps is kept instead of the
-# flow's 12
+# Extracted, the routed block missed the 200 ps slew limit on 59 pins and
+# setup by 17 ps on 16 endpoints, which the flow's global-route parasitics
+# had shown as met. The parasitics are extracted, so margins of 5 ps are
+# kept instead of the flow's 12.
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
 # Only new and resized cells move, so that few nets are rerouted
