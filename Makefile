@@ -129,7 +129,7 @@ GPLACE_INPUTS    = $(addprefix $(FLOW_LIB)/,trace.tcl scan_stitch.tcl)
 PLACE_INPUTS     = $(FLOW_LIB)/place_post.tcl
 CTS_INPUTS       = $(addprefix $(FLOW_LIB)/,cts_pre.tcl cts_post.tcl)
 ROUTE_INPUTS     = $(FLOW_LIB)/route_pre.tcl
-ECO_INPUTS       = $(FLOW_LIB)/eco.tcl
+ECO_INPUTS       = $(addprefix $(FLOW_LIB)/,eco.tcl eco_route.tcl)
 
 define input_hash
 	@mkdir -p $(STAMPS)
@@ -211,6 +211,8 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	/usr/bin/time -f "eco %e s" -o $(STAMPS)/eco.time \
 	  $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_LIB)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	/usr/bin/time -f "eco route %e s" -a -o $(STAMPS)/eco.time \
+	  $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_LIB)/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_eco_route
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done

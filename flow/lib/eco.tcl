@@ -157,13 +157,8 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-tnr::extract 5_4_eco_after
-tnr::report after
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# The detailed route runs in a session of its own (eco_route.tcl): with the
+# extracted parasitics of both corners still loaded, this session reached
+# 37 GB during the route.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
