@@ -38,4 +38,6 @@ router's markers (the kit's deck found none).
    11    01040ec   GRT on run 6   -20.8      -37.6      +5.0      0        n/a   10,090     ci2_route2.rst
    12    7d2dcbb   GDS, whole     +1.7       0.0        -13.4     0        2     10,177     full1.rst
                    sign-off
+   13    c1cf6be   GDS, whole     -17.3      -159.2     -4.6      0        0     10,177     full2.rst
+                   sign-off
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================

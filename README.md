@@ -7,7 +7,7 @@ reference, collapsed into the output tile, and stored again as compressed
 bands over a 128-bit AXI4 master. It is a flat ASAP7 block with 16 SRAMs,
 built for 1.0 GHz at the SS corner (0.63 V, 100 C).
 
-![Placed layout, run 10](runs/ci5_placed.png)
+![Layout after global route, run 13](runs/full2_grt.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review findings with their
@@ -18,33 +18,46 @@ models in [doc/models.rst](doc/models.rst) and the integration notes in
 
 ## Status
 
-The design is not signed off. The RTL passes its testbench and the mutants
-check, and the block meets 1.0 GHz at SS after placement. The clock tree and
-global route have run on an earlier commit only, and no detailed route, GDS
-or whole sign-off run exists, so no check after placement has a verdict.
-The RTL is not frozen. Open items are listed in signoff/pending and in the
-run records.
+The design is not signed off. Run 13, `make signoff` on a clean clone of
+commit c1cf6be, built the layout to GDS with no router marker, and its
+project checks (final-layout targets, scan shift through all 32 chains,
+four-state simulation) passed. The whole sign-off run of that layout passed
+every check but three: setup misses by 17.3 ps at SS on 16 endpoints and
+hold by 4.6 ps, 59 pins exceed the 200 ps slew limit, and the rtl check
+leaves 457 register next states unproved (synthesis to layout is proved by
+equiv, and the bench passes on both netlists). The record check has no row
+yet. Each miss is listed in signoff/pending; the run's verdict was
+SIGNOFF FAIL, since these rows were written after it. The ECO stage that repairs the
+timing and slew misses on the routed database was still running as run 14
+when this was written.
 
-The targets and the measured results are given below. Bench figures come from
-`signoff run signoff/tnr.toml --only design,bench` on the commit named;
-placement figures from the run named in runs/.
+The RTL is frozen at commit 84462b8 (specification, section 8.1).
+
+The targets and the measured results are given below, from the sign-off
+run of run 13 unless another run is named.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Tile period (bench_tile_cycles) | 1088 cycles | 1027 | 84237f4, run 10 | met |
-| Tile latency (bench_latency_cycles) | 1200 cycles | 1190 | 84237f4, run 10 | met |
-| Bench runs | 12 of 12 pass | 12 of 12 | 84237f4, run 10 | met |
-| Mutants | 26 of 30, 14 of 20 control | met, 2 survivors listed | 84237f4, run 10 | met |
-| Setup at SS after placement | within 50 ps of 1.0 ns | +13.2 ps | 84237f4, run 10 | met at placement |
-| Setup and hold at SS after the clock tree | 0 ps | -24.6 ps, hold +9.5 ps | 01040ec, run 6 | open |
-| Global route overflow | 0 | 0 | 01040ec, run 11 | met on an older commit |
-| Setup and hold at SS and FF, routed and extracted | 0 ps | not reached | | open |
-| Utilization at start | 52% | 52.2% | 84237f4, run 10 | met |
-| Cells against the plan | about 50,000 | 81,805 synthesized | 84237f4, run 10 | missed, listed |
-| Scan chains | 32 of at most 500 flops | 31 of 440 to 441, 1 of 367 | 84237f4, run 10 | met at placement |
-| SLVT share | 35% of cells | 5.9% at placement | 84237f4, run 10 | met at placement |
-| Static IR drop | 3% per rail | not reached | | open |
-| DRC, LVS, antennas | clean | not reached | | open |
+| Tile period (bench_tile_cycles) | 1088 cycles | 1027 | c1cf6be, run 13 | met |
+| Tile latency (bench_latency_cycles) | 1200 cycles | 1190 | c1cf6be, run 13 | met |
+| Bench runs, RTL and both netlists | 12 of 12 pass | 12 of 12, gatesim 24 of 24 | c1cf6be, run 13 | met |
+| Coverage | 90% lines and branches | 99.1% lines, 98.1% branches | c1cf6be, run 13 | met |
+| Mutants | 26 of 30, 14 of 20 control | 100%, 90% control | c1cf6be, run 13 | met |
+| Setup at SS, FF, TT, extracted | 0 ps | -17.3 ps at SS (16 endpoints), TT and FF met | c1cf6be, run 13 | open, listed |
+| Hold at SS, TT, FF, extracted | 0 ps | -4.6 ps at SS, -0.6 ps at FF | c1cf6be, run 13 | open, listed |
+| Slew | 200 ps | 59 pins over at SS, worst 234 ps | c1cf6be, run 13 | open, listed |
+| Port-register skew | 50 ps | 30.0 ps at SS | c1cf6be, run 13 | met |
+| Static IR drop, 7 x 7 M9 feed points | 3% per rail | 2.53% at 129.6 mW (97.2 mW in the macros) | c1cf6be, run 13 | met |
+| Router markers, DRC deck, LVS | clean | 0 markers; deck clean on the 180 of 900 windows it ran; LVS passed (pins and wires traced, ASAP7 has no device deck) | c1cf6be, run 13 | met |
+| Equivalence, synthesis to layout | proved | 6 of 6 items | c1cf6be, run 13 | met |
+| RTL to layout (rtl check) | proved | 457 of 13,989 next states not proved | c1cf6be, run 13 | open, listed |
+| Global route overflow | 0 | 0 | c1cf6be, run 13 | met |
+| Utilization at start | 52% | 52.3% | c1cf6be, run 13 | met |
+| Outline | square | 299.16 um die, 294.84 um core | c1cf6be, run 13 | met |
+| Cells against the plan | about 50,000 | 82,033 synthesized | c1cf6be, run 13 | missed, listed |
+| Scan chains | 32 of at most 500 flops | 31 of 440 to 441, 1 of 367, all shift | c1cf6be, run 13 | met |
+| SLVT share | 35% of cells | 5.8% of 91,823 cells (fill and taps aside) | c1cf6be, run 13; check at b65fdbb | met |
+| Signal layers | M1 to M7 | none above M7 | c1cf6be, run 13 | met |
 
 ## Test
 
@@ -57,11 +70,14 @@ project's placed-design and floorplan checks (`make flow-ci`),
 of the placed database with its self-test. `make model` runs the Rumur
 ordering models outside CI.
 
-`make signoff` builds the layout to GDS (about two hours on 8 threads) and
+`make signoff` builds the layout to GDS (about 85 minutes on 8 threads, with
+an ECO stage on the routed database ahead of the final stage) and
 runs the project's own checks on it (`make check-final`, `make scan-shift-sim`,
 `make four-state-sim`) and then the whole `signoff run signoff/tnr.toml`.
 Each flow stage keeps its database under build/flow and reruns only when
-the content of its inputs changes.
+the content of its inputs changes. `make handoff` writes the integration
+views (doc/integration.rst, section 4); it has run on a clock-tree database
+only, not yet on a routed one.
 
 ## Tools
 
