@@ -155,7 +155,7 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call input_hash,$< $(ROUTE_INPUTS))
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
 	$(call input_hash,$< $(ECO_INPUTS))
-$(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
+$(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
 	$(call input_hash,$<)
 
 # Each stage keeps its database in $(RESULTS) and its time in $(STAMPS)
@@ -206,8 +206,9 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# The ECO reads the routed and filled database and writes 5_route.odb,
-# which the final stage reads
+# The ECO reads the routed and filled database and writes 5_4_eco.odb. It
+# is not part of make signoff: its detailed route does not work yet
+# (runs/full2.rst, section 3).
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	/usr/bin/time -f "eco %e s" -o $(STAMPS)/eco.time \
 	  $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_LIB)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
@@ -215,7 +216,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	  $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_LIB)/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_eco_route
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 	/usr/bin/time -f "final %e s" -o $(STAMPS)/final.time $(ORFS) do-finish do-gds
 	QT_QPA_PLATFORM=offscreen klayout -zz -r $(FLOW_LIB)/picture.py \
 	  -rd def_file=$(RESULTS)/6_final.def -rd out_file=$(FLOW_WORK)/tnr_final.png

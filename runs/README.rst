@@ -40,4 +40,6 @@ router's markers (the kit's deck found none).
                    sign-off
    13    c1cf6be   GDS, whole     -17.3      -159.2     -4.6      0        0     10,177     full2.rst
                    sign-off
+   14    d1eb469   ECO on run 13, n/a        n/a        n/a       n/a      1.4 M  10,177     full2.rst
+                   route stopped
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================

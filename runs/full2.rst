@@ -107,7 +107,18 @@ incremental global route and detailed route of the touched nets. On run
 
 The first attempt was ended by the kernel's OOM killer in its detailed
 route, with 37 GB held by the session, since the extracted parasitics of
-both corners were still loaded. The route now runs in a session of its own
-(commit d1eb469). The second attempt, `make signoff` in a clone of d1eb469
-with run 13's stage databases, was still running when these records were
-written, so run 14 has no verdict here.
+both corners were still loaded. The route was then moved to a session of
+its own (commit d1eb469), which loads the database written after the
+incremental global route. That second attempt reported 1,429,845 markers
+at 60% of its first iteration, so the new session does not take up the
+existing routing as the incremental route expects, and run 14 was stopped
+there. The ECO stage was taken out of `make signoff` and writes its own
+5_4_eco.odb, so the release flow is run 13's. Keeping the edits and the
+detailed route in one session, with the parasitics removed before the
+route, is the next step.
+
+The ECO's own extraction of run 13's database read setup -17.3 ps and hold
+-8.3 ps before the edits. Its repair_design found 9 slew misses where the
+sign-off found 59, and its setup repair then reported no setup violation,
+which disagrees with the -17.3 ps that the same session had read. That was
+not explained before the run was stopped.

@@ -27,9 +27,10 @@ hold by 4.6 ps, 59 pins exceed the 200 ps slew limit, and the rtl check
 leaves 457 register next states unproved (synthesis to layout is proved by
 equiv, and the bench passes on both netlists). The record check has no row
 yet. Each miss is listed in signoff/pending; the run's verdict was
-SIGNOFF FAIL, since these rows were written after it. The ECO stage that repairs the
-timing and slew misses on the routed database was still running as run 14
-when this was written.
+SIGNOFF FAIL, since these rows were written after it. The ECO stage meant to repair the
+timing and slew misses on the routed database (`make eco`, outside
+`make signoff`) makes its edits, but its detailed route does not work yet:
+run 14 was stopped with 1.4 million router markers in the first iteration.
 
 The RTL is frozen at commit 84462b8 (specification, section 8.1).
 
@@ -70,8 +71,7 @@ project's placed-design and floorplan checks (`make flow-ci`),
 of the placed database with its self-test. `make model` runs the Rumur
 ordering models outside CI.
 
-`make signoff` builds the layout to GDS (about 85 minutes on 8 threads, with
-an ECO stage on the routed database ahead of the final stage) and
+`make signoff` builds the layout to GDS (about 85 minutes on 8 threads) and
 runs the project's own checks on it (`make check-final`, `make scan-shift-sim`,
 `make four-state-sim`) and then the whole `signoff run signoff/tnr.toml`.
 Each flow stage keeps its database under build/flow and reruns only when
