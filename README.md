@@ -21,16 +21,19 @@ models in [doc/models.rst](doc/models.rst) and the integration notes in
 The design is not signed off. Run 13, `make signoff` on a clean clone of
 commit c1cf6be, built the layout to GDS with no router marker, and its
 project checks (final-layout targets, scan shift through all 32 chains,
-four-state simulation) passed. The whole sign-off run of that layout passed
-every check but three: setup misses by 17.3 ps at SS on 16 endpoints and
-hold by 4.6 ps, 59 pins exceed the 200 ps slew limit, and the rtl check
-leaves 457 register next states unproved (synthesis to layout is proved by
-equiv, and the bench passes on both netlists). The record check has no row
-yet. Each miss is listed in signoff/pending; the run's verdict was
-SIGNOFF FAIL, since these rows were written after it. The ECO stage meant to repair the
-timing and slew misses on the routed database (`make eco`, outside
-`make signoff`) makes its edits, but its detailed route does not work yet:
-run 14 was stopped with 1.4 million router markers in the first iteration.
+four-state simulation) passed. Its sign-off step was cut short by an
+operating error and was rerun by hand on the same layout (runs/full2.rst).
+That whole sign-off run passed 25 checks and failed four: setup misses by
+17.3 ps at SS on 16 endpoints and hold by 4.6 ps, 59 pins exceed the 200 ps
+slew limit, the rtl check leaves 457 register next states unproved
+(synthesis to layout is proved by equiv, and the bench passes on both
+netlists), and the record check has no row yet. Each miss is listed in
+signoff/pending, written after the run, whose verdict was SIGNOFF FAIL.
+
+The ECO stage meant to repair the timing and slew misses on the routed
+database (`make eco`, outside `make signoff`) makes its edits, but its
+detailed route does not work yet: run 14 was stopped with 1.4 million
+router markers in the first iteration.
 
 The RTL is frozen at commit 84462b8 (specification, section 8.1).
 
