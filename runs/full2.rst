@@ -112,10 +112,13 @@ its own (commit d1eb469), which loads the database written after the
 incremental global route. That second attempt reported 1,429,845 markers
 at 60% of its first iteration, so the new session does not take up the
 existing routing as the incremental route expects, and run 14 was stopped
-there. The ECO stage was taken out of `make signoff` and writes its own
-5_4_eco.odb, so the release flow is run 13's. Keeping the edits and the
-detailed route in one session, with the parasitics removed before the
-route, is the next step.
+there. A trial with the edits and the route in one session again, with no
+other job beside it, reported 895,648 markers at 30% of the first
+iteration and was stopped too, so the separate session is not the cause:
+the detailed route after the incremental global route does not keep the
+existing wires. The ECO stage was taken out of `make signoff` and writes its own
+5_4_eco.odb, so the release flow is run 13's. Finding why the detailed
+route takes up the whole design is the next step.
 
 The ECO's own extraction of run 13's database read setup -17.3 ps and hold
 -8.3 ps before the edits. Its repair_design found 9 slew misses where the
