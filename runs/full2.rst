@@ -112,8 +112,8 @@ its own (commit d1eb469), which loads the database written after the
 incremental global route. That second attempt reported 1,429,845 markers
 at 60% of its first iteration, so the new session does not take up the
 existing routing as the incremental route expects, and run 14 was stopped
-there. A trial with the edits and the route in one session again, with no
-other job beside it, reported 895,648 markers at 30% of the first
+there. A trial with the edits and the route in one session again, with a
+CI check beside it, reported 895,648 markers at 30% of the first
 iteration and was stopped too, so the separate session is not the cause:
 the detailed route after the incremental global route does not keep the
 existing wires. The ECO stage was taken out of `make signoff` and writes its own
