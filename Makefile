@@ -113,11 +113,12 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
-  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" TNR_SIZE_FILE=$(FLOW_WORK)/tnr_size.mk \
+  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   $(if $(TNR_SCRATCH_RTL),TNR_SCRATCH_RTL="$(TNR_SCRATCH_RTL)")
 
 FLOW_UTILIZATION ?= $(shell sed -n 's/^export TNR_UTILIZATION *= *//p' flow/config.mk)
-FLOW_MARGIN      := $(shell sed -n 's/^export TNR_CORE_MARGIN *= *//p' flow/config.mk)
+FLOW_DIE         := $(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk)
+FLOW_CORE        := $(shell sed -n 's/^export CORE_AREA *= *//p' flow/config.mk)
 FLOW_SLOW_LIBS = $(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
 FLOW_RTL = $(if $(TNR_SCRATCH_RTL),$(TNR_SCRATCH_RTL),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 FLOW_LIB = flow/lib
@@ -166,8 +167,8 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.hash
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
 	$(ORFS) clean_floorplan
-	RESULTS_DIR=$(RESULTS) TNR_UTILIZATION=$(FLOW_UTILIZATION) TNR_CORE_MARGIN=$(FLOW_MARGIN) \
-	  TNR_SIZE_FILE=$(FLOW_WORK)/tnr_size.mk \
+	RESULTS_DIR=$(RESULTS) TNR_UTILIZATION=$(FLOW_UTILIZATION) TNR_SIZE_REPORT=$(FLOW_WORK)/tnr_size.txt \
+	  DIE_AREA="$(FLOW_DIE)" CORE_AREA="$(FLOW_CORE)" \
 	  $(OPENROAD) $(FLOW_LIB)/size.tcl
 	/usr/bin/time -f "floorplan %e s" -o $(STAMPS)/floorplan.time \
 	  $(ORFS) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc

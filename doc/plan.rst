@@ -425,10 +425,13 @@ to fit it (runs/trial1.rst).
 6 Floorplan
 ===========
 
-The die is square and is sized by flow/lib/size.tcl from the synthesized
+The die is square. Its size was set at RTL freeze from the synthesized
 area, counting every flop at the size of its scan flop, so that cells and
-macros fill 52% of the core at the start. The macros take 33,436 um2. Run 1
-gave a core of 299.16 um, 2.16 um inside a die of 303.48 um.
+macros filled 52% of the core at the start, and it is now fixed in the flow
+settings: a die of 299.16 um a side and a core of 294.84 um, 2.16 um inside
+it. A later synthesis does not move the outline. flow/lib/size.tcl reports
+the utilization that each synthesis gives on it (51.8% in run 15). The
+macros take 33,436 um2.
 
 The macro placement is given in the following table. The script finds each
 macro by its master name, and tells the fine tile buffers from the outgoing
@@ -437,33 +440,33 @@ across a channel of about 12 um, which carries a soft blockage. The
 stacked tile buffers keep a gap of 0.48 um, since the lowest pin of the
 upper macro would otherwise touch the M4 obstruction of the lower one.
 
-.. table:: Macro placement (run 1)
+.. table:: Macro placement on the fixed outline
 
    ================ ===================== ===================== ===========
    Macro            Lower left (um)       Upper right (um)      Orientation
    ================ ===================== ===================== ===========
-   base_ram 0       2.160, 134.688        22.490, 301.288       MY
-   base_ram 1       34.506, 134.688       54.836, 301.288       R0
-   base_ram 2       54.864, 134.688       75.194, 301.288       MY
-   base_ram 3       87.210, 134.688       107.540, 301.288      R0
-   base_ram 4       195.912, 134.688      216.242, 301.288      MY
-   base_ram 5       228.258, 134.688      248.588, 301.288      R0
-   base_ram 6       248.616, 134.688      268.946, 301.288      MY
-   base_ram 7       280.962, 134.688      301.292, 301.288      R0
-   prefetch_ram 0   58.266, 2.160         74.986, 86.160        MY
-   prefetch_ram 1   86.994, 2.160         103.714, 86.160       R0
-   outgoing_ram 0   199.746, 2.160        216.466, 44.160       MY
-   outgoing_ram 1   228.474, 2.160        245.194, 44.160       R0
-   coarse_ram 0     121.014, 69.120       137.734, 90.720       MY
-   coarse_ram 1     121.014, 90.720       137.734, 112.320      MY
-   fine_ram 0       165.726, 48.720       182.446, 90.720       R0
-   fine_ram 1       165.726, 90.720       182.446, 132.720      R0
+   base_ram 0       2.160, 130.368        22.490, 296.968       MY
+   base_ram 1       34.506, 130.368       54.836, 296.968       R0
+   base_ram 2       54.864, 130.368       75.194, 296.968       MY
+   base_ram 3       87.210, 130.368       107.540, 296.968      R0
+   base_ram 4       191.592, 130.368      211.922, 296.968      MY
+   base_ram 5       223.938, 130.368      244.268, 296.968      R0
+   base_ram 6       244.296, 130.368      264.626, 296.968      MY
+   base_ram 7       276.642, 130.368      296.972, 296.968      R0
+   prefetch_ram 0   56.106, 2.160         72.826, 86.160        MY
+   prefetch_ram 1   84.834, 2.160         101.554, 86.160       R0
+   outgoing_ram 0   197.586, 2.160        214.306, 44.160       MY
+   outgoing_ram 1   226.314, 2.160        243.034, 44.160       R0
+   coarse_ram 0     118.854, 64.800       135.574, 86.400       MY
+   coarse_ram 1     118.854, 86.880       135.574, 108.480      MY
+   fine_ram 0       163.566, 44.400       180.286, 86.400       R0
+   fine_ram 1       163.566, 86.880       180.286, 128.880      R0
    ================ ===================== ===================== ===========
 
 The base store fills the north corners. Clock, APB and scan pins sit in the
 north centre gap, the pixel input on the west edge, the pixel output on the
 east edge and the AXI pins on the south edge between the prefetch and the
-outgoing pairs. A soft blockage from (184.47, 48.72) to (204.47, 132.72),
+outgoing pairs. A soft blockage from (182.31, 44.40) to (202.31, 128.88),
 east of the fine tile buffers, is kept free for the coring change. Rows stop
 2.0 um (x) and 1.08 um (y) short of each macro, and row pieces under 6 um
 are removed. The 8 um rows left in each pin channel hold the SRAM clock

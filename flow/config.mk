@@ -56,11 +56,12 @@ export SYNTH_HIERARCHICAL     = 0
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Die and core come from flow/lib/size.tcl, run on the synthesized netlist
--include $(WORK_HOME)/tnr_size.mk
-
+# The outline is fixed at RTL freeze: the square die that 52% starting
+# utilization gave then. A later synthesis must not move it, so
+# flow/lib/size.tcl only reports the utilization on it.
+export DIE_AREA          = 0 0 299.16 299.16
+export CORE_AREA         = 2.16 2.16 297.00 297.00
 export TNR_UTILIZATION   = 52
-export TNR_CORE_MARGIN   = 2.16
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 1.08
 export TNR_ROW_MIN_WIDTH = 6.0

@@ -80,3 +80,13 @@ max    = 1088
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 1200
+
+# ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------------
+
+# The square die that 52% starting utilization gave at RTL freeze
+# (299.16 um a side). The ECO keeps it.
+[[goal]]
+figure = "die_area_um2"
+max    = 89500
