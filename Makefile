@@ -18,7 +18,7 @@ all: ci
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
 	  $$($(PYTHON) -c 'import json; d=json.load(open("design.json")); print(" ".join(d["files"]))') \
-	  tb/macros/*.v --top-module tnr
+	  tb/macros/*.v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/dff.v --top-module tnr
 
 model-test:
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py' -v
@@ -407,3 +407,4 @@ signoff: final
 # CI simulates the chains of the placed database, since it stops there
 ci: model-test four-state-sim four-state-sim-selftest signoff-function check-floorplan-selftest flow-ci signoff-early
 	$(MAKE) --no-print-directory scan-shift-sim scan-shift-sim-selftest SCAN_DB=$(FLOW_WORK)/tnr_placed.odb
+

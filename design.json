@@ -95,7 +95,7 @@
       "+case=axi_error",
       "+case=bounds",
       "+case=framing",
-      "+case=core_reset",
+      "+case=stale_slot",
       "+case=apb_reset",
       "+case=raw_zero",
       "+case=registers",

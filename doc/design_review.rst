@@ -10,8 +10,10 @@ The plan was read against the requirements by readers who had no part in it.
 Each finding below gives a failing case worked through the plan, and the plan
 was changed before design work began. Findings 10 to 14 came from a second
 reading of the plan, and findings 15 and 16 from the ordering models
-(Hanksite-TNR Reference Store Models). The bench runs named in the last column are runs of the
-top-level testbench (tb/tnr_tb.sv) with the case of that name.
+(Hanksite-TNR Reference Store Models). Finding 16 was fixed after the RTL
+freeze. The framing case already reached it before the fix, and its
+expected output then took the older slot as the reference. The bench runs named in the last column are runs of the top-level
+testbench (tb/tnr_tb.sv) with the case of that name.
 
 1 Findings
 ==========
@@ -61,9 +63,9 @@ is minor.
             With three tiles a frame the read of tile 0    write response of any tile in flight that      reference messages
             is issued before its write has left, and AXI   writes the same address.                       (PREFETCH_HOLD,
             orders no read against a write.                                                               HOLD_UNTIL_B variants)
-   16   M   A slot that frame f did not store (dropped     None yet. The header holds no frame number,    open, listed in
-            or out of range) is decoded in frame f+1       so the decoder cannot tell an older slot from  section 3
-            from an older write, whose header still        the expected one.
+   16   M   A slot that frame f did not store (dropped     The header holds the frame number modulo 4,    bench cases stale_slot
+            or out of range) is decoded in frame f+1       and the decoder accepts a slot only from the   and framing
+            from an older write, whose header still        previous frame (limit in section 3).
             looks valid.
    ==== === ============================================== ============================================== ==========================
 
@@ -79,9 +81,7 @@ read-modify-write order were recomputed and held.
 3 Open weaknesses
 =================
 
-Finding 16 is not fixed. After a frame with a dropped or out-of-range tile,
-the same tile of the next frame blends with a reference two frames old, or,
-after a core reset within the last two frames, with a slot that may have been
-partly written before the reset. A frame number in bits 15 to 14 of the slot
-header, checked by the decoder, would close it. No bench case reaches it,
-because the case generator avoids the situation.
+The frame number that closes finding 16 has two bits. A slot last written a
+multiple of four frames before the frame that should have written it, or
+before a core reset with a matching number, is still accepted as the
+reference.

@@ -76,8 +76,9 @@ alone and together, is given in the following table.
                         the reference is taken as invalid until one
                         complete frame has been stored (section 5.6). The
                         first sample accepted after the reset is sample 0
-                        of a tile, and the sequencer predicts the first Y
-                        tile of a frame.
+                        of a tile, the sequencer predicts the first Y
+                        tile of a frame, and frame numbers start again
+                        from 0 (section 5.1).
    presetn alone        apb_pready is low from the fourth pclk edge after
                         presetn falls until the reset ends. Every
                         register returns to its reset value. The register
@@ -288,6 +289,14 @@ NY + n for Cb and NY + NC + n for Cr. The sequencer predicts each next tile
 from this order. The tile after the frame's last one is tile 0 of plane 0 of
 the next frame, with the next committed set.
 
+Frames are numbered modulo 4 by a 2-bit count of the frame sets that the core
+has taken (section 5.8), which rst_n clears. The first set taken after rst_n
+belongs to frame 0, the next to frame 1, and so on. Every tile carries the
+number of its frame, including a tile processed with no reference and every
+tile of a frame whose set has REF_VALID = 0. The number is written into the
+slot header and checked when the slot is read in the next frame (section
+6.1).
+
 5.2 Tile processing
 -------------------
 
@@ -389,8 +398,8 @@ testbench follow them.
   skips the header check. A write error only sets AXI_ERROR.
 * FORMAT_ERROR is set only for a tile that would use its reference: REF_VALID
   is 1, section 5.6 allows it, the tags match and the read had no error.
-* The header check covers the magic, the tile number and the band lengths.
-  Bits 15 to 14 and the raw flags against the lengths are not checked. A
+* The header check covers the magic, the tile number, the frame number and
+  the band lengths. The raw flags are not checked against the lengths. A
   band is read at the offset that the lengths give; a width above 12 reads
   that many bits and keeps the low 12, and bits past the slot read as 0.
 * After an out-of-range tile the prediction does not move, so the same slot
@@ -421,8 +430,20 @@ and bit 0 of a field is the first bit in the stream.
 6.1 Header
 ----------
 
-Word 0 is the header. A header is valid when its magic is 0xA5, its tile
-number equals t, and every band length lies within the bounds of the table.
+Word 0 is the header. The tile that writes the slot stores its own frame
+number in it. A header is valid when its magic is 0xA5, its tile number
+equals t, its frame number equals (f - 1) mod 4 for a tile of frame f (the
+frame that should have written the slot), and every band length lies within
+the bounds of the table. A slot whose frame number differs is an invalid
+header like any other (section 5.2).
+
+The frame number has two bits, so it cannot reject every old slot. A slot
+last written 4, 8 or any multiple of 4 frames before the frame that should
+have written it is still accepted, for example when a tile is dropped in two
+alternate frames that write the same buffer of a ping-pong pair. So is a slot
+written before a core reset whose frame number happens to match.
+
+The header fields are given in the following table.
 
 .. table:: Slot header
 
@@ -430,7 +451,7 @@ number equals t, and every band length lies within the bounds of the table.
    Bits    Field
    ======= ====================================================================
    13:0    linear tile number t
-   15:14   0
+   15:14   frame number of the tile that wrote the slot
    19:16   E0, the error bound that quantized band 0
    23:20   E1
    27:24   E2

@@ -193,10 +193,10 @@ is phrased for the specification.
    has finished its fine blend with every tile of the frame, from tile 0,
    matched and not dropped. The writes of that frame may still be draining,
    which the slot hold covers.
-8. A slot that frame f did not write (mismatch, drop) is decoded in frame f+1
-   from its last whole write, which is an older frame's. The header cannot
-   tell, because it holds the tile number and no frame number. The models
-   take this as allowed.
+8. A slot that frame f did not write (mismatch, drop) holds an older frame's
+   write when frame f+1 reads it. The header's 2-bit frame number rejects
+   such a slot unless its last write is a multiple of four frames older than
+   the expected one. The models leave the header out.
 9. The base read of tile n is issued after its sample 0, from the received
    tags, and after tile n-1 has left the base write-back (written both words,
    or passed base_wr without a store). R4 is first needed near cycle 1024, so

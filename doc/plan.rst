@@ -176,6 +176,8 @@ in the following table.
    bound           16     E0 to E3 of the tile
    spare           16     SPARE of the tile
    wr_base         29     REF_WR_BASE of the tile's frame
+   frame           2      number of the tile's frame, modulo 4 (interface
+                          section 5.1)
    =============== ====== ======================================================
 
 The drop flag of a tile is known only when a tag changes inside it. The input
@@ -220,8 +222,10 @@ are listed in the following table.
    slot_rd                  store,           AXI read beats into prefetch buffer
                             decompress       slot, index (7), data (128), error;
                                              valid and ready.
-   prefetch_done,           store,           slot filled; header checked and coarse
-   ref_ready                decompress       bands decoded, with ref_ok.
+   prefetch_done,           store,           slot filled, with the tile and frame
+   ref_ready                decompress       numbers that its header must hold;
+                                             header checked and coarse bands
+                                             decoded, with ref_ok.
    drain_rd                 store, compress  read of outgoing buffer beats, request
                                              with ready, fixed latency of 3 cycles.
    packed                   compress, store  slot packed, with its length in beats.
@@ -229,6 +233,38 @@ are listed in the following table.
                             decompress       reference, once for every tile.
    cfg, status              regs, store      configuration bundle and status events.
    ======================== ================ ==========================================
+
+2.3 Prefetch buffer port
+------------------------
+
+Each prefetch buffer has a single port. The fill beats take it first, then
+the decoder's writes of R1 to R3, the rc reads of the coarse blend, the coarse
+unpacker and the fine unpacker. The fill and rc keep a fixed timing, so only
+the two unpackers can be made to wait.
+
+The users of buffer s follow the tile that holds it, in three phases that
+never overlap:
+
+1. Fill. The prefetch for tile n is issued only after tile n-2, the previous
+   tile of the buffer, has been released, and its beats end before
+   prefetch_done.
+2. Decode. The decoder takes the buffer after prefetch_done and raises
+   ref_ready before tile n can be accepted, because the sequencer accepts a
+   tile only once its prefetch has been decoded or when there was none.
+3. Use. From the acceptance to the release only the rc reads and the fine
+   unpacker use the buffer. The fine unpacker starts after the acceptance
+   and, with a reference, after ref_ready. Without one it reads nothing. Its
+   reads end before its last sample, and the release follows the last sample
+   and the last rc response. The next fill comes after the release and an AXI
+   round trip.
+
+The coarse unpacker therefore waits only for decoder writes, and the fine
+unpacker only for rc reads, and both happen in normal operation. A coarse
+read cannot meet a fill or an rc read, and a fine read cannot meet a fill, a
+decoder write or a coarse read. Nor can two of the fill, the decoder's writes
+and the rc reads meet, which would lose one of them, since none of them
+waits. The RTL keeps the priority order as a guard and asserts in simulation
+that these meetings never occur.
 
 3 Schedule
 ==========
@@ -545,4 +581,6 @@ sign-off run called for (the unknown first tile that the four-state
 simulation found). From then on an RTL change needs a reason from a report,
 a review finding or a failing test, which is written in its commit message
 and in the run records. Coverage (lines 99.1%, branches 98.1% at the freeze)
-runs in CI with the bench and the mutants check.
+runs in CI with the bench and the mutants check. The frame number in the slot
+header, which closes finding 16 of the Hanksite-TNR Design Review, was added
+after the freeze.

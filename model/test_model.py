@@ -210,6 +210,16 @@ class SlotFormat(unittest.TestCase):
         self.assertEqual(header >> 56, 0xA5)
         self.assertEqual((header >> 16) & 0xFFFF, 0x1234)
 
+    def test_header_frame_number(self):
+        rng = random.Random(11)
+        result = m.process_tile(random_tile(rng, "smooth"), 0, 0x2121)
+        for number in range(4):
+            words = m.build_slot(9, 0x2121, result.q, result.widths, number)
+            self.assertEqual((words[0] >> 14) & 0x3, number)
+            for expected in range(-1, 9):
+                valid = m.parse_slot(words, 9, expected)[1] is not None
+                self.assertEqual(valid, expected % 4 == number, (number, expected))
+
     def test_stream_bit_order(self):
         writer = m.BitWriter()
         writer.put(0x5, 4)
@@ -326,6 +336,36 @@ class Block(unittest.TestCase):
         frame(block)
         self.assertEqual([r.use_ref for r in block.records[4:]], [True, False, False, True])
         self.assertEqual(block.read(m.STATUS), m.AXI_ERROR | m.FORMAT_ERROR)
+
+    def test_slot_from_an_older_frame_is_rejected(self):
+        block = m.Block()
+        setup(block)
+        for index, (rd, wr) in enumerate(((0x100, 0x200), (0x200, 0x100), (0x100, 0x200))):
+            send(block, 0, 0)
+            setup(block, 1, rd, wr)
+            # frame 2 drops Y1, so slot 1 at 0x100 keeps frame 0's write
+            if index == 2:
+                send(block, 0, 1, FLAT[:200])
+                frame(block, ((1, 0), (2, 0)))
+            else:
+                frame(block, ((0, 1), (1, 0), (2, 0)))
+        block.write(m.STATUS, 0x7)
+        frame(block)
+        numbers = [r.frame_number for r in block.records]
+        self.assertEqual(numbers, [0] * 4 + [1] * 4 + [2] * 3 + [3] * 4)
+        header = block.dram[(0x100 << 11) + 2048]
+        self.assertEqual((header >> 14) & 0x3, 0)
+        self.assertEqual([r.use_ref for r in block.records[11:]], [True, False, True, True])
+        self.assertEqual(block.read(m.STATUS), m.FORMAT_ERROR)
+
+        # rst_n clears the count, so frame 1 after it wants the first frame's slots
+        block.core_reset()
+        frame(block)
+        setup(block, 1, 0x200, 0x100)
+        frame(block)
+        numbers = [r.frame_number for r in block.records[15:]]
+        self.assertEqual(numbers, [0] * 4 + [1] * 4)
+        self.assertEqual([r.use_ref for r in block.records[15:]], [False] * 4 + [True] * 4)
 
     def test_slot_written_in_whole_beats(self):
         block = m.Block()

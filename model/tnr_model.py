@@ -32,6 +32,7 @@ SLOT_WORDS     = SLOT_BYTES // 8
 BEAT_BYTES     = 16
 BURST_BEATS    = 16
 MAGIC          = 0xA5
+FRAME_NUMBERS  = 4
 TILE_CAPACITY  = 12288
 BASE_WORDS     = 16384
 BASE_LANES     = 3
@@ -321,8 +322,9 @@ def pack_band(q, widths):
     return writer.words(), raw
 
 
-def build_header(tile_linear, bound_word, raw_flags, lengths):
+def build_header(tile_linear, bound_word, raw_flags, lengths, frame_number=0):
     return (tile_linear & 0x3FFF
+            | (frame_number % FRAME_NUMBERS) << 14
             | (bound_word & 0xFFFF) << 16
             | raw_flags << 32
             | lengths[0] << 36
@@ -332,11 +334,11 @@ def build_header(tile_linear, bound_word, raw_flags, lengths):
             | MAGIC << 56)
 
 
-def build_slot(tile_linear, bound_word, q, widths):
+def build_slot(tile_linear, bound_word, q, widths, frame_number=0):
     bands = [pack_band(q[k], widths[k]) for k in range(LEVELS)]
     lengths = [len(words) for words, _ in bands]
     raw_flags = sum(1 << k for k, (_, raw) in enumerate(bands) if raw)
-    header = build_header(tile_linear, bound_word, raw_flags, lengths)
+    header = build_header(tile_linear, bound_word, raw_flags, lengths, frame_number)
     words = [header]
     for k in range(LEVELS - 1, -1, -1):
         words.extend(bands[k][0])
@@ -346,13 +348,16 @@ def build_slot(tile_linear, bound_word, q, widths):
 @dataclass
 class Header:
     tile: int
+    frame: int
     bounds: list
     raw_flags: int
     lengths: list
     magic: int
 
-    def valid(self, tile_linear):
+    def valid(self, tile_linear, frame_number):
         if self.magic != MAGIC or self.tile != tile_linear:
+            return False
+        if self.frame != frame_number % FRAME_NUMBERS:
             return False
         return all(low <= length <= high
                    for length, (low, high) in zip(self.lengths, LENGTH_LIMITS))
@@ -360,6 +365,7 @@ class Header:
 
 def parse_header(word):
     return Header(tile=word & 0x3FFF,
+                  frame=(word >> 14) & 0x3,
                   bounds=split_bounds(word >> 16),
                   raw_flags=(word >> 32) & 0xF,
                   lengths=[(word >> 36) & 0xFF, (word >> 44) & 0x3F,
@@ -384,10 +390,11 @@ def unpack_band(words, start_word, n, raw):
     return band
 
 
-def parse_slot(words, tile_linear):
-    """Returns (header, q bands 0..3 or None when the header is not valid)."""
+def parse_slot(words, tile_linear, frame_number=0):
+    """Returns (header, q bands 0..3 or None when the header is not valid).
+    frame_number is the number that the slot's writer must have had."""
     header = parse_header(words[0] if words else 0)
-    if not header.valid(tile_linear):
+    if not header.valid(tile_linear, frame_number):
         return header, None
     q = [None] * LEVELS
     start = 1
@@ -500,6 +507,7 @@ class TileRecord:
     use_ref: bool
     store: bool
     frame: FrameSet
+    frame_number: int
     frame_last: bool
     reference_header: object = None
     reference: list = None
@@ -584,6 +592,8 @@ class Block:
             self.segment += 1
         self.current = None
         self.frame = None
+        self.frame_number = 0
+        self.frames_taken = 0
         self.need_set = True
         self.prediction = None
         self.frame_fresh = False
@@ -602,6 +612,8 @@ class Block:
         if not self.need_set or self.pending is None:
             return
         self.frame = self.pending
+        self.frame_number = self.frames_taken
+        self.frames_taken = (self.frames_taken + 1) % FRAME_NUMBERS
         self.pending = None
         self.commit_pending = 0
         self.need_set = False
@@ -673,7 +685,8 @@ class Block:
                 self.frame_clean = True
             prefetch = self.prefetch
             if frame.ref_valid and self.ref_ok and prefetch is not None and not prefetch.error:
-                header, q = parse_slot(prefetch.words, tile_linear)
+                # the slot must come from the frame just before this one
+                header, q = parse_slot(prefetch.words, tile_linear, self.frame_number - 1)
                 if q is None:
                     self.status |= FORMAT_ERROR
                 else:
@@ -696,7 +709,8 @@ class Block:
                             plane=plane, tile=tile, weight=weight, bound_word=self.live_bounds,
                             spare=self.live_spare, tile_linear=tile_linear, in_range=in_range,
                             matched=matched, use_ref=use_ref, store=in_range, frame=frame,
-                            frame_last=frame_last, reference_header=header, reference=reference)
+                            frame_number=self.frame_number, frame_last=frame_last,
+                            reference_header=header, reference=reference)
         self.current = record
         self.sequence += 1
 
@@ -740,7 +754,8 @@ class Block:
             self.base.write_tile(record.tile_linear, record.result.b[LEVELS])
             self.base_written.add(record.tile_linear)
             record.slot_words = build_slot(record.tile_linear, record.bound_word,
-                                           record.result.q, record.result.widths)
+                                           record.result.q, record.result.widths,
+                                           record.frame_number)
             self.write_slot(record)
 
         if record.frame_last and self.frame_clean:
@@ -862,15 +877,17 @@ def dump_tile(record, out):
     out.write("tile %d sequence %d segment %d plane %d tile %d linear %d\n"
               % (record.index, record.sequence, record.segment, record.plane, record.tile,
                  record.tile_linear))
-    out.write("in_range %d matched %d use_ref %d store %d frame_last %d\n"
-              % (record.in_range, record.matched, record.use_ref, record.store, record.frame_last))
+    out.write("in_range %d matched %d use_ref %d store %d frame %d frame_last %d\n"
+              % (record.in_range, record.matched, record.use_ref, record.store, record.frame_number,
+                 record.frame_last))
     out.write("weight %010x w %s\n" % (record.weight, " ".join("%d" % w for w in result.weights)))
     out.write("bound %04x e %s spare %04x\n"
               % (record.bound_word, " ".join("%d" % e for e in result.bounds), record.spare))
     header = record.reference_header
     if header is not None:
-        out.write("reference header tile %d e %s raw %x lengths %s\n"
-                  % (header.tile, " ".join("%d" % e for e in header.bounds), header.raw_flags,
+        out.write("reference header tile %d frame %d e %s raw %x lengths %s\n"
+                  % (header.tile, header.frame, " ".join("%d" % e for e in header.bounds),
+                     header.raw_flags,
                      " ".join("%d" % n for n in header.lengths)))
     dump_matrix("P", [record.samples[y * TILE_WIDTH:(y + 1) * TILE_WIDTH]
                       for y in range(TILE_WIDTH)], out)

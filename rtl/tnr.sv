@@ -113,6 +113,7 @@ module tnr #(
   logic [15:0]  tile_bound;
   logic [15:0]  tile_spare;
   logic [28:0]  tile_wr_base;
+  logic [1:0]   tile_frame;
   logic         tile_drop;
   logic         tile_drop_slot;
 
@@ -463,6 +464,7 @@ module tnr #(
   logic         pf_done_slot;
   logic         pf_done_ok;
   logic [13:0]  pf_done_linear;
+  logic [1:0]   pf_done_frame;
   logic [1:0]   ref_ready;
   logic [1:0]   ref_ok;
 
@@ -492,6 +494,7 @@ module tnr #(
     .pf_done_slot      (pf_done_slot),
     .pf_done_ok        (pf_done_ok),
     .pf_done_linear    (pf_done_linear),
+    .pf_done_frame     (pf_done_frame),
     .ref_ready         (ref_ready),
     .ref_ok            (ref_ok),
     .ref_release_valid (ref_release_valid),
@@ -535,6 +538,7 @@ module tnr #(
     .tile_bound       (tile_bound),
     .tile_spare       (tile_spare),
     .tile_wr_base     (tile_wr_base),
+    .tile_frame       (tile_frame),
     .tile_drop        (tile_drop),
     .tile_drop_slot   (tile_drop_slot),
     .pack_valid       (pack_valid),
@@ -600,6 +604,7 @@ module tnr #(
     .tile_bound       (tile_bound),
     .tile_spare       (tile_spare),
     .tile_wr_base     (tile_wr_base),
+    .tile_frame       (tile_frame),
     .cfg_enable       (cfg_enable),
     .cfg_bound        (cfg_bound),
     .cfg_spare        (cfg_spare),
@@ -622,6 +627,7 @@ module tnr #(
     .pf_done_slot     (pf_done_slot),
     .pf_done_ok       (pf_done_ok),
     .pf_done_linear   (pf_done_linear),
+    .pf_done_frame    (pf_done_frame),
     .ref_ready        (ref_ready),
     .ref_ok           (ref_ok),
     .ref_release_valid (ref_release_valid),

@@ -18,6 +18,7 @@ module tnr_compress #(
   input  logic [15:0]  tile_bound,
   input  logic [15:0]  tile_spare,
   input  logic [28:0]  tile_wr_base,
+  input  logic [1:0]   tile_frame,
   input  logic         tile_drop,
   input  logic         tile_drop_slot,
 
@@ -56,12 +57,14 @@ module tnr_compress #(
 
   logic [1:0][13:0] desc_linear;
   logic [1:0][15:0] desc_bound;
+  logic [1:0][1:0]  desc_frame;
   logic [1:0]       desc_store;
 
   always_ff @(posedge clk) begin
     if (tile_start) begin
       desc_linear[tile_slot] <= tile_linear;
       desc_bound[tile_slot]  <= tile_bound;
+      desc_frame[tile_slot]  <= tile_frame;
     end
   end
 
@@ -95,6 +98,7 @@ module tnr_compress #(
   logic [3:1]       handoff_raw;
   logic [13:0]      handoff_linear;
   logic [15:0]      handoff_bound;
+  logic [1:0]       handoff_frame;
   logic             handoff_store;
   logic [1:0]       info_valid;
   logic [1:0][7:0]  info_start0;
@@ -104,6 +108,7 @@ module tnr_compress #(
   logic [1:0][3:1]  info_raw;
   logic [1:0][13:0] info_linear;
   logic [1:0][15:0] info_bound;
+  logic [1:0][1:0]  info_frame;
   logic [1:0]       info_store;
   logic [1:0]       coarse_done;
   logic             finish_valid;
@@ -148,6 +153,7 @@ module tnr_compress #(
       info_raw[handoff_slot]     <= handoff_raw;
       info_linear[handoff_slot]  <= handoff_linear;
       info_bound[handoff_slot]   <= handoff_bound;
+      info_frame[handoff_slot]   <= handoff_frame;
       info_store[handoff_slot]   <= handoff_store;
     end
   end
@@ -188,6 +194,7 @@ module tnr_compress #(
     .begin_slot      (begin_slot),
     .desc_linear     (desc_linear),
     .desc_bound      (desc_bound),
+    .desc_frame      (desc_frame),
     .desc_store      (desc_store),
     .info_valid      (info_valid),
     .handoff_valid   (handoff_valid),
@@ -199,6 +206,7 @@ module tnr_compress #(
     .handoff_raw     (handoff_raw),
     .handoff_linear  (handoff_linear),
     .handoff_bound   (handoff_bound),
+    .handoff_frame   (handoff_frame),
     .handoff_store   (handoff_store),
     .head_valid      (coarse_head_valid),
     .head_slot       (coarse_head_slot),
@@ -228,6 +236,7 @@ module tnr_compress #(
     .info_raw     (info_raw),
     .info_linear  (info_linear),
     .info_bound   (info_bound),
+    .info_frame   (info_frame),
     .info_store   (info_store),
     .coarse_done  (coarse_done),
     .finish_valid (finish_valid),

@@ -19,6 +19,7 @@ module tnr_compress_coarse #(
   output logic             begin_slot,
   input  logic [1:0][13:0] desc_linear,
   input  logic [1:0][15:0] desc_bound,
+  input  logic [1:0][1:0]  desc_frame,
   input  logic [1:0]       desc_store,
 
   input  logic [1:0]       info_valid,
@@ -31,6 +32,7 @@ module tnr_compress_coarse #(
   output logic [3:1]       handoff_raw,
   output logic [13:0]      handoff_linear,
   output logic [15:0]      handoff_bound,
+  output logic [1:0]       handoff_frame,
   output logic             handoff_store,
 
   output logic             head_valid,
@@ -140,6 +142,7 @@ module tnr_compress_coarse #(
   logic              store;
   logic [13:0]       linear;
   logic [15:0]       bound;
+  logic [1:0]        frame;
   logic [1:0]        length3;
   logic [3:0]        length2;
   logic [3:2]        raw_upper;
@@ -229,6 +232,7 @@ module tnr_compress_coarse #(
       store  <= desc_store[item_slot];
       linear <= desc_linear[item_slot];
       bound  <= desc_bound[item_slot];
+      frame  <= desc_frame[item_slot];
     end
   end
 
@@ -311,6 +315,7 @@ module tnr_compress_coarse #(
   assign handoff_raw     = {raw_upper, raw};
   assign handoff_linear  = linear;
   assign handoff_bound   = bound;
+  assign handoff_frame   = frame;
   assign handoff_store   = store;
 
   // --------------------------------------------------------------------------

@@ -22,6 +22,7 @@ module tnr_compress_fine #(
   input  logic [1:0][3:1]  info_raw,
   input  logic [1:0][13:0] info_linear,
   input  logic [1:0][15:0] info_bound,
+  input  logic [1:0][1:0]  info_frame,
   input  logic [1:0]       info_store,
   input  logic [1:0]       coarse_done,
   output logic             finish_valid,
@@ -124,6 +125,7 @@ module tnr_compress_fine #(
   logic [3:1]            raw_upper;
   logic [13:0]           linear;
   logic [15:0]           bound;
+  logic [1:0]            frame;
   logic                  store;
   logic [TABLE_BITS-1:0] widths;
   logic                  table_clk;
@@ -223,6 +225,7 @@ module tnr_compress_fine #(
       raw_upper <= info_raw[slot];
       linear    <= info_linear[slot];
       bound     <= info_bound[slot];
+      frame     <= info_frame[slot];
       store     <= info_store[slot];
     end
   end
@@ -281,7 +284,7 @@ module tnr_compress_fine #(
 
   logic [63:0] header;
 
-  assign header = {8'hA5, length3, length2, length1, length, raw_upper, raw, bound, 2'b00, linear};
+  assign header = {8'hA5, length3, length2, length1, length, raw_upper, raw, bound, frame, linear};
 
   assign finish_valid = (state == STATE_HEADER) & space;
   assign finish_slot  = slot;

@@ -30,6 +30,7 @@ module tnr_decompress #(
   input  logic         pf_done_slot,
   input  logic         pf_done_ok,
   input  logic [13:0]  pf_done_linear,
+  input  logic [1:0]   pf_done_frame,
   output logic [1:0]   ref_ready,
   output logic [1:0]   ref_ok,
   input  logic         ref_release_valid,
@@ -180,6 +181,7 @@ module tnr_decompress #(
     .pf_done_slot     (pf_done_slot),
     .pf_done_ok       (pf_done_ok),
     .pf_done_linear   (pf_done_linear),
+    .pf_done_frame    (pf_done_frame),
     .release_valid    (release_valid),
     .release_slot     (release_slot),
     .done_valid       (decode_done),
@@ -430,6 +432,23 @@ module tnr_decompress #(
     end
 
     assign ram_wdata[s] = fill ? rd_beat_data : decode_write_data;
+
+`ifndef SYNTHESIS
+    // A buffer is filled, decoded and then read by its tile, one phase after
+    // the other. The coarse reader can therefore wait only for a decoder
+    // write, the fine reader only for an rc read, and the ports that cannot
+    // wait never meet.
+    always @(posedge clk) begin
+      if (!reset) begin
+        assert (!(fill && (decode_write || rc_read)) && !(decode_write && rc_read))
+        else $error("prefetch buffer %0d: fill, decoder write and rc meet", s);
+        assert (!(coarse_read && (fill || rc_read)))
+        else $error("prefetch buffer %0d: coarse read waits for a fill or rc", s);
+        assert (!(fine_read && (fill || decode_write || coarse_read)))
+        else $error("prefetch buffer %0d: fine read waits for a fill or the decoder", s);
+      end
+    end
+`endif
   end
 
   tnr_sram_prefetch prefetch_ram_0 (

@@ -13,6 +13,7 @@ module tnr_decompress_decoder #(
   input  logic                  pf_done_slot,
   input  logic                  pf_done_ok,
   input  logic [13:0]           pf_done_linear,
+  input  logic [1:0]            pf_done_frame,
   input  logic                  release_valid,
   input  logic                  release_slot,
 
@@ -97,11 +98,13 @@ module tnr_decompress_decoder #(
   logic [1:0]  pending;
   logic [1:0]  pending_ok;
   logic [13:0] pending_linear [2];
+  logic [1:0]  pending_frame [2];
   logic        older;
   logic        pick;
   logic        slot;
   logic        slot_ok;
   logic [13:0] slot_linear;
+  logic [1:0]  slot_frame;
   logic [2:0]  state;
   logic        abort;
 
@@ -131,6 +134,7 @@ module tnr_decompress_decoder #(
     if (pf_done_valid) begin
       pending_ok[pf_done_slot]     <= pf_done_ok;
       pending_linear[pf_done_slot] <= pf_done_linear;
+      pending_frame[pf_done_slot]  <= pf_done_frame;
     end
   end
 
@@ -214,6 +218,7 @@ module tnr_decompress_decoder #(
       slot        <= pick;
       slot_ok     <= pending_ok[pick];
       slot_linear <= pending_linear[pick];
+      slot_frame  <= pending_frame[pick];
     end
   end
 
@@ -298,7 +303,8 @@ module tnr_decompress_decoder #(
 
   always_ff @(posedge clk) begin
     if (state == STATE_CHECK) begin
-      header_ok <= (header[63:56] == 8'hA5) & (header[13:0] == slot_linear) & (&length_fit);
+      header_ok <= (header[63:56] == 8'hA5) & (header[15:14] == slot_frame) &
+                   (header[13:0] == slot_linear) & (&length_fit);
       for (int k = 0; k < 4; k++) begin
         raw[k]    <= header[32 + k];
         bound[k]  <= header[16 + 4 * k +: 4];

@@ -27,6 +27,7 @@ module tnr_store #(
   output logic [15:0]  tile_bound,
   output logic [15:0]  tile_spare,
   output logic [28:0]  tile_wr_base,
+  output logic [1:0]   tile_frame,
 
   input  logic         cfg_enable,
   input  logic [15:0]  cfg_bound,
@@ -52,6 +53,7 @@ module tnr_store #(
   output logic         pf_done_slot,
   output logic         pf_done_ok,
   output logic [13:0]  pf_done_linear,
+  output logic [1:0]   pf_done_frame,
   input  logic [1:0]   ref_ready,
   input  logic [1:0]   ref_ok,
   input  logic         ref_release_valid,
@@ -108,6 +110,7 @@ module tnr_store #(
   logic        prefetch_slot;
   logic [28:0] prefetch_address;
   logic [13:0] prefetch_linear;
+  logic [1:0]  prefetch_frame;
   logic        prefetch_idle;
   logic        prefetch_hit;
   logic        base_free;
@@ -138,6 +141,7 @@ module tnr_store #(
     .tile_bound        (tile_bound),
     .tile_spare        (tile_spare),
     .tile_wr_base      (tile_wr_base),
+    .tile_frame        (tile_frame),
     .cfg_enable        (cfg_enable),
     .cfg_bound         (cfg_bound),
     .cfg_spare         (cfg_spare),
@@ -154,6 +158,7 @@ module tnr_store #(
     .prefetch_slot     (prefetch_slot),
     .prefetch_address  (prefetch_address),
     .prefetch_linear   (prefetch_linear),
+    .prefetch_frame    (prefetch_frame),
     .prefetch_idle     (prefetch_idle),
     .prefetch_hit      (prefetch_hit),
     .pf_done_valid     (pf_done_valid),
@@ -203,6 +208,7 @@ module tnr_store #(
     .start_slot     (prefetch_slot),
     .start_address  (prefetch_address),
     .start_linear   (prefetch_linear),
+    .start_frame    (prefetch_frame),
     .idle           (prefetch_idle),
     .rd_beat_valid  (rd_beat_valid),
     .rd_beat_ready  (rd_beat_ready),
@@ -213,6 +219,7 @@ module tnr_store #(
     .pf_done_slot   (pf_done_slot),
     .pf_done_ok     (pf_done_ok),
     .pf_done_linear (pf_done_linear),
+    .pf_done_frame  (pf_done_frame),
     .axi_error      (read_error),
     .axi_araddr     (axi_araddr),
     .axi_arlen      (axi_arlen),

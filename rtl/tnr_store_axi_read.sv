@@ -10,6 +10,7 @@ module tnr_store_axi_read (
   input  logic         start_slot,
   input  logic [28:0]  start_address,
   input  logic [13:0]  start_linear,
+  input  logic [1:0]   start_frame,
   output logic         idle,
 
   output logic         rd_beat_valid,
@@ -22,6 +23,7 @@ module tnr_store_axi_read (
   output logic         pf_done_slot,
   output logic         pf_done_ok,
   output logic [13:0]  pf_done_linear,
+  output logic [1:0]   pf_done_frame,
 
   output logic         axi_error,
 
@@ -42,6 +44,7 @@ module tnr_store_axi_read (
   logic         slot;
   logic [28:0]  address;
   logic [13:0]  linear;
+  logic [1:0]   frame;
   logic [3:0]   issued;
   logic [1:0]   in_flight;
   logic [6:0]   beat;
@@ -85,6 +88,7 @@ module tnr_store_axi_read (
     if (start) begin
       address <= start_address;
       linear  <= start_linear;
+      frame   <= start_frame;
       slot    <= start_slot;
     end
   end
@@ -189,5 +193,6 @@ module tnr_store_axi_read (
 
   assign pf_done_slot   = slot;
   assign pf_done_linear = linear;
+  assign pf_done_frame  = frame;
 
 endmodule

@@ -23,6 +23,7 @@ module tnr_store_sequencer (
   output logic [15:0] tile_bound,
   output logic [15:0] tile_spare,
   output logic [28:0] tile_wr_base,
+  output logic [1:0]  tile_frame,
 
   input  logic        cfg_enable,
   input  logic [15:0] cfg_bound,
@@ -42,6 +43,7 @@ module tnr_store_sequencer (
   output logic        prefetch_slot,
   output logic [28:0] prefetch_address,
   output logic [13:0] prefetch_linear,
+  output logic [1:0]  prefetch_frame,
   input  logic        prefetch_idle,
   input  logic        prefetch_hit,
   input  logic        pf_done_valid,
@@ -92,6 +94,7 @@ module tnr_store_sequencer (
   logic [13:0] set_tiles_y;
   logic [13:0] set_tiles_c;
   logic [14:0] set_offset_cr;
+  logic [1:0]  frame_count;
 
   assign take = (state == NEED_SET) & commit_pending;
 
@@ -118,6 +121,17 @@ module tnr_store_sequencer (
       set_offset_cr <= {1'b0, cfg_tiles_y} + {1'b0, cfg_tiles_c};
     end
   end
+
+  // Sets taken since reset, modulo 4
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_count <= 2'd0;
+    end else if (take) begin
+      frame_count <= frame_count + 2'd1;
+    end
+  end
+
+  assign tile_frame = frame_count - 2'd1;
 
   // --------------------------------------------------------------------------
   // Prediction
@@ -362,6 +376,13 @@ module tnr_store_sequencer (
     if (state == PREPARE) begin
       address_low     <= {1'b0, set_rd_base[13:0]} + {1'b0, predict_linear};
       prefetch_linear <= predict_linear;
+    end
+  end
+
+  // The slot must come from the frame before the tile's own
+  always_ff @(posedge clk) begin
+    if (state == PREPARE) begin
+      prefetch_frame <= tile_frame - 2'd1;
     end
   end
 

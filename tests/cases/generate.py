@@ -339,12 +339,14 @@ def case_framing():
     case.write(STATUS, FRAMING)
     case.read(STATUS)
 
+    # frame 3: Y1 and Y3 find frame 0's slots, so they have no reference
     for plane, tile, tiles in order:
         whole(3, plane, tile, tiles)
     case.quiet()
     case.read(STATUS)
     expect_reference(case, [False] * 6 + [True] * 6
-                     + [True, False, True, False, False, False, True] + [True] * 6)
+                     + [True, False, True, False, False, False, True]
+                     + [True, False, True, False, True, True])
     return case
 
 
@@ -631,6 +633,70 @@ def case_format_error():
     return case
 
 
+def case_stale_slot():
+    case = Case("stale_slot", "slots that the last frame did not store, before and after rst_n")
+    rng = random.Random(1414)
+    scene = Scene(1515)
+    order = frame_order(2, 1)
+    frame_number = [0]
+
+    def whole(plane, tile, tiles, count=None):
+        samples = scene.tile(frame_number[0], plane, tile, tiles)
+        case.tile(plane, tile, natural_weights(rng), samples, count)
+
+    def frame(tiles, buffers):
+        for index, (plane, tile, tiles_in_plane, count) in enumerate(tiles):
+            whole(plane, tile, tiles_in_plane, count)
+            if index == 0 and buffers is not None:
+                case.frame_set(1, buffers[0], buffers[1], 2, 1)
+        frame_number[0] += 1
+
+    def status(value):
+        case.quiet()
+        case.read(STATUS, 0x7)
+        if case.block.status != value:
+            raise model.ModelError("stale_slot: STATUS %x after frame %d, the case intends %x"
+                                   % (case.block.status, frame_number[0] - 1, value))
+        case.write(STATUS, 0x7)
+
+    y0, y1, cb0, cr0 = [(plane, tile, tiles, None) for plane, tile, tiles in order]
+    case.write(ERROR_BOUND, bound_word((1, 2, 1, 1)))
+    case.frame_set(0, 0, BUFFER_A, 2, 1)
+    frame([y0, y1, cb0, cr0], (BUFFER_A, BUFFER_B))
+    frame([y0, y1, cb0, cr0], (BUFFER_B, BUFFER_A))
+
+    # Y1 cut by Cb0, so slot 1 of buffer A keeps frame 0's write
+    frame([y0, y1[:3] + (0x1A0,), cb0, cr0], (BUFFER_A, BUFFER_B))
+    status(FRAMING)
+
+    # Y1 finds frame 0's slot. Cb0 is replaced by a tile out of range, so slot
+    # 2 of buffer B keeps frame 1's write.
+    frame([y0, y1, (3, 0, 1, None), cr0], (BUFFER_B, BUFFER_A))
+    status(FRAMING | FORMAT)
+
+    # Cb0 finds frame 1's slot, and Y1 is cut again
+    frame([y0, y1[:3] + (0x0C0,), cb0, cr0], (BUFFER_A, BUFFER_B))
+    status(FRAMING | FORMAT)
+
+    # Y1 finds frame 0's slot, four frame numbers back, which is accepted
+    frame([y0, y1, cb0, cr0], None)
+    status(0)
+
+    # rst_n takes the last set again (read A, write B). Cb0 is cut in the
+    # second frame after it, so slot 2 of buffer A keeps frame 4's write.
+    case.core_reset()
+    frame([y0, y1, cb0, cr0], (BUFFER_B, BUFFER_A))
+    frame([y0, y1, cb0[:3] + (0x2E0,), cr0], (BUFFER_A, BUFFER_B))
+    status(FRAMING)
+    frame([y0, y1, cb0, cr0], None)
+    status(FORMAT)
+
+    expect_reference(case, [False] * 4 + [True] * 4 + [True] * 3 + [True, False, False, False]
+                     + [True, False, True] + [True] * 4
+                     + [False] * 4 + [True] * 3 + [True, True, False, True])
+    return case
+
+
 AXI     = model.AXI_ERROR
 FRAMING = model.FRAMING_ERROR
 FORMAT  = model.FORMAT_ERROR
@@ -655,6 +721,7 @@ CASES = [
     case_raw_zero,
     case_registers,
     case_format_error,
+    case_stale_slot,
 ]
 
 

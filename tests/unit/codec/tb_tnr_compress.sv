@@ -50,6 +50,7 @@ module tb_tnr_compress;
     .tile_start       (tile_start),
     .tile_slot        (tile_slot),
     .tile_linear      (tile_linear),
+    .tile_frame       (2'd0),
     .tile_use_ref     (1'b0),
     .tile_store       (tile_store),
     .tile_weight      (40'd0),

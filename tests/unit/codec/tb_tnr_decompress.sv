@@ -67,6 +67,7 @@ module tb_tnr_decompress;
     .pf_done_slot      (pf_done_slot),
     .pf_done_ok        (pf_done_ok),
     .pf_done_linear    (pf_done_linear),
+    .pf_done_frame     (2'd0),
     .ref_ready         (ref_ready),
     .ref_ok            (ref_ok),
     .ref_release_valid (ref_release_valid),

@@ -15,7 +15,10 @@ STORE_FILES := $(ROOT)/rtl/tnr_sync.sv $(ROOT)/rtl/tnr_sram_base.sv \
                $(ROOT)/rtl/tnr_store_axi_read.sv $(ROOT)/rtl/tnr_store_axi_write.sv \
                $(ROOT)/rtl/tnr_store.sv store_tb.sv
 
-REGS_FILES  := $(ROOT)/rtl/tnr_sync.sv $(ROOT)/rtl/tnr_reset_sync.sv \
+# The reset synchronizer's last stage is a kit flop
+KIT_FLOPS   := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell/dff.v
+
+REGS_FILES  := $(ROOT)/rtl/tnr_sync.sv $(ROOT)/rtl/tnr_reset_sync.sv $(KIT_FLOPS) \
                $(ROOT)/rtl/tnr_regs_apb.sv $(ROOT)/rtl/tnr_regs_core.sv \
                $(ROOT)/rtl/tnr_regs.sv regs_tb.sv
 
