@@ -124,7 +124,7 @@ FLOW_RTL = $(if $(TNR_SCRATCH_RTL),$(TNR_SCRATCH_RTL),$(shell $(PYTHON) -c 'impo
 FLOW_LIB = flow/lib
 
 # Stage inputs. A stage reruns only when the hash of its inputs changes.
-SYNTH_INPUTS     = design.json flow/config.mk constraints/tnr_func.sdc $(FLOW_RTL)
+SYNTH_INPUTS     = design.json flow/config.mk constraints/tnr_func.sdc $(FLOW_LIB)/synth_names.tcl $(FLOW_RTL)
 FLOORPLAN_INPUTS = $(FLOW_WORK)/tnr_utilization $(addprefix $(FLOW_LIB)/,size.tcl setup.tcl regions.tcl pins.tcl scan_insert.tcl macros.tcl tapcell.tcl pdn.tcl)
 GPLACE_INPUTS    = $(addprefix $(FLOW_LIB)/,trace.tcl scan_stitch.tcl)
 PLACE_INPUTS     = $(FLOW_LIB)/place_post.tcl

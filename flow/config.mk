@@ -49,8 +49,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TNR_SRAM_LIBS)
 
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE         =
-export SYNTH_ARGS             = -noabc
 export SYNTH_HIERARCHICAL     = 0
+
+# Every register keeps its RTL name and encoding, for the sign-off rtl check
+export SYNTH_ARGS             = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = $(TNR_FLOW)/synth_names.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -95,7 +98,17 @@ export TNR_SCAN_MAX_LENGTH  = 500
 # SRAM inputs. At 20 ps nearly every scan input of the 17,600 core flops
 # fell inside the margin.
 export HOLD_SLACK_MARGIN      = 12
-export SETUP_SLACK_MARGIN     = 0
+
+# Run 13 read +5.5 ps of setup slack after global route and -17.3 ps once
+# extracted, on the same fine-lane paths. The repairs keep 25 ps, which
+# covers that 22.8 ps gap.
+export SETUP_SLACK_MARGIN     = 25
+
+# Extracted, run 13 had 59 pins between 200 and 234 ps of slew that the
+# flow's parasitics showed under the 200 ps limit, so repair_design aims
+# 20% under the limits
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL            = $(TNR_FLOW)/cts_pre.tcl

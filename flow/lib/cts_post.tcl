@@ -192,7 +192,17 @@ global_connect
 # arrival of the finished tree
 source $::env(TNR_SDC_FILE)
 estimate_parasitics -placement
+
+# The platform bars every xp cell, the HB delay cells too. Hold repair with
+# BUFx2 alone took 7,163 buffers on run 15's tree, 4,055 of them on scan
+# links. With HB4xp67 freed it took 3,979 cells but stopped 4.7 ps short of
+# the margin, so a second pass with buffers alone finishes it. The delay
+# cells are barred again, so that no later repair uses them as buffers.
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
 repair_timing_helper
+set_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 global_connect
