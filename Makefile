@@ -408,3 +408,38 @@ signoff: final
 ci: model-test four-state-sim four-state-sim-selftest signoff-function check-floorplan-selftest flow-ci signoff-early
 	$(MAKE) --no-print-directory scan-shift-sim scan-shift-sim-selftest SCAN_DB=$(FLOW_WORK)/tnr_placed.odb
 
+# ----------------------------------------------------------------------------
+# Soft coring ECO
+# ----------------------------------------------------------------------------
+
+ECO_BUILD   := $(BUILD)/eco
+ECO_SOURCES := rtl tb model tests design.json
+ECO_PATCHES := $(foreach concern,rtl model bench,$(sort $(wildcard eco/*_$(concern).patch)))
+
+# Paths under rtl/, tb/, model/ and tests/ in the copied design.json are
+# moved to the copy
+ECO_DESIGN = import json, sys; \
+  root = sys.argv[1]; \
+  move = lambda v: [move(x) for x in v] if isinstance(v, list) else {k: move(x) for k, x in v.items()} if isinstance(v, dict) else root + "/" + v if isinstance(v, str) and v.split("/")[0] in ("rtl", "tb", "model", "tests") else v; \
+  design = move(json.load(open(root + "/design.json"))); \
+  json.dump(design, open(root + "/design.json", "w"), indent=2)
+
+.PHONY: eco-apply eco-function
+
+# The frozen sources are never patched. Each run starts from a fresh copy,
+# and $(ECO_BUILD)/flow is left alone.
+eco-apply:
+	@for patch in eco/*.patch; do \
+	  case " $(ECO_PATCHES) " in *" $$patch "*) ;; *) echo "$$patch is not an rtl, model or bench patch"; exit 1;; esac; \
+	done
+	rm -rf $(addprefix $(ECO_BUILD)/,$(ECO_SOURCES))
+	mkdir -p $(ECO_BUILD)
+	cp -r $(ECO_SOURCES) $(ECO_BUILD)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "patch $$patch"; \
+	  patch -p1 -d $(ECO_BUILD) --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done
+	$(PYTHON) -c '$(ECO_DESIGN)' $(ECO_BUILD)
+
+eco-function: eco-apply
+	signoff run signoff/tnr_eco.toml --only lock,design,bench,coverage,mutants

@@ -202,7 +202,8 @@ pclk cycles with the crossing idle and up to seven behind another write. The reg
                                            [15:12] E3
    0x014   TILE_COUNT    RW     0x0        [13:0] Y tiles, [29:16] tiles of each
                                            chroma plane
-   0x018   SPARE         RW     0x0        [15:0] no function
+   0x018   SPARE         RW     0x0        [15:0] no function (coring threshold
+                                           in the ECO design, section 8)
    0x01C   COMMIT        W      -          [0] write 1 to commit the frame set
    ======= ============= ====== ========== =====================================
 
@@ -504,3 +505,46 @@ Sample k of tile t has index s = 4t + k, and is held in word s div 3, lane
 s mod 3 (bits 13 l + 12 to 13 l) of the base store of 16,384 words. The base
 store is inside the block and is not visible to software. After rst_n its
 contents are kept but not used until a frame has been stored (section 5.6).
+
+8 Soft coring
+=============
+
+The ECO design (Hanksite-TNR Specification, section 9) adds soft coring of
+the finest detail band, controlled by the SPARE register. In the frozen
+design SPARE has no function. Every other rule of this document holds for
+both designs.
+
+8.1 Threshold
+-------------
+
+The fields of SPARE in the ECO design are given in the following table.
+
+.. table:: SPARE in the ECO design
+
+   ====== ========= ====== ===== ==============================================
+   Bits   Field     Access Reset Function
+   ====== ========= ====== ===== ==============================================
+   10:0   THRESHOLD RW     0x0   coring threshold T, unsigned, 0 to 2047, in
+                                 half steps of the 10-bit input (the units of
+                                 band 0)
+   15:11  -         RW     0x0   no function, read back as written
+   ====== ========= ====== ===== ==============================================
+
+A tile takes THRESHOLD with the rest of SPARE (section 3.1): the last value
+that reached the core before its sample 0 was accepted. A write between
+tiles therefore acts from the first tile whose sample 0 is accepted after
+the write has reached the core, which is when apb_pready rises for it, and
+a write during a tile does not change that tile. presetn alone returns
+THRESHOLD to 0 with the rest of SPARE, and the core gets a threshold of 0
+with the other reset values (section 5.8); a tile in progress keeps its own.
+
+8.2 Effect
+----------
+
+Every sample L_0 of band 0 of a tile is replaced by L_0 - T if it is above
+T, by L_0 + T if it is below -T, and by 0 otherwise, before it is blended
+with the reference. This holds with and without a reference. The output
+samples and the stored slot follow the blended band, and bands 1 to 3 and
+the base are unchanged. With THRESHOLD = 0 the block's outputs, DRAM writes
+and base store are those of the frozen design bit for bit. Throughput, tile
+latency and the timing of every port are unchanged.

@@ -584,3 +584,80 @@ and in the run records. Coverage (lines 99.1%, branches 98.1% at the freeze)
 runs in CI with the bench and the mutants check. The frame number in the slot
 header, which closes finding 16 of the Hanksite-TNR Design Review, was added
 after the freeze.
+
+9 Soft coring ECO
+=================
+
+Soft coring of the finest detail band is added to the frozen design
+(section 8.1) as an ECO. The frozen RTL and flow scripts stay as they are,
+so make still rebuilds the frozen database. The RTL change is a patch in
+eco/, which ``make eco-apply`` applies to a copy of the RTL, testbench, model
+and test cases in build/eco, and the layout change is made on the frozen
+database. Outline, pins, macros and power grid are those of the frozen
+design, and every target of this specification holds for the ECO design.
+
+9.1 Rule
+--------
+
+The threshold T is SPARE[10:0] of the tile (interface section 8), unsigned,
+in the units of L_0. Every sample of L_0 is replaced, once it is formed
+(section 1.4), by the cored value L0c:
+
+* L0c = L_0 - T if L_0 > T
+* L0c = L_0 + T if L_0 < -T
+* L0c = 0 otherwise
+
+L0c takes the place of L_0 in the blend of section 1.6, which is the only
+use of L_0, so B_0 = R_0 + ((w' (L0c - R_0) + 128) >> 8), and B_0 = L0c with
+no reference. No rounding is involved, and the magnitude never grows, so
+L0c stays within -2048 to 2047. Levels 1 to 3, the base, R_0, the quantizer
+and the slot format are unchanged. With T = 0, L0c equals L_0, and the
+output samples, the stored slots and the base store equal those of the
+frozen design bit for bit.
+
+9.2 Implementation
+------------------
+
+The change is confined to the expand and blend unit. It is given in the
+following table.
+
+.. table:: Coring change
+
+   ====================== ====================================================
+   Module                 Change
+   ====================== ====================================================
+   tnr_blend              an 11-bit threshold per slot, loaded from
+                          tile_spare[10:0] on tile_start beside the slot's
+                          weight and bound (section 2.1)
+   tnr_blend_fine         coring between the L_0 detail register and the
+                          difference register of the fine blend, with the
+                          threshold of the slot in the detail stage
+                          (stage_slot[1], as the weight)
+   ====================== ====================================================
+
+L_0 - T and L_0 + T are formed side by side in 13 bits, and their sign bits
+select the result, because L_0 - T = 0 already gives the cored-off value.
+The coring shares the stage after the detail register with the blend's
+difference, for which the frozen design left at least 300 ps. A Yosys synthesis
+of tnr_blend_fine with the SS libraries and no wires puts the latest arrival
+at the difference register at 490 ps in the frozen RTL and at 781 ps with the
+coring, which leaves 208 ps of slack in the 1.0 ns period (an estimate before
+placement). No stage is added, so the fine blend keeps its depth of 12
+cycles, and the tile period and the latency are unchanged. The workload run
+of the testbench gives 1,027 cycles a tile and a latency of 1,190 cycles on
+the ECO design, as on the frozen one.
+
+The same synthesis of tnr_blend grows from 31,422 to 31,583 cells: 161
+cells, of which 22 are the threshold flops. The new cells are placed in the
+area kept free east of the fine tile buffers (section 6).
+
+9.3 Sign-off
+------------
+
+The ECO design is judged by ``signoff run signoff/tnr_eco.toml``, with the
+limits of the frozen design. Its design file is build/eco/design.json, which
+names the patched copy. The final database must keep the frozen database's
+ports, pin shapes, pin order, outline and the place of every frozen cell,
+and may add at most 320 cells, twice the synthesized growth, to leave room
+for the buffers and hold cells that repair adds around the new logic. The
+testbench runs that leave SPARE at 0 must pass on the ECO design unchanged.
