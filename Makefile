@@ -138,7 +138,7 @@ define input_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan gplace place cts grt route eco final flow-ci flow-report check-floorplan check-floorplan-selftest FORCE
+.PHONY: synth floorplan gplace place cts grt route close final flow-ci flow-report check-floorplan check-floorplan-selftest FORCE
 FORCE:
 
 $(STAMPS)/synth.hash: FORCE
@@ -154,7 +154,7 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 	$(call input_hash,$< $(CTS_INPUTS))
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call input_hash,$< $(ROUTE_INPUTS))
-$(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
+$(STAMPS)/close.hash: $(STAMPS)/route.hash FORCE
 	$(call input_hash,$< $(ECO_INPUTS))
 $(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
 	$(call input_hash,$<)
@@ -207,14 +207,19 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# The ECO reads the routed and filled database and writes 5_4_eco.odb. It
-# is not part of make signoff: its detailed route does not work yet
-# (runs/full2.rst, section 3).
-$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
-	/usr/bin/time -f "eco %e s" -o $(STAMPS)/eco.time \
+# The closing ECO repairs slew, setup and hold on extracted parasitics of
+# the routed database. Its result replaces 5_route.odb, which the final
+# stage reads; the routed database before it is kept as 5_route_flow.odb.
+# It is not part of make signoff yet: its detailed route keeps the old
+# wires but sweeps the whole die, over 40 minutes and 30 GB for a change
+# of two nets (runs/full3.rst, section 4).
+$(STAMPS)/close.done: $(STAMPS)/close.hash $(STAMPS)/route.done
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_flow.odb
+	/usr/bin/time -f "close %e s" -o $(STAMPS)/close.time \
 	  $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_LIB)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
-	/usr/bin/time -f "eco route %e s" -a -o $(STAMPS)/eco.time \
+	/usr/bin/time -f "close route %e s" -a -o $(STAMPS)/close.time \
 	  $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_LIB)/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_eco_route
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
@@ -243,7 +248,7 @@ place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
 grt:       $(STAMPS)/grt.done
 route:     $(STAMPS)/route.done
-eco:       $(STAMPS)/eco.done
+close:     $(STAMPS)/close.done
 final:     $(STAMPS)/final.done
 
 # CI: synthesis through placement, the placed-database checks and the
@@ -424,7 +429,9 @@ ECO_DESIGN = import json, sys; \
   design = move(json.load(open(root + "/design.json"))); \
   json.dump(design, open(root + "/design.json", "w"), indent=2)
 
-.PHONY: eco-apply eco-function
+.PHONY: eco eco-apply eco-function
+
+eco: eco-apply
 
 # The frozen sources are never patched. Each run starts from a fresh copy,
 # and $(ECO_BUILD)/flow is left alone.

@@ -1,12 +1,12 @@
 # ----------------------------------------------------------------------------
-# eco.tcl    Last fixes on the routed database
+# eco.tcl    Closing repairs on the routed database
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
-namespace eval tnr {}
 
 set block [ord::get_db_block]
+set db    [ord::get_db]
 set ::clock_tree_built 1
 source $::env(TNR_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -16,29 +16,23 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 
 # ASAP7 has one set of extraction rules, read for both corners
-proc tnr::extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
 
-proc tnr::report {when} {
+proc tnr_eco_report {when} {
   puts "eco $when: setup [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
     hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 }
+tnr_eco_report before
 
-tnr::extract 5_4_eco_before
-tnr::report before
-
-# Cells and nets before the edits, to find what the edits touched
+# Cells and places before the edits, to find what the edits touched
 set old_masters {}
-foreach inst [$block getInsts] {
-  dict set old_masters [$inst getName] [[$inst getMaster] getName]
-}
 set old_places {}
 foreach inst [$block getInsts] {
+  dict set old_masters [$inst getName] [[$inst getMaster] getName]
   dict set old_places [$inst getName] [$inst getLocation]
 }
 
@@ -46,79 +40,96 @@ remove_fillers
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# Late clock branches
+# Slew
 # ----------------------------------------------------------------------------
 
-# The tree builder can hang twenty or more leaf buffers on one BUFx8, whose
-# 90 ps of slew makes their registers arrive over 50 ps after the mean. Each
-# tree buffer with more than 60 ps at its output on the way to a register
-# more than 30 ps late becomes a BUFx16f.
-proc tnr::clock_driver {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return ""
+# In run 15 the worst slews and every setup miss came from one net: a
+# BUFx10 that drives 82 loads of the fine lane's row buffer, whose wire the
+# global-route estimate put at 36 ps and 127 ps of slew and extraction at
+# 72 ps and 218 ps. repair_design splits such nets on the extracted figures.
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+tnr_eco_report "after repair_design"
+
+# ----------------------------------------------------------------------------
+# Threshold-voltage swaps
+# ----------------------------------------------------------------------------
+
+# An SLVT cell has the footprint and pins of its LVT or RVT twin, so a swap
+# needs no new placement or routing. It is used for slew and setup, where
+# the flow's parasitics hid the miss.
+proc tnr_eco_slvt {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base]} {
+    return 0
   }
-  foreach driver [$net getITerms] {
-    if {[$driver isOutputSignal]} {
-      return [$driver getInst]
-    }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if {$twin eq "NULL"} {
+    return 0
   }
-  return ""
+  $inst swapMaster $twin
+  return 1
 }
 
-set arrivals {}
-foreach pin [sta::all_registers -clock_pins] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {[[$inst getMaster] isBlock] || [get_name [lindex [get_property $pin clocks] 0]] ne "clk"} {
+# Slew left over: the driver of each pin within 5% of the 200 ps limit
+set slew_limit [expr {0.95 * 200.0}]
+set slew_swaps 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
     continue
   }
-  lappend arrivals [list $inst [get_property $pin arrival_max_rise]]
-}
-set total 0.0
-foreach entry $arrivals {
-  set total [expr {$total + [lindex $entry 1]}]
-}
-set mean [expr {$total / [llength $arrivals]}]
-
-set strong_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set upsize {}
-foreach entry $arrivals {
-  lassign $entry inst arrival
-  if {$arrival < $mean + 30.0} {
-    continue
-  }
-  set buffer [tnr::clock_driver [$inst findITerm CLK]]
-  while {$buffer ne "" && [string match BUF* [[$buffer getMaster] getName]]} {
-    if {[[$buffer getMaster] getName] ne [$strong_buffer getName]
-        && [get_property [get_pins [$buffer getName]/Y] slew_max_rise] > 60.0} {
-      dict set upsize [$buffer getName] $buffer
+  set driver ""
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
     }
-    set buffer [tnr::clock_driver [$buffer findITerm A]]
+    set pin [get_pins -quiet [$iterm getInst]/[[$iterm getMTerm] getName]]
+    if {$pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  if {$driver ne "" && $worst > $slew_limit} {
+    incr slew_swaps [tnr_eco_slvt $driver]
   }
 }
-dict for {name buffer} $upsize {
-  $buffer swapMaster $strong_buffer
+puts "eco: $slew_swaps slew drivers swapped to SLVT"
+
+# Setup: every cell on the paths within 5 ps of a miss
+set setup_swaps 0
+set ::tnr_eco_swapped {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 5.0] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isBlock] && [$inst getName] ni $::tnr_eco_swapped} {
+      lappend ::tnr_eco_swapped [$inst getName]
+      incr setup_swaps [tnr_eco_slvt $inst]
+    }
+  }
 }
-puts [format "eco: mean clk arrival %.1f ps, %d tree buffers upsized: %s" $mean [dict size $upsize] [dict keys $upsize]]
+puts "eco: $setup_swaps cells on setup paths swapped to SLVT"
+tnr_eco_report "after swaps"
 
 # ----------------------------------------------------------------------------
-# Slew, setup and hold
+# Hold
 # ----------------------------------------------------------------------------
 
-# Extracted, the routed block missed the 200 ps slew limit on 59 pins and
-# setup by 17 ps on 16 endpoints, which the flow's global-route parasitics
-# had shown as met. The parasitics are extracted, so margins of 5 ps are
-# kept instead of the flow's 12.
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+# The parasitics are extracted, so 5 ps of margin is kept in place of the
+# flow's 12
 repair_timing -hold -hold_margin 5 -verbose
+tnr_eco_report "after hold repair"
 
-# Only new and resized cells move, so that few nets are rerouted
+# ----------------------------------------------------------------------------
+# Placement and routing of what changed
+# ----------------------------------------------------------------------------
+
+# Only new cells move, so that few nets are rerouted
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $old_masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -129,18 +140,15 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# ----------------------------------------------------------------------------
-# Routing of the touched nets
-# ----------------------------------------------------------------------------
-
-# A net is rerouted when one of its cells is new, resized or moved
+# A net is rerouted when one of its cells is new or has moved
 set touched {}
+set added 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]
-      && [dict get $old_places $name] eq [$inst getLocation]} {
+  if {[dict exists $old_places $name] && [dict get $old_places $name] eq [$inst getLocation]} {
     continue
   }
+  incr added
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -154,11 +162,10 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets rerouted"
+puts "eco: $added cells added or moved, [dict size $touched] nets rerouted"
 
 global_route -end_incremental
 
-# The detailed route runs in a session of its own (eco_route.tcl): with the
-# extracted parasitics of both corners still loaded, this session reached
-# 37 GB during the route.
+# The detailed route runs in a session of its own (eco_route.tcl), because
+# with the parasitics of both corners loaded this session reached 37 GB
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb

@@ -19,32 +19,41 @@ models in [doc/models.rst](doc/models.rst) and the integration notes in
 ## Status
 
 The design is not signed off. Run 13, `make signoff` on a clean clone of
-commit c1cf6be, built the layout to GDS with no router marker, and its
-project checks (final-layout targets, scan shift through all 32 chains,
-four-state simulation) passed. Its sign-off step was cut short by an
-operating error and was rerun by hand on the same layout (runs/full2.rst).
-That whole sign-off run passed 25 checks and failed four: setup misses by
-17.3 ps at SS on 16 endpoints and hold by 4.6 ps, 59 pins exceed the 200 ps
-slew limit, the rtl check leaves 457 register next states unproved
-(synthesis to layout is proved by equiv, and the bench passes on both
-netlists), and the record check has no row yet. Each miss is listed in
-signoff/pending, written after the run, whose verdict was SIGNOFF FAIL.
+commit c1cf6be, built the layout to GDS with no router marker, its project
+checks passed, and its whole sign-off run passed 25 checks and failed four
+(setup, hold, slew and the rtl check; the record check has no row yet).
+Run 15 rebuilt it on the fixed outline at 2a558ee and repeated its timing
+figures exactly. The correlation of run 15 traced every setup miss and the
+worst slews to one net of 82 loads whose wire the global-route estimate put
+at half its extracted delay (runs/full3.rst).
 
-The ECO stage meant to repair the timing and slew misses on the routed
-database (`make eco`, outside `make signoff`) makes its edits, but its
-detailed route does not work yet: run 14 was stopped with 1.4 million
-router markers in the first iteration.
+Since then the RTL gained the frame number in the slot header (review
+finding 16, commit 839691e; bench, coverage and mutants pass), synthesis
+keeps every register under its RTL name, and the flow carries a 25 ps setup
+margin, a 20% slew margin and delay cells for hold (c55883c). Run 16, the
+release flow on a clean clone of c55883c, had reached detailed routing when
+this was written; its sign-off is not recorded yet. Each open item is
+listed in signoff/pending.
 
-The RTL is frozen at commit 84462b8 (specification, section 8.1).
+The closing ECO stage (`make close`, flow/lib/eco.tcl, outside
+`make signoff`) keeps every untouched wire, but its detailed route sweeps
+the whole die: over 40 minutes and 30 GB for two nets (run 17). It has not
+run to its end. The soft-coring ECO's specification, RTL, model and bench
+patches are in place (`make eco` applies them to a copy under build/eco,
+`make eco-function` judges the copy); its layout script is not written.
+
+The RTL was frozen at commit 84462b8; the frame number of finding 16 is the
+one change since (specification, section 8.1).
 
 The targets and the measured results are given below, from the sign-off
-run of run 13 unless another run is named.
+run of run 13 unless another run is named. Run 15 gave the same timing
+figures.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
 | Tile period (bench_tile_cycles) | 1088 cycles | 1027 | c1cf6be, run 13 | met |
 | Tile latency (bench_latency_cycles) | 1200 cycles | 1190 | c1cf6be, run 13 | met |
-| Bench runs, RTL and both netlists | 12 of 12 pass | 12 of 12, gatesim 24 of 24 | c1cf6be, run 13 | met |
+| Bench runs, RTL and both netlists | 12 of 12 pass | 12 of 12 on the RTL of 839691e (stale_slot added); gatesim 24 of 24 at run 13 | 839691e; c1cf6be, run 13 | met on RTL, gatesim not rerun |
 | Coverage | 90% lines and branches | 99.1% lines, 98.1% branches | c1cf6be, run 13 | met |
 | Mutants | 26 of 30, 14 of 20 control | 100%, 90% control | c1cf6be, run 13 | met |
 | Setup at SS, FF, TT, extracted | 0 ps | -17.3 ps at SS (16 endpoints), TT and FF met | c1cf6be, run 13 | open, listed |
@@ -54,11 +63,11 @@ run of run 13 unless another run is named.
 | Static IR drop, 7 x 7 M9 feed points | 3% per rail | 2.53% at 129.6 mW (97.2 mW in the macros) | c1cf6be, run 13 | met |
 | Router markers, DRC deck, LVS | clean | 0 markers; deck clean on the 180 of 900 windows it ran; LVS passed (pins and wires traced, ASAP7 has no device deck) | c1cf6be, run 13 | met |
 | Equivalence, synthesis to layout | proved | 6 of 6 items | c1cf6be, run 13 | met |
-| RTL to layout (rtl check) | proved | 457 of 13,989 next states not proved | c1cf6be, run 13 | open, listed |
+| RTL to layout (rtl check) | proved | 457 of 13,989 next states not proved (run 13); on the synthesized netlist of c55883c 153 of 14,183, every macro input proved | c1cf6be, run 13; c55883c | open, listed |
 | Global route overflow | 0 | 0 | c1cf6be, run 13 | met |
-| Utilization at start | 52% | 52.3% | c1cf6be, run 13 | met |
-| Outline | square | 299.16 um die, 294.84 um core | c1cf6be, run 13 | met |
-| Cells against the plan | about 50,000 | 82,033 synthesized | c1cf6be, run 13 | missed, listed |
+| Utilization at start | 52% | 52.0% on the fixed outline | c55883c, run 16 | met |
+| Outline (die_area_um2) | at most 89,500 um2 | 299.16 um square die (89,497 um2), 294.84 um core, fixed in flow/config.mk | 2a558ee, runs 15 and 16 | met |
+| Cells against the plan | about 50,000 (requirements' estimate) | 82,596 synthesized; TILE_WIDTH stays 32, since width 16 saves about 9% and has no 4 x 4 group in band 3 | c55883c, run 16 | missed, listed |
 | Scan chains | 32 of at most 500 flops | 31 of 440 to 441, 1 of 367, all shift | c1cf6be, run 13 | met |
 | SLVT share | 35% of cells | 5.8% of 91,823 cells (fill and taps aside) | c1cf6be, run 13; check at b65fdbb | met |
 | Signal layers | M1 to M7 | none above M7 | c1cf6be, run 13 | met |
@@ -74,7 +83,7 @@ project's placed-design and floorplan checks (`make flow-ci`),
 of the placed database with its self-test. `make model` runs the Rumur
 ordering models outside CI.
 
-`make signoff` builds the layout to GDS (about 85 minutes on 8 threads) and
+`make signoff` builds the layout to GDS (85 to 150 minutes on 8 threads) and
 runs the project's own checks on it (`make check-final`, `make scan-shift-sim`,
 `make four-state-sim`) and then the whole `signoff run signoff/tnr.toml`.
 Each flow stage keeps its database under build/flow and reruns only when
