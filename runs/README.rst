@@ -44,8 +44,8 @@ router's markers (the kit's deck found none).
                    route stopped
    15    2a558ee   GDS, timing    -17.3      -159.2     -4.6      0        0     10,177     full3.rst
                    checks
-   16    c55883c   route          +32.2 est. 0.0 est.   +29.6 est 0        n/a   10,301     full3.rst
-                   (running)
+   16    c55883c   route, timing  +41.0      0.0        -0.9      0        0     10,301     full3.rst
+                   checks
    17    2a558ee   ECO route on   n/a        n/a        n/a       n/a      163   10,177     full3.rst
                    run 15, killed
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================

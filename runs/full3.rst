@@ -103,14 +103,40 @@ buffers finishes it (flow/lib/cts_post.tcl). Run 16's tree stage ended
 with 4,245 hold cells (4,168 HB4xp67 and 77 BUFx2) against run 15's 7,189,
 and its global route had 4,659 (415 buffers added there, as in run 15).
 
-3 Run 16 so far
-===============
+3 Run 16
+========
 
 Run 16 is the release flow on a clean clone of commit c55883c (the frame
 number, registers kept by name, the margins and the delay cells above) in
 its own build folder, at 8 threads. Global route read +32.2 ps of setup and
-+29.6 ps of hold on the estimate, with no overflow. Its detailed route and
-sign-off are recorded in the runs table when they finish.
++29.6 ps of hold on the estimate, with no overflow. The detailed route took
+129 minutes and ended with 0 markers. The routed database (5_route.odb) was
+judged by `signoff run signoff/tnr.toml --only parasitics,slack,electrical,clocks
+-D stage=5_route`; the final stage and the whole sign-off run had not ended
+when this was written.
+
+.. table:: Extracted timing, run 15 against run 16
+
+   ============================ ================= ==========================
+   Item                         Run 15            Run 16
+   ============================ ================= ==========================
+   setup, func, SS              -17.3 ps, 16 miss +41.0 ps
+   setup, func, TT / FF         met               +125.8 / +170.2 ps
+   hold, func, SS               -4.6 ps           +13.9 ps
+   hold, func, TT               met               +7.6 ps
+   hold, func and shift, FF     -0.6 ps           -0.9 ps, 1 endpoint
+   slew over 200 ps, SS         59 pins, 234 ps   13 pins, 301 ps
+   slew over 200 ps, TT / FF    37 / 41 pins      3 / 12 pins
+   parasitics                   passed            passed
+   ============================ ================= ==========================
+
+The setup margin closed setup at every corner. The hold miss at FF is
+u_blend.u_fine.write_addr[5] to fine_ram_1 addr_in[5] (0.9 ps). The slew
+misses are now at the APB read-data ports: apb_prdata[7] (301 ps) and
+apb_prdata[11] (289 ps) are driven by their port buffers (output372 and
+output347, BUFx2). Why these port buffers reach that slew in run 16 and
+not in run 15 is not diagnosed yet; the delay cells freed for hold are one
+suspect, since a weak cell ahead of a port buffer slows its input.
 
 4 The ECO's detailed route
 ==========================
@@ -147,7 +173,8 @@ written yet; the closing ECO stays outside make signoff.
 5 Not run
 =========
 
-The whole sign-off of run 15 (only the timing checks ran), the closing ECO
+The whole sign-off of runs 15 and 16 (only the timing checks ran), the
+clocks check of run 16, the closing ECO
 stage (flow/lib/eco.tcl as rewritten after section 1: repair_design,
 threshold-voltage swaps to SLVT on slew drivers and setup paths, hold
 repair) on any database, and the ECO route to its end.

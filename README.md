@@ -31,9 +31,12 @@ Since then the RTL gained the frame number in the slot header (review
 finding 16, commit 839691e; bench, coverage and mutants pass), synthesis
 keeps every register under its RTL name, and the flow carries a 25 ps setup
 margin, a 20% slew margin and delay cells for hold (c55883c). Run 16, the
-release flow on a clean clone of c55883c, had reached detailed routing when
-this was written; its sign-off is not recorded yet. Each open item is
-listed in signoff/pending.
+release flow on a clean clone of c55883c, routed with no marker. Its
+extracted timing met setup at every corner (+41.0 ps at SS) and hold at SS
+and TT; hold misses by 0.9 ps at FF on one SRAM address pin, and 13 pins
+exceed the slew limit at SS, now at the APB read-data ports (worst 301 ps).
+Its final stage and whole sign-off run had not ended when this was written.
+Each open item is listed in signoff/pending.
 
 The closing ECO stage (`make close`, flow/lib/eco.tcl, outside
 `make signoff`) keeps every untouched wire, but its detailed route sweeps
@@ -56,9 +59,9 @@ figures.
 | Bench runs, RTL and both netlists | 12 of 12 pass | 12 of 12 on the RTL of 839691e (stale_slot added); gatesim 24 of 24 at run 13 | 839691e; c1cf6be, run 13 | met on RTL, gatesim not rerun |
 | Coverage | 90% lines and branches | 99.1% lines, 98.1% branches | c1cf6be, run 13 | met |
 | Mutants | 26 of 30, 14 of 20 control | 100%, 90% control | c1cf6be, run 13 | met |
-| Setup at SS, FF, TT, extracted | 0 ps | -17.3 ps at SS (16 endpoints), TT and FF met | c1cf6be, run 13 | open, listed |
-| Hold at SS, TT, FF, extracted | 0 ps | -4.6 ps at SS, -0.6 ps at FF | c1cf6be, run 13 | open, listed |
-| Slew | 200 ps | 59 pins over at SS, worst 234 ps | c1cf6be, run 13 | open, listed |
+| Setup at SS, FF, TT, extracted | 0 ps | +41.0 ps at SS, +125.8 at TT, +170.2 at FF (run 16, routed database); run 13: -17.3 ps | c55883c, run 16 | met on run 16's routed database; whole sign-off not recorded |
+| Hold at SS, TT, FF, extracted | 0 ps | +13.9 ps at SS, +7.6 at TT, -0.9 ps at FF on one endpoint (run 16); run 13: -4.6 at SS | c55883c, run 16 | open, listed |
+| Slew | 200 ps | 13 pins over at SS, worst 301 ps at apb_prdata[7] (run 16); run 13: 59 pins, 234 ps | c55883c, run 16 | open, listed |
 | Port-register skew | 50 ps | 30.0 ps at SS | c1cf6be, run 13 | met |
 | Static IR drop, 7 x 7 M9 feed points | 3% per rail | 2.53% at 129.6 mW (97.2 mW in the macros) | c1cf6be, run 13 | met |
 | Router markers, DRC deck, LVS | clean | 0 markers; deck clean on the 180 of 900 windows it ran; LVS passed (pins and wires traced, ASAP7 has no device deck) | c1cf6be, run 13 | met |
