@@ -170,6 +170,26 @@ without unrouted nets, so an ECO route costs about as much as the first
 iteration of a full route. A route clipped to the touched region is not
 written yet; the closing ECO stays outside make signoff.
 
+The whole sign-off run of run 16 was started on its final database and
+was still running at the end of the session. By then these checks had
+passed: lock, size, structure, placement, design, bench (16 of 16), equiv,
+coverage, crossings, parasitics, corners, grid, lvs, power, exceptions,
+constrained, sdc, gatesim (24 of 24), ir and macros. slack and electrical
+were open as above, and clocks failed, a check that run 13 passed:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.063859 ns (at most 0.05),
+        u_decompress.u_fine_unpack.value_6[0]$_DFF_P_/CLK at 0.4216, mean 0.3578;
+        146 of 13750 port registers over
+   fail slew/func/TT: 64.44 ps (at most 60),
+        u_decompress.u_decoder.write_data[84]$_DFFE_PP_/CLK; 7 of 14116 pins over
+
+The late registers sit in the decompressor's fine unpacker, 64 ps after the
+mean at SS. Run 12 had the same kind of miss from one overloaded tree
+buffer, which an upsize cured; this branch is not diagnosed yet. The
+rtl, routing, drc, goals and record checks had not reported.
+
 5 Not run
 =========
 

@@ -35,7 +35,10 @@ release flow on a clean clone of c55883c, routed with no marker. Its
 extracted timing met setup at every corner (+41.0 ps at SS) and hold at SS
 and TT; hold misses by 0.9 ps at FF on one SRAM address pin, and 13 pins
 exceed the slew limit at SS, now at the APB read-data ports (worst 301 ps).
-Its final stage and whole sign-off run had not ended when this was written.
+Its whole sign-off run had passed 20 checks (among them bench, gatesim,
+equiv, crossings, lvs and ir) and failed the clocks check (port skew 63.9 ps
+at SS against 50, a check that run 13 passed) when the session ended; rtl,
+routing, drc, goals and record had not reported.
 Each open item is listed in signoff/pending.
 
 The closing ECO stage (`make close`, flow/lib/eco.tcl, outside
@@ -62,7 +65,7 @@ figures.
 | Setup at SS, FF, TT, extracted | 0 ps | +41.0 ps at SS, +125.8 at TT, +170.2 at FF (run 16, routed database); run 13: -17.3 ps | c55883c, run 16 | met on run 16's routed database; whole sign-off not recorded |
 | Hold at SS, TT, FF, extracted | 0 ps | +13.9 ps at SS, +7.6 at TT, -0.9 ps at FF on one endpoint (run 16); run 13: -4.6 at SS | c55883c, run 16 | open, listed |
 | Slew | 200 ps | 13 pins over at SS, worst 301 ps at apb_prdata[7] (run 16); run 13: 59 pins, 234 ps | c55883c, run 16 | open, listed |
-| Port-register skew | 50 ps | 30.0 ps at SS | c1cf6be, run 13 | met |
+| Port-register skew | 50 ps | 63.9 ps at SS (run 16); run 13: 30.0 ps | c55883c, run 16 | open, listed |
 | Static IR drop, 7 x 7 M9 feed points | 3% per rail | 2.53% at 129.6 mW (97.2 mW in the macros) | c1cf6be, run 13 | met |
 | Router markers, DRC deck, LVS | clean | 0 markers; deck clean on the 180 of 900 windows it ran; LVS passed (pins and wires traced, ASAP7 has no device deck) | c1cf6be, run 13 | met |
 | Equivalence, synthesis to layout | proved | 6 of 6 items | c1cf6be, run 13 | met |
