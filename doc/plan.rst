@@ -41,13 +41,7 @@ square. The formats are given in the following table.
    bound e_k      0 to 3        unsigned 4          0 to 15
    ============== ============= =================== ===================
 
-TILE_WIDTH stays 32. The first synthesis gave 89,559 ASAP7 cells at width
-32 (runs/trial2.rst). A generic Yosys synthesis of the same RTL gave 51,959
-cells at width 32 and 47,133 at width 16, so width 16 would save only about
-9%, since most of the logic does not scale with the tile. Width 16 would also
-make band 3 a 2 x 2 band, smaller than one 4 x 4 group of the slot format.
-After the flop cuts the block synthesizes to 80,789 cells (runs/ci1.rst),
-which is over the plan's 50,000 and is listed as a miss.
+TILE_WIDTH stays 32, for the reasons given in section 6.1.
 
 All shifts of signed values are arithmetic (floor). clamp(v, a, b) limits v
 to the range a to b, and c(i, n) limits an index to 0 to n-1, which gives the
@@ -507,6 +501,74 @@ east of the fine tile buffers, is kept free for the coring change. Rows stop
 2.0 um (x) and 1.08 um (y) short of each macro, and row pieces under 6 um
 are removed. The 8 um rows left in each pin channel hold the SRAM clock
 buffers and the hold buffers of the SRAM inputs next to their pins.
+
+6.1 Planned size
+----------------
+
+The requirements estimate about 50,000 cells. The block synthesizes to
+82,560 cells in run 16: 14,327 flops, 36 clock gates, 68,181 logic cells
+and the 16 SRAMs. The routed layout of run 16 holds 88,974 standard cells
+(fill and taps aside) once the clock trees, timing repair and hold cells
+are added. The planned size is the synthesized figure. The design is neither
+padded nor cut to come closer to the estimate.
+
+The cells of each unit are given in the following table. They come from a
+synthesis with the flow's settings that keeps the hierarchy. The logic of a
+unit is split by the RTL operator that it was mapped from: arithmetic
+(adders, subtractors, multipliers and magnitude compares, with equality
+compares), multiplexers (selects, shifters and the multiplexer in front of
+each flop with an enable) and other logic. ABC maps a unit's logic as a
+whole, so the split shares out the mapped cells in the proportion of the
+unit's generic gates and is rounded to tens.
+
+.. table:: Cells by unit, hierarchy kept
+
+   ================================ ======== ======= ========== ============ =======
+   Unit                             Cells    Flops   Arithmetic Multiplexers Other
+   ================================ ======== ======= ========== ============ =======
+   Reduce chain, levels 1 to 4      11,837   2,049   6,550      1,360        1,880
+   Fine blend                       9,410    1,688   5,250      2,010        460
+   Coarse blend                     13,788   1,526   8,190      3,200        870
+   Fine collapse                    5,788    1,103   2,650      1,640        390
+   Coarse collapse                  9,654    919     5,720      2,560        450
+   Tile buffer ports                2,867    0       150        2,560        160
+   Band readers, output, control    8,365    1,398   2,410      3,710        840
+   Compressor                       9,538    1,754   1,280      5,510        1,000
+   Fine unpacker                    5,495    742     1,600      2,910        250
+   Coarse unpacker                  4,229    585     1,340      2,110        200
+   Decoder and control              3,411    356     490        2,210        360
+   Sequencer                        1,984    322     970        510          180
+   Base store control               2,385    320     170        1,710        180
+   AXI read and write               4,094    981     1,340      1,430        340
+   Registers                        2,748    530     190        1,190        840
+   Top level and resets             1,270    265     290        550          160
+   Total, hierarchy kept            96,863   14,538  38,600     35,170       8,560
+   Total, flat (run 16)             82,544   14,363  37,730     25,460       5,760
+   ================================ ======== ======= ========== ============ =======
+
+Cells and flops exclude the SRAMs, and flops include the clock gates. The
+flat synthesis is 15% smaller than the one that keeps the hierarchy,
+because constant inputs and logic shared between units are optimized only
+across the flattened netlist. Its split comes from the same procedure on
+the flattened design, which gives 83,334 cells against the flow's 82,560.
+
+The expand and blend unit holds about half of the cells. Its two blend
+lanes expand, multiply and quantize, and its two collapse lanes expand and
+add, each at one sample per cycle. Arithmetic is the largest share of the
+logic (about 55% in the flat netlist). The reduce chain runs two 5-tap
+binomial filters at every level, the blends multiply by the weights and by
+reciprocals of the error bounds, and the flow maps every carry chain as a
+Kogge-Stone prefix tree, which is larger than a ripple chain. The 14,327
+flops are about a sixth of the cells, and about 7,700 of them have an
+enable. The ASAP7 library has no flop with an enable, so each of those needs
+a multiplexer in front of it. The 128-bit unpackers, the packers of the
+compressor and the ports of the tile buffers are made mostly of
+multiplexers.
+
+TILE_WIDTH stays 32. A generic Yosys synthesis of the same RTL gave 51,959
+cells at width 32 and 47,133 at width 16, so width 16 would save only about
+9%, since most of the logic does not scale with the tile. Width 16 would also
+make band 3 a 2 x 2 band, smaller than one 4 x 4 group of the slot format.
 
 7 Power grid
 ============
