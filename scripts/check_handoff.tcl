@@ -25,8 +25,8 @@ puts "hand-off views in $views, $mode mode at the $corner corner"
 # ----------------------------------------------------------------------------
 
 set present {}
-foreach view {tnr.gds tnr.lef tnr.v tnr_pg.v tnr_slow.lib tnr_fast.lib tnr_slow.spef tnr_fast.spef
-              tnr_func.sdc tnr_shift.sdc README.txt} {
+foreach view {tnr.gds tnr.lef tnr.v tnr_pg.v tnr_slow.lib tnr_typical.lib tnr_fast.lib
+              tnr_slow.spef tnr_typical.spef tnr_fast.spef tnr_func.sdc tnr_shift.sdc README.txt} {
   if {![file exists $views/$view]} {
     fail "$view is missing"
   } elseif {[file size $views/$view] == 0} {
@@ -112,48 +112,76 @@ proc liberty_arcs {path} {
   return [list $pins $arcs]
 }
 
+# Nominal voltage and temperature of each corner's libraries
+set conditions {slow {0.63 100} typical {0.7 25} fast {0.77 0}}
+
 set arcs {}
-foreach model {slow fast} {
+dict for {model nominal} $conditions {
   if {"tnr_$model.lib" ni $present} {
     continue
   }
+  set text [read_text $views/tnr_$model.lib]
+  set found {}
+  foreach item {voltage temperature} {
+    if {[regexp [format {nom_%s\s*:\s*([-0-9.]+)\s*;} $item] $text -> value] && [string is double -strict $value]} {
+      lappend found [format %g $value]
+    } else {
+      lappend found none
+    }
+  }
+  if {$found ne [lmap value $nominal {format %g $value}]} {
+    fail "tnr_$model.lib: nominal [lindex $found 0] V and [lindex $found 1] C, not the $model corner's [lindex $nominal 0] V and [lindex $nominal 1] C"
+  }
+
   lassign [liberty_arcs $views/tnr_$model.lib] pins model_arcs
   dict set arcs $model $model_arcs
   puts "tnr_$model.lib: [llength [lsort -unique $pins]] pins, [dict size $model_arcs] clock-to-output tables"
   compare_pins tnr_$model.lib $pins [concat $ports VDD VSS]
 }
 
-# The fast model must be faster on every clock-to-output table. Equal
-# tables are the sign of a fast model written with the slow libraries.
-if {[dict exists $arcs slow] && [dict exists $arcs fast]} {
+# A faster corner's model must be faster on every clock-to-output table.
+# Equal tables are the sign of a model written with a slower corner's
+# libraries.
+proc compare_models {slower faster} {
   set compared 0
   set not_faster {}
-  dict for {key slow_values} [dict get $arcs slow] {
-    if {![dict exists $arcs fast $key]} {
-      fail "tnr_fast.lib: no [lindex $key 3] table for [lindex $key 0] from [lindex $key 1]"
+  dict for {key slower_values} [dict get $::arcs $slower] {
+    if {![dict exists $::arcs $faster $key]} {
+      fail "tnr_$faster.lib: no [lindex $key 3] table for [lindex $key 0] from [lindex $key 1]"
       continue
     }
     incr compared
-    foreach slow_value $slow_values fast_value [dict get $arcs fast $key] {
-      if {$fast_value eq "" || $slow_value eq "" || $fast_value >= $slow_value} {
+    foreach slower_value $slower_values faster_value [dict get $::arcs $faster $key] {
+      if {$faster_value eq "" || $slower_value eq "" || $faster_value >= $slower_value} {
         lappend not_faster [lindex $key 0]
         break
       }
     }
   }
   if {$compared == 0} {
-    fail "no clock-to-output table to compare between tnr_slow.lib and tnr_fast.lib"
+    fail "no clock-to-output table to compare between tnr_$slower.lib and tnr_$faster.lib"
   }
   if {[llength $not_faster]} {
-    fail "tnr_fast.lib: [llength $not_faster] of $compared clock-to-output tables are not below tnr_slow.lib's (first [lindex $not_faster 0])"
+    fail "tnr_$faster.lib: [llength $not_faster] of $compared clock-to-output tables are not below tnr_$slower.lib's (first [lindex $not_faster 0])"
   }
-  puts "clock-to-output tables compared: $compared"
+  puts "clock-to-output tables compared, $slower to $faster: $compared"
+}
 
-  set key {{pix_out_data[0]} clk rising_edge cell_rise}
-  if {[dict exists $arcs slow $key] && [dict exists $arcs fast $key]} {
-    puts [format "pix_out_data\[0\] rise from clk at the first load: slow %.1f ps, fast %.1f ps" \
-      [lindex [dict get $arcs slow $key] 0] [lindex [dict get $arcs fast $key] 0]]
+foreach {slower faster} {slow typical typical fast slow fast} {
+  if {[dict exists $arcs $slower] && [dict exists $arcs $faster]} {
+    compare_models $slower $faster
   }
+}
+
+set key {{pix_out_data[0]} clk rising_edge cell_rise}
+set delays {}
+foreach model [dict keys $conditions] {
+  if {[dict exists $arcs $model $key]} {
+    lappend delays [format "%s %.1f ps" $model [lindex [dict get $arcs $model $key] 0]]
+  }
+}
+if {[llength $delays]} {
+  puts "pix_out_data\[0\] rise from clk at the first load: [join $delays {, }]"
 }
 
 # ----------------------------------------------------------------------------
