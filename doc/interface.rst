@@ -413,7 +413,8 @@ testbench follow them.
   no tile was mismatched, dropped or out of range. Only rst_n clears it.
 * presetn alone returns every register to its reset value, COMMIT_PENDING
   included, and the APB side forgets the last committed set. The core gets
-  ENABLE = 0 and bounds of 0, and keeps the set in use and any pending set.
+  ENABLE = 0, bounds of 0 and a SPARE of 0, and keeps the set in use and
+  any pending set.
 * rst_n alone makes the last committed set pending again only if a set was
   committed since the last presetn. After both resets the core waits for a
   COMMIT.
@@ -530,13 +531,29 @@ The fields of SPARE in the ECO design are given in the following table.
    15:11  -         RW     0x0   no function, read back as written
    ====== ========= ====== ===== ==============================================
 
-A tile takes THRESHOLD with the rest of SPARE (section 3.1): the last value
-that reached the core before its sample 0 was accepted. A write between
-tiles therefore acts from the first tile whose sample 0 is accepted after
-the write has reached the core, which is when apb_pready rises for it, and
-a write during a tile does not change that tile. presetn alone returns
-THRESHOLD to 0 with the rest of SPARE, and the core gets a threshold of 0
-with the other reset values (section 5.8); a tile in progress keeps its own.
+Band 0 lies within -2,046 to 2,046, so every THRESHOLD from 2,046 up cores
+it to zero.
+
+A tile takes THRESHOLD with the rest of SPARE (section 3.1). The core takes
+a write some cycles before apb_pready rises for it, so the outcome at the
+ports is as follows:
+
+* A tile whose sample 0 is accepted before the SPARE access starts takes the
+  old value.
+* A tile whose sample 0 is accepted after apb_pready rises for the write
+  takes the new value.
+* A tile whose sample 0 is accepted while the access is in progress may
+  take either value.
+* A write during a tile does not change that tile.
+
+presetn alone returns THRESHOLD to 0 with the rest of SPARE, and the core
+gets a threshold of 0 with the other reset values (section 5.8). The core
+keeps its previous threshold until those values have crossed to it, which
+happens only after presetn has risen (section 4.3). Every tile whose sample
+0 is accepted before then, including a tile accepted while presetn is low,
+keeps the previous threshold, and so does a tile in progress. Software that
+needs a known threshold after presetn writes SPARE and waits for apb_pready
+before it sends the next tile.
 
 8.2 Effect
 ----------
@@ -546,5 +563,6 @@ T, by L_0 + T if it is below -T, and by 0 otherwise, before it is blended
 with the reference. This holds with and without a reference. The output
 samples and the stored slot follow the blended band, and bands 1 to 3 and
 the base are unchanged. With THRESHOLD = 0 the block's outputs, DRAM writes
-and base store are those of the frozen design bit for bit. Throughput, tile
-latency and the timing of every port are unchanged.
+and base store are those of the frozen design bit for bit. Throughput and
+the timing of every port are unchanged. The tile latency grows by 3 cycles
+(Hanksite-TNR Specification, section 9.2).

@@ -671,8 +671,10 @@ in the units of L_0. Every sample of L_0 is replaced, once it is formed
 
 L0c takes the place of L_0 in the blend of section 1.6, which is the only
 use of L_0, so B_0 = R_0 + ((w' (L0c - R_0) + 128) >> 8), and B_0 = L0c with
-no reference. No rounding is involved, and the magnitude never grows, so
-L0c stays within -2048 to 2047. Levels 1 to 3, the base, R_0, the quantizer
+no reference. No rounding is involved, and the magnitude never grows. G_0
+and expand(G_1) both lie within 0 to 8,184, so L_0 lies within -2,046 to
+2,046 and the clamp of section 1.4 never acts. Every T from 2,046 up
+therefore cores band 0 to zero. Levels 1 to 3, the base, R_0, the quantizer
 and the slot format are unchanged. With T = 0, L0c equals L_0, and the
 output samples, the stored slots and the base store equal those of the
 frozen design bit for bit.
@@ -680,38 +682,101 @@ frozen design bit for bit.
 9.2 Implementation
 ------------------
 
-The change is confined to the expand and blend unit. It is given in the
-following table.
+The coring gets a register stage of its own in the fine lane, between the
+L_0 detail register and the blend's difference register. The frozen design
+has no room for it in the difference stage, whose routed and extracted
+slack at SS with 5% OCV is 218.9 ps (u_fine.reference_2 to
+u_mix.difference[11], a 13-bit ripple). In the frozen database SPARE has
+no function, so synthesis kept only the 16 APB flops of SPARE and removed
+its hold and core copies. The ECO rebuilds them with the path to the blend
+unit. The change is given in the following table.
 
 .. table:: Coring change
 
-   ====================== ====================================================
-   Module                 Change
-   ====================== ====================================================
-   tnr_blend              an 11-bit threshold per slot, loaded from
-                          tile_spare[10:0] on tile_start beside the slot's
-                          weight and bound (section 2.1)
-   tnr_blend_fine         coring between the L_0 detail register and the
-                          difference register of the fine blend, with the
-                          threshold of the slot in the detail stage
-                          (stage_slot[1], as the weight)
-   ====================== ====================================================
+   ==================== ====================================================
+   Module               Change
+   ==================== ====================================================
+   tnr_regs_apb         hold_spare[10:0], 11 pclk flops loaded with the
+                        configuration transfer, as hold_bound
+   tnr_regs_core        cfg_spare[10:0], 11 clk flops captured with the
+                        transfer and cleared by rst_n, as cfg_bound
+   tnr_store_sequencer  tile_spare, which is cfg_spare, to the blend unit
+                        (no cells of its own)
+   tnr_blend            slot_threshold, 11 flops per slot loaded from
+                        tile_spare[10:0] on tile_start beside the slot's
+                        weight and bound (section 2.1)
+   tnr_blend_fine       coring stage: L_0 - T and L_0 + T side by side in
+                        13 bits from the detail register and the threshold
+                        of the slot (stage_slot[1]), selected by their
+                        signs into cored[11:0]; reference_3 delays the
+                        reference sample one more cycle, the weight is
+                        taken with stage_slot[2] and the bound with
+                        stage_slot[6], and the lane depth grows by one
+   ==================== ====================================================
 
-L_0 - T and L_0 + T are formed side by side in 13 bits, and their sign bits
-select the result, because L_0 - T = 0 already gives the cored-off value.
-The coring shares the stage after the detail register with the blend's
-difference, for which the frozen design left at least 300 ps. A Yosys synthesis
-of tnr_blend_fine with the SS libraries and no wires puts the latest arrival
-at the difference register at 490 ps in the frozen RTL and at 781 ps with the
-coring, which leaves 208 ps of slack in the 1.0 ns period (an estimate before
-placement). No stage is added, so the fine blend keeps its depth of 12
-cycles, and the tile period and the latency are unchanged. The workload run
-of the testbench gives 1,027 cycles a tile and a latency of 1,190 cycles on
-the ECO design, as on the frozen one.
+The unused SPARE bits 15:11 stay without hold or core copies. The names
+hold_spare and cfg_spare keep the crossing rule of the configuration
+transfer (section 5) valid for the new pclk to clk paths.
 
-The same synthesis of tnr_blend grows from 31,422 to 31,583 cells: 161
-cells, of which 22 are the threshold flops. The new cells are placed in the
-area kept free east of the fine tile buffers (section 6).
+The fine blend is 13 cycles deep in the ECO design, one more than in
+section 3.1. The lane still issues one sample per cycle, so the tile period
+stays within 1,088 cycles. The workload run of the testbench gives the
+figures in the following table. The latency grows by 3 cycles, not by the
+one cycle of the added stage, and stays within the limit of 1,200 cycles.
+
+.. table:: Schedule of the ECO design
+
+   ========================== ========== ==========
+   Figure                     Frozen     ECO
+   ========================== ========== ==========
+   fine blend depth (cycles)  12         13
+   tile period (cycles)       1,027      1,028
+   latency (cycles)           1,190      1,193
+   ========================== ========== ==========
+
+The setup of the two stages around the coring was estimated with OpenSTA on
+the flow's own synthesis of the whole ECO design (Yosys, ABC at 1,000 ps, SS
+libraries). That run has ideal clocks and no wires, and it carries the 5%
+OCV derate of the SDC. The same run of the frozen design gives 299.6 ps on
+the difference stage, which routing then cut to 218.9 ps, so 81 ps is
+taken off each figure for placement, wires and clock skew. The new cells
+are placed in the area kept free east of the fine tile buffers (section 6),
+about 50 um from the detail and difference registers. One leg of that
+detour falls in each stage, and 40 ps is taken off for it (50 um of the
+platform's signal wire, 1.6 kohm and 8.7 fF, on an x1 flop output). These
+are estimates before placement.
+
+.. table:: Setup estimate of the fine lane stages
+
+   ====================================== ========= ========= ==========
+   Stage                                  Arrival   Slack     Estimate
+   ====================================== ========= ========= ==========
+   detail and threshold to cored          665.8 ps  295.6 ps  175 ps
+   cored and reference_3 to difference    653.4 ps  300.6 ps  180 ps
+   ====================================== ========= ========= ==========
+
+The ECO adds 70 flops, none of them scan flops. The flow maps no scan flop
+in synthesis and swaps them in after the floorplan, and the chains are
+stitched by location after global placement. Neither step is run again on
+the routed database, and stitching the new flops in would reroute frozen
+scan nets. The new flops are therefore on no chain and are not tested by
+scan, which is a limitation of the ECO design. The 32 frozen chains keep
+their flops and lengths, so the 500-flop limit still holds.
+
+The flow's synthesis of the whole design, run on the frozen and the patched
+RTL with the same settings, gives the counts in the following table. The
+difference beyond the 70 flops is the coring logic, the capture and slot
+muxes, and mapping noise of ABC elsewhere in the design.
+
+.. table:: Synthesized size
+
+   ============ ========= ========= ========
+   Design       Cells     Flops     Macros
+   ============ ========= ========= ========
+   frozen       82,560    14,327    16
+   ECO          82,995    14,397    16
+   difference   435       70        0
+   ============ ========= ========= ========
 
 9.3 Sign-off
 ------------
@@ -720,6 +785,8 @@ The ECO design is judged by ``signoff run signoff/tnr_eco.toml``, with the
 limits of the frozen design. Its design file is build/eco/design.json, which
 names the patched copy. The final database must keep the frozen database's
 ports, pin shapes, pin order, outline and the place of every frozen cell,
-and may add at most 320 cells, twice the synthesized growth, to leave room
-for the buffers and hold cells that repair adds around the new logic. The
-testbench runs that leave SPARE at 0 must pass on the ECO design unchanged.
+and may add at most 650 cells. That is the synthesized growth of 435 cells
+and half as much again for the buffers that repair puts on the threshold
+nets from the register file (about 150 um) and for hold cells on the new
+flop-to-flop paths. The testbench runs that leave SPARE at 0 must pass on
+the ECO design unchanged.

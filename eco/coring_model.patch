@@ -1,7 +1,7 @@
 diff -ruN base/model/test_model.py new/model/test_model.py
 --- base/model/test_model.py
 +++ new/model/test_model.py
-@@ -149,6 +149,123 @@
+@@ -149,6 +149,129 @@
  
  
  # ----------------------------------------------------------------------------
@@ -101,6 +101,12 @@ diff -ruN base/model/test_model.py new/model/test_model.py
 +        self.assertEqual(blocks[0].outputs, blocks[1].outputs)
 +        self.assertEqual(blocks[0].expected_dram(), blocks[1].expected_dram())
 +        self.assertEqual(blocks[1].read(m.SPARE), 0xF800)
++
++    def test_posted_write_is_a_write(self):
++        block = m.Block()
++        block.command(["N", "018", "0000f82a"], iter(()))
++        self.assertEqual(block.read(m.SPARE), 0xF82A)
++        self.assertEqual(block.live_spare & m.THRESHOLD_MASK, 0x2A)
 +
 +    def test_threshold_is_taken_per_tile(self):
 +        rng = random.Random(25)
@@ -207,6 +213,15 @@ diff -ruN base/model/tnr_model.py new/model/tnr_model.py
          record.index = len(self.records)
          self.records.append(record)
          for i, v in enumerate(record.result.out):
+@@ -787,7 +802,7 @@
+     def command(self, words, samples):
+         op = words[0]
+         args = [int(x, 16) for x in words[1:]]
+-        if op == "W":
++        if op in ("W", "N"):
+             self.write(args[0], args[1])
+         elif op == "R":
+             value = self.read(args[0]) & args[1]
 @@ -881,8 +896,9 @@
                % (record.in_range, record.matched, record.use_ref, record.store, record.frame_number,
                   record.frame_last))

@@ -47,6 +47,15 @@
    input  logic [1:0]   slot_use_ref,
  
    // Level 1 rows of the fine lane's own buffer
+@@ -53,7 +54,7 @@
+   localparam int SB     = 2 * LOG_N;
+   localparam int WORDS  = N * N / 4;
+   localparam int GROUPS = N / 4;
+-  localparam int DEPTH  = 10;
++  localparam int DEPTH  = 11;
+ 
+   // ==========================================================================
+   // Sources
 @@ -173,13 +174,15 @@
    // The descriptor of each slot is read in place. The tile two later starts
    // only after the level 1 rows of the next tile have released this tile's
@@ -67,8 +76,11 @@
      end
    end
  
-@@ -206,6 +209,10 @@
+@@ -204,8 +207,13 @@
+   logic [9:0]         sample_1;
+   logic signed [11:0] reference_1;
    logic signed [11:0] reference_2;
++  logic signed [11:0] reference_3;
    logic signed [14:0] difference;
    logic signed [11:0] detail;
 +  logic [10:0]        threshold;
@@ -78,8 +90,11 @@
    logic signed [13:0] blended;
    logic signed [11:0] quantized;
    logic [3:0]         width;
-@@ -228,7 +235,7 @@
+@@ -226,9 +234,10 @@
+     sample_1    <= g0_sample;
+     reference_1 <= $signed(r0_data);
      reference_2 <= reference_1;
++    reference_3 <= reference_2;
    end
  
 -  // Detail L0 (its register is where the coring change goes)
@@ -87,21 +102,43 @@
    assign difference = $signed({2'b00, sample_1, 3'b000}) - $signed({2'b00, expanded}) + 15'sd2;
  
    always_ff @(posedge clk) begin
-@@ -241,9 +248,16 @@
+@@ -241,18 +250,35 @@
      end
    end
  
-+  // Soft coring of L0 ahead of the blend's difference register. Only the
-+  // signs are tested, because L0 - T = 0 already gives the cored-off value.
++  // Soft coring of L0, in a stage of its own because the blend's difference
++  // stage after it has no room for a 13-bit add and select. Only the signs
++  // are tested, because L0 - T = 0 already gives the cored-off value.
 +  assign threshold   = lane_threshold[stage_slot[1]];
 +  assign detail_less = 13'(detail) - $signed({2'b00, threshold});
 +  assign detail_more = 13'(detail) + $signed({2'b00, threshold});
-+  assign cored       = !detail_less[12] ? 12'(detail_less) : detail_more[12] ? 12'(detail_more) : 12'sd0;
++
++  always_ff @(posedge clk) begin
++    if (!detail_less[12]) begin
++      cored <= 12'(detail_less);
++    end else if (detail_more[12]) begin
++      cored <= 12'(detail_more);
++    end else begin
++      cored <= 12'sd0;
++    end
++  end
 +
    tnr_blend_mix u_mix (
      .clk       (clk),
 -    .current   (14'(detail)),
+-    .reference (14'(reference_2)),
+-    .weight    (lane_weight[stage_slot[1]]),
 +    .current   (14'(cored)),
-     .reference (14'(reference_2)),
-     .weight    (lane_weight[stage_slot[1]]),
++    .reference (14'(reference_3)),
++    .weight    (lane_weight[stage_slot[2]]),
      .blended   (blended)
+   );
+ 
+   tnr_quantize u_quantize (
+     .clk       (clk),
+     .blended   (blended),
+-    .bound     (lane_bound[stage_slot[5]]),
++    .bound     (lane_bound[stage_slot[6]]),
+     .quantized (quantized),
+     .width     (width)
+   );

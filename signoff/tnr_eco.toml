@@ -20,12 +20,12 @@ gds   = "build/eco/flow/results/asap7/tnr/base/6_final.gds"
 start  = "build/flow/results/asap7/tnr/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# A generic ASAP7 synthesis of the blend unit grows by 161 cells with the
-# coring (22 of them flops). The bound is twice that, for the buffers and
-# hold cells that the repair adds around the new logic.
+# The flow's synthesis of the whole design grows by 435 cells with the
+# coring (70 of them flops). The bound adds half as much again for repair
+# buffers on the threshold nets and hold cells on the new flop paths.
 [[goal]]
 figure = "cells_added"
-max    = 320
+max    = 650
 
 # ----------------------------------------------------------------------------
 # Modes
