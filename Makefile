@@ -130,7 +130,7 @@ GPLACE_INPUTS    = $(addprefix $(FLOW_LIB)/,trace.tcl scan_stitch.tcl)
 PLACE_INPUTS     = $(FLOW_LIB)/place_post.tcl
 CTS_INPUTS       = $(addprefix $(FLOW_LIB)/,cts_pre.tcl cts_post.tcl)
 ROUTE_INPUTS     = $(FLOW_LIB)/route_pre.tcl
-ECO_INPUTS       = $(addprefix $(FLOW_LIB)/,eco.tcl eco_route.tcl)
+ECO_INPUTS       = $(addprefix $(FLOW_LIB)/,eco_extract.tcl eco.tcl eco_route.tcl)
 
 define input_hash
 	@mkdir -p $(STAMPS)
@@ -156,7 +156,7 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call input_hash,$< $(ROUTE_INPUTS))
 $(STAMPS)/close.hash: $(STAMPS)/route.hash FORCE
 	$(call input_hash,$< $(ECO_INPUTS))
-$(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
+$(STAMPS)/final.hash: $(STAMPS)/close.hash FORCE
 	$(call input_hash,$<)
 
 # Each stage keeps its database in $(RESULTS) and its time in $(STAMPS)
@@ -207,22 +207,33 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# The closing ECO repairs slew, setup and hold on extracted parasitics of
-# the routed database. Its result replaces 5_route.odb, which the final
-# stage reads; the routed database before it is kept as 5_route_flow.odb.
-# It is not part of make signoff yet: its detailed route keeps the old
-# wires but sweeps the whole die, over 40 minutes and 30 GB for a change
-# of two nets (runs/full3.rst, section 4).
+# The closing ECO works on the routed database in two rounds, each an
+# extraction, edits, an incremental global route and a detailed route of
+# the touched nets: first the clock buffers and port buffers that sit far
+# from their loads, then slew and hold on an extraction of the new wires.
+# Its result replaces 5_route.odb, which the final stage reads. The router's
+# first pass visits the whole die however few nets are open (38 minutes on
+# 8 threads in run 19), so the ECO routes run on 14 threads, with nothing
+# else beside them.
+ECO_ROUTE_CORES := 14
+ECO_ROUND = TNR_ECO_IN=$(2) TNR_ECO_SPEF=5_4_eco_$(1).spef \
+	  /usr/bin/time -f "close $(1) extraction %e s" -a -o $(STAMPS)/close.time \
+	  $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_LIB)/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_$(1)_extract && \
+	TNR_ECO_ROUND=$(1) TNR_ECO_IN=$(2) TNR_ECO_SPEF=5_4_eco_$(1).spef TNR_ECO_OUT=5_4_eco_$(1)_grt.odb \
+	  /usr/bin/time -f "close $(1) %e s" -a -o $(STAMPS)/close.time \
+	  $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_LIB)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$(1) && \
+	TNR_ECO_IN=5_4_eco_$(1)_grt.odb TNR_ECO_OUT=5_4_eco_$(1).odb \
+	  /usr/bin/time -f "close $(1) route %e s" -a -o $(STAMPS)/close.time \
+	  $(ORFS) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(abspath $(FLOW_LIB)/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_eco_route_$(1)
+
 $(STAMPS)/close.done: $(STAMPS)/close.hash $(STAMPS)/route.done
-	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_flow.odb
-	/usr/bin/time -f "close %e s" -o $(STAMPS)/close.time \
-	  $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_LIB)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
-	/usr/bin/time -f "close route %e s" -a -o $(STAMPS)/close.time \
-	  $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_LIB)/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_eco_route
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	rm -f $(STAMPS)/close.time
+	$(call ECO_ROUND,clock,5_3_fillcell.odb)
+	$(call ECO_ROUND,hold,5_4_eco_clock.odb)
+	cp $(RESULTS)/5_4_eco_hold.odb $(RESULTS)/5_route.odb
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/close.done
 	/usr/bin/time -f "final %e s" -o $(STAMPS)/final.time $(ORFS) do-finish do-gds
 	QT_QPA_PLATFORM=offscreen klayout -zz -r $(FLOW_LIB)/picture.py \
 	  -rd def_file=$(RESULTS)/6_final.def -rd out_file=$(FLOW_WORK)/tnr_final.png
@@ -305,17 +316,19 @@ scan-shift-sim-selftest:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-HANDOFF_DIR        ?= $(BUILD)/handoff
-HANDOFF_DB         ?= $(RESULTS)/6_final.odb
-HANDOFF_GDS        ?= $(RESULTS)/6_final.gds
-HANDOFF_PARASITICS ?= extract
-HANDOFF_SELFTEST   := $(BUILD)/handoff-selftest
-FLOW_FAST_LIBS      = $(shell $(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
+HANDOFF_DIR         ?= $(BUILD)/handoff/frozen
+HANDOFF_DB          ?= $(RESULTS)/6_final.odb
+HANDOFF_GDS         ?= $(RESULTS)/6_final.gds
+HANDOFF_DESIGN      ?= frozen
+HANDOFF_PARASITICS  ?= extract
+HANDOFF_SELFTEST    := $(BUILD)/handoff-selftest
+HANDOFF_ECO_RESULTS  = $(abspath $(ECO_BUILD))/flow/results/asap7/tnr/base
 
-# Each session runs on one thread, at most three side by side
+# Each session runs on one thread
 HANDOFF_SESSION = env TNR_HANDOFF_STEP=$$step TNR_HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
-  TNR_HANDOFF_DB=$(abspath $(HANDOFF_DB)) TNR_HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) \
-  TNR_SLOW_LIBS="$$(cat $(HANDOFF_DIR)/logs/slow_libs.txt)" TNR_FAST_LIBS="$$(cat $(HANDOFF_DIR)/logs/fast_libs.txt)" \
+  TNR_HANDOFF_DB=$(abspath $(HANDOFF_DB)) TNR_HANDOFF_DESIGN=$(HANDOFF_DESIGN) TNR_HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) \
+  TNR_SLOW_LIBS="$$(cat $(HANDOFF_DIR)/logs/slow_libs.txt)" TNR_TYPICAL_LIBS="$$(cat $(HANDOFF_DIR)/logs/typical_libs.txt)" \
+  TNR_FAST_LIBS="$$(cat $(HANDOFF_DIR)/logs/fast_libs.txt)" \
   TNR_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   openroad -no_init -no_splash -exit -threads 1 $(FLOW_LIB)/handoff.tcl
 
@@ -323,66 +336,98 @@ HANDOFF_SESSION = env TNR_HANDOFF_STEP=$$step TNR_HANDOFF_DIR=$(abspath $(HANDOF
 HANDOFF_CHECK = env TNR_HANDOFF_DIR=$(abspath $(1)) TNR_CHECK_MODE=$${step%-*} TNR_CHECK_CORNER=$${step\#*-} \
   TNR_LIBS="$$(cat $(1)/logs/$${step\#*-}_libs.txt)" sta -no_init -no_splash -exit scripts/check_handoff.tcl
 
-# The libraries of both corners, listed once for every session
+# The libraries of every corner, listed once for all sessions. TT is no
+# corner of the flow, so its list is the platform's TT libraries of the
+# flow's Vts with the SRAM views, which are typical only.
 define handoff_libraries
 	@mkdir -p $(1)/logs
-	@echo $(FLOW_SLOW_LIBS) > $(1)/logs/slow_libs.txt
-	@echo $(FLOW_FAST_LIBS) > $(1)/logs/fast_libs.txt
+	@$(ORFS) print-SLOW_LIB_FILES print-TC_NLDM_LIB_FILES print-TNR_SRAM_LIBS print-FAST_LIB_FILES > $(1)/logs/libraries.txt
+	@sed -n 's/^SLOW_LIB_FILES: //p' $(1)/logs/libraries.txt > $(1)/logs/slow_libs.txt
+	@sed -n 's/^\(TC_NLDM_LIB_FILES\|TNR_SRAM_LIBS\): //p' $(1)/logs/libraries.txt | tr '\n' ' ' > $(1)/logs/typical_libs.txt
+	@sed -n 's/^FAST_LIB_FILES: //p' $(1)/logs/libraries.txt > $(1)/logs/fast_libs.txt
+	@for corner in slow typical fast; do \
+	  grep -q '\.lib' $(1)/logs/$${corner}_libs.txt || { echo "no $$corner libraries"; exit 1; }; done
 endef
 
-# Steps $(1) side by side, logged in $(2)/logs, with command $(3). Fails
-# once all have ended if any of them failed.
+# Steps $(1), at most $(4) side by side, logged in $(2)/logs, with command
+# $(3). Fails once all have ended if any of them failed.
 define handoff_sessions
-status=0; pids=; \
+status=0; running=0; \
 	for step in $(1); do \
-	  /usr/bin/time -f "$$step %e s" -a -o $(2)/logs/time.txt $(3) > $(2)/logs/$$step.log 2>&1 & pids="$$pids $$!"; \
+	  if [ $$running -ge $(4) ]; then wait -n || status=1; running=$$((running - 1)); fi; \
+	  /usr/bin/time -f "$$step %e s %M kB" -a -o $(2)/logs/time.txt $(3) > $(2)/logs/$$step.log 2>&1 & \
+	  running=$$((running + 1)); \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
 	for step in $(1); do \
 	  grep -E "^(Error|FAIL|hand-off check|pix_out_data)" $(2)/logs/$$step.log | sed "s/^/$$step: /"; \
 	done; \
 	exit $$status
 endef
 
-.PHONY: handoff handoff-views handoff-check handoff-check-selftest
+.PHONY: handoff handoff-frozen handoff-eco handoff-views handoff-check handoff-check-selftest
 
-handoff: final
-	$(MAKE) --no-print-directory handoff-views
-	$(MAKE) --no-print-directory handoff-check
+# The ECO's views follow once its routed database exists
+handoff: handoff-frozen
+	@if [ -f $(HANDOFF_ECO_RESULTS)/6_final.odb ]; then \
+	  $(MAKE) --no-print-directory handoff-eco; \
+	else \
+	  echo "handoff: no ECO database $(HANDOFF_ECO_RESULTS)/6_final.odb, so no ECO views"; \
+	fi
 
-# The corner sessions write the SPEF files that the mode sessions read
+handoff-frozen: final
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(BUILD)/handoff/frozen HANDOFF_DESIGN=frozen \
+	  HANDOFF_DB=$(RESULTS)/6_final.odb HANDOFF_GDS=$(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$(BUILD)/handoff/frozen
+
+handoff-eco:
+	@test -f $(HANDOFF_ECO_RESULTS)/6_final.odb || { echo "handoff-eco: no ECO database $(HANDOFF_ECO_RESULTS)/6_final.odb"; exit 1; }
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(BUILD)/handoff/eco HANDOFF_DESIGN=eco \
+	  HANDOFF_DB=$(HANDOFF_ECO_RESULTS)/6_final.odb HANDOFF_GDS=$(HANDOFF_ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$(BUILD)/handoff/eco
+
+# The corner sessions write the SPEF files that the mode sessions read. A
+# corner session took 1.7 GB and a mode session, with every corner loaded,
+# 3.4 GB, so the modes run one at a time.
 handoff-views:
 	rm -rf $(HANDOFF_DIR)
 	$(call handoff_libraries,$(HANDOFF_DIR))
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/tnr.gds
-	@$(call handoff_sessions,slow fast layout,$(HANDOFF_DIR),$(HANDOFF_SESSION))
-	@$(call handoff_sessions,func shift,$(HANDOFF_DIR),$(HANDOFF_SESSION))
+	@$(call handoff_sessions,slow typical fast layout,$(HANDOFF_DIR),$(HANDOFF_SESSION),2)
+	@$(call handoff_sessions,func shift,$(HANDOFF_DIR),$(HANDOFF_SESSION),1)
 	@cat $(HANDOFF_DIR)/logs/time.txt
 
-# Function mode is read at the slow corner and shift at the fast one, so
-# that every SDC and SPEF file is read once
+# Function mode is read at the slow and typical corners and shift mode at
+# the fast one, so that every SDC and SPEF file is read
 handoff-check:
 	$(call handoff_libraries,$(HANDOFF_DIR))
-	@$(call handoff_sessions,func-slow shift-fast,$(HANDOFF_DIR),$(call HANDOFF_CHECK,$(HANDOFF_DIR)))
+	@$(call handoff_sessions,func-slow func-typical shift-fast,$(HANDOFF_DIR),$(call HANDOFF_CHECK,$(HANDOFF_DIR)),2)
 
 # The check must fail on copies of the views with the slow model in place
-# of the fast one, a pin left out of the slow model, an empty abstract and
-# a reference pin that the netlist does not have
+# of the fast one, a pin left out of the slow model, the slow model with
+# another pin left out in place of the typical one, an empty typical SPEF,
+# an empty abstract and a reference pin that the netlist does not have
+HANDOFF_BROKEN := tnr_slow.lib tnr_typical.lib tnr_fast.lib tnr_typical.spef tnr.lef tnr_func.sdc
+
 handoff-check-selftest:
 	rm -rf $(HANDOFF_SELFTEST)
 	$(call handoff_libraries,$(HANDOFF_SELFTEST))
 	for view in $(abspath $(HANDOFF_DIR))/*.*; do ln -s $$view $(HANDOFF_SELFTEST)/; done
-	rm $(HANDOFF_SELFTEST)/tnr_fast.lib $(HANDOFF_SELFTEST)/tnr_slow.lib $(HANDOFF_SELFTEST)/tnr.lef $(HANDOFF_SELFTEST)/tnr_func.sdc
+	rm $(addprefix $(HANDOFF_SELFTEST)/,$(HANDOFF_BROKEN))
 	cp $(HANDOFF_DIR)/tnr_slow.lib $(HANDOFF_SELFTEST)/tnr_fast.lib
 	sed '/pin("pix_out_last")/,/^    }$$/d' $(HANDOFF_DIR)/tnr_slow.lib > $(HANDOFF_SELFTEST)/tnr_slow.lib
-	touch $(HANDOFF_SELFTEST)/tnr.lef
+	sed '/pin("apb_pready")/,/^    }$$/d' $(HANDOFF_DIR)/tnr_slow.lib > $(HANDOFF_SELFTEST)/tnr_typical.lib
+	touch $(HANDOFF_SELFTEST)/tnr_typical.spef $(HANDOFF_SELFTEST)/tnr.lef
 	sed 's/-reference_pin \[get_pins {/&missing\//' $(HANDOFF_DIR)/tnr_func.sdc > $(HANDOFF_SELFTEST)/tnr_func.sdc
 	@! grep -q 'pin("pix_out_last")' $(HANDOFF_SELFTEST)/tnr_slow.lib || { echo "pix_out_last was not removed"; exit 1; }
+	@! grep -q 'pin("apb_pready")' $(HANDOFF_SELFTEST)/tnr_typical.lib || { echo "apb_pready was not removed"; exit 1; }
 	@grep -q "missing/" $(HANDOFF_SELFTEST)/tnr_func.sdc || { echo "no reference pin was renamed"; exit 1; }
-	@if ($(call handoff_sessions,func-slow shift-fast,$(HANDOFF_SELFTEST),$(call HANDOFF_CHECK,$(HANDOFF_SELFTEST)))) \
+	@if ($(call handoff_sessions,func-slow func-typical shift-fast,$(HANDOFF_SELFTEST),$(call HANDOFF_CHECK,$(HANDOFF_SELFTEST)),2)) \
 	    > $(HANDOFF_SELFTEST)/logs/selftest.log 2>&1; then \
 	  echo "check_handoff passed broken views"; exit 1; fi
 	@for item in "tnr_fast.lib: .* clock-to-output tables are not below tnr_slow.lib's" "tnr_slow.lib: no pin pix_out_last" \
+	    "tnr_typical.lib: .* clock-to-output tables are not below tnr_slow.lib's" "tnr_typical.lib: no pin apb_pready" \
+	    "tnr_typical.lib: nominal 0.63 V and 100 C, not the typical corner's 0.7 V and 25 C" "tnr_typical.spef is empty" \
 	    "tnr.lef is empty" "tnr_func.sdc: .*missing/.* not found"; do \
 	  grep -q "$$item" $(HANDOFF_SELFTEST)/logs/selftest.log || { echo "check_handoff missed: $$item"; exit 1; }; done
 	@grep -E "FAIL" $(HANDOFF_SELFTEST)/logs/selftest.log
@@ -429,7 +474,7 @@ ECO_DESIGN = import json, sys; \
   design = move(json.load(open(root + "/design.json"))); \
   json.dump(design, open(root + "/design.json", "w"), indent=2)
 
-.PHONY: eco eco-apply eco-function
+.PHONY: eco eco-apply eco-function eco-synth eco-layout
 
 eco: eco-apply
 
@@ -450,3 +495,37 @@ eco-apply:
 
 eco-function: eco-apply
 	signoff run signoff/tnr_eco.toml --only lock,design,bench,coverage,mutants
+
+# The patched RTL goes through the frozen flow's synthesis stage, with its
+# settings and input hash, in a build folder of its own
+ECO_FLOW    := $(abspath $(ECO_BUILD))/flow
+ECO_RESULTS := $(ECO_FLOW)/results/asap7/tnr/base
+ECO_RTL      = $(abspath $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_BUILD)/design.json"))["files"]))'))
+
+eco-synth: eco-apply
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) TNR_SCRATCH_RTL="$(ECO_RTL)"
+
+# The layout change starts from the closed frozen database. The edit list
+# comes from the frozen and patched syntheses and the netlist of that
+# database, and every register cone of the result is proved against the
+# patched synthesis before anything is routed.
+ECO_ORFS    = $(ORFS) WORK_HOME=$(ECO_FLOW)
+ECO_NETLIST = echo "read_db $(ECO_RESULTS)/$(1).odb; write_verilog $(ECO_RESULTS)/$(1).v" > $(ECO_FLOW)/write_verilog.tcl && \
+	$(OPENROAD) $(ECO_FLOW)/write_verilog.tcl
+
+eco-layout: close eco-synth
+	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_3_frozen.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(call ECO_NETLIST,5_3_frozen)
+	$(PYTHON) $(FLOW_LIB)/cone_patch.py patch --frozen $(RESULTS)/1_2_yosys.v --patched $(ECO_RESULTS)/1_2_yosys.v \
+	  --routed $(ECO_RESULTS)/5_3_frozen.v --output $(ECO_RESULTS)/coring_edits.txt --work $(ECO_FLOW) \
+	  --liberty $(FLOW_SLOW_LIBS)
+	TNR_ECO_IN=5_3_frozen.odb TNR_ECO_OUT=5_4_coring_grt.odb TNR_CORING_EDITS=$(ECO_RESULTS)/coring_edits.txt \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(FLOW_LIB)/coring_eco.tcl) RUN_LOG_NAME_STEM=5_4_coring
+	$(call ECO_NETLIST,5_4_coring_grt)
+	$(PYTHON) $(FLOW_LIB)/cone_patch.py check --reference $(ECO_RESULTS)/1_2_yosys.v --layout $(ECO_RESULTS)/5_4_coring_grt.v \
+	  --frozen-reference $(RESULTS)/1_2_yosys.v --frozen-layout $(ECO_RESULTS)/5_3_frozen.v --work $(ECO_FLOW) \
+	  --liberty $(FLOW_SLOW_LIBS)
+	TNR_ECO_IN=5_4_coring_grt.odb TNR_ECO_OUT=5_route.odb \
+	  $(ECO_ORFS) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(abspath $(FLOW_LIB)/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_coring_route
+	$(ECO_ORFS) do-finish do-gds

@@ -1,12 +1,27 @@
 # ----------------------------------------------------------------------------
-# eco.tcl    Closing repairs on the routed database
+# eco.tcl    One round of closing repairs on the routed database
 # ----------------------------------------------------------------------------
+#
+# Each round reads a routed database, extracts it, makes its edits on the
+# extracted figures, legalizes only what it changed and routes the touched
+# nets globally. eco_route.tcl then routes them in detail and fills.
+#
+#   TNR_ECO_ROUND  clock: move misplaced clock buffers, repair data slew
+#                  hold:  repair slew and hold on the result of round clock
+#   TNR_ECO_IN     routed database to start from (in RESULTS_DIR)
+#   TNR_ECO_SPEF   its parasitics, from eco_extract.tcl
+#   TNR_ECO_OUT    database after the incremental global route
+#
+# The clock edits change the arrival at the registers below them, which the
+# extraction of the round that makes them cannot show. Hold is therefore
+# repaired in a round of its own, on an extraction of the new clock wires.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(TNR_ECO_IN) 5_route.sdc
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
+set round $::env(TNR_ECO_ROUND)
 set ::clock_tree_built 1
 source $::env(TNR_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -15,20 +30,20 @@ set_propagated_clock [all_clocks]
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-# ASAP7 has one set of extraction rules, read for both corners
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+# eco_extract.tcl wrote the SPEF in its own session. ASAP7 has one set of
+# extraction rules, read for both corners.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(TNR_ECO_SPEF)
 }
 
+# Worst slack over both corners
 proc tnr_eco_report {when} {
-  puts "eco $when: setup [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
+  puts "eco $::round $when: setup [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
     hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 }
 tnr_eco_report before
 
-# Cells and places before the edits, to find what the edits touched
+# Cells, masters and places before the edits, to find what the edits touched
 set old_masters {}
 set old_places {}
 foreach inst [$block getInsts] {
@@ -40,96 +55,214 @@ remove_fillers
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
+# Clock: buffers placed away from their loads
+# ----------------------------------------------------------------------------
+
+# Run 16's tree had buffers legalized tens of um from the loads they drive
+# (clkbuf_6_37_0_clk_regs 95 um from the centroid of its 15 leaf buffers,
+# two gated-clock buffers of the decoder 40 um from their registers). The
+# long wires made 146 registers arrive up to 64 ps after the mean (limit 50)
+# and 7 clock pins reach 64 ps of slew at TT (limit 60). Only the last two
+# levels are moved, since a move higher up shifts whole branches. A buffer
+# that drives registers moves when its registers see over 55 ps of slew at
+# the slow corner, and a buffer that drives registers or leaf buffers moves
+# when a register below it arrives over 40 ps after the mean. It goes to the
+# centroid of its loads if it sits over 30 um from it and the move shortens
+# the way to its farthest load.
+
+proc tnr_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc tnr_sta_pin {iterm} {
+  return [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Each clock driver below the port: its level (0 drives registers only),
+# the latest register arrival below it and the worst slew at its own loads
+set ::tnr_sinks {}
+set ::tnr_below {}
+proc tnr_walk {net} {
+  set level 0
+  set latest -1e30
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set pin [tnr_sta_pin $iterm]
+    if {$pin ne ""} {
+      set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    set out [tnr_output_net $inst]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+      if {$out ne "NULL" && [$out getSigType] eq "CLOCK"} {
+        lassign [tnr_walk $out] below_level below_latest below_slew
+        dict set ::tnr_below [$inst getName] [list $below_level $below_latest $below_slew]
+        set level [expr {max($level, $below_level + 1)}]
+        set latest [expr {max($latest, $below_latest)}]
+      }
+      continue
+    }
+    if {$pin ne ""} {
+      set arrival [get_property $pin arrival_max_rise]
+      lappend ::tnr_sinks $arrival
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  return [list $level $latest $slew]
+}
+
+proc tnr_loads {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend points [list $x $y]
+    }
+  }
+  return $points
+}
+
+proc tnr_radius {x y points} {
+  set radius 0
+  foreach point $points {
+    lassign $point px py
+    set radius [expr {max($radius, abs($px - $x) + abs($py - $y))}]
+  }
+  return $radius
+}
+
+# Lower-left corner on the site grid for a cell centred at (x, y)
+proc tnr_site_point {inst x y} {
+  set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+  set master [$inst getMaster]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set x [expr {[$core xMin] + ($x - [$core xMin]) / [$site getWidth] * [$site getWidth]}]
+  set y [expr {[$core yMin] + ($y - [$core yMin]) / [$site getHeight] * [$site getHeight]}]
+  return [list $x $y]
+}
+
+set moved {}
+if {$round eq "clock"} {
+  set um [$block getDbUnitsPerMicron]
+  tnr_walk [[$block findBTerm clk] getNet]
+  set count [llength $::tnr_sinks]
+  set mean [expr {[tcl::mathop::+ {*}$::tnr_sinks] / $count}]
+  puts "eco clock: $count registers on clk, mean arrival [format %.1f $mean] ps at the slow corner"
+
+  dict for {name figures} $::tnr_below {
+    lassign $figures level latest slew
+    set late [expr {$level <= 1 && $latest > $mean + 40.0}]
+    set slow [expr {$level == 0 && $slew > 55.0}]
+    set inst [$block findInst $name]
+    if {!($late || $slow) || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set points [tnr_loads [tnr_output_net $inst]]
+    set sx 0
+    set sy 0
+    foreach point $points {
+      lassign $point px py
+      incr sx $px
+      incr sy $py
+    }
+    set cx [expr {$sx / [llength $points]}]
+    set cy [expr {$sy / [llength $points]}]
+    lassign [$inst getLocation] x y
+    set bx [expr {$x + [[$inst getMaster] getWidth] / 2}]
+    set by [expr {$y + [[$inst getMaster] getHeight] / 2}]
+    set distance [expr {(abs($cx - $bx) + abs($cy - $by)) / double($um)}]
+    set before [tnr_radius $bx $by $points]
+    set after [tnr_radius $cx $cy $points]
+    puts [format "eco clock: %s, level %d, latest register %.1f ps after the mean, slew %.1f ps, %.1f um from its loads, farthest load %.1f -> %.1f um" \
+      $name $level [expr {$latest - $mean}] $slew $distance [expr {$before / double($um)}] [expr {$after / double($um)}]]
+    if {$distance < 30.0 || $after >= $before} {
+      continue
+    }
+    $inst setLocation {*}[tnr_site_point $inst $cx $cy]
+    $inst setPlacementStatus PLACED
+    lappend moved $name
+  }
+  puts "eco clock: [llength $moved] clock buffers moved: $moved"
+
+  # Output port buffers
+  # Six apb_prdata ports had 218 to 301 ps of slew (limit 200), because their
+  # buffers were placed beside the register file, over 100 um from the pins.
+  # A port buffer goes beside its pin when the port's slew at the slow corner
+  # is over 180 ps. The longer wire ahead of it is repaired in the next round.
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set port [get_ports -quiet [$bterm getName]]
+    if {$port eq ""} {
+      continue
+    }
+    set slew [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
+    set iterms [[$bterm getNet] getITerms]
+    if {$slew <= 180.0 || [llength $iterms] != 1} {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    set box [$bterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [$inst getLocation] x y
+    puts [format "eco clock: port %s, slew %.1f ps, buffer %s moved %.1f um to its pin" [$bterm getName] $slew [$inst getName] \
+      [expr {(abs($px - $x) + abs($py - $y)) / double($um)}]]
+    $inst setLocation {*}[tnr_site_point $inst $px $py]
+    $inst setPlacementStatus PLACED
+    lappend moved [$inst getName]
+    incr ports
+  }
+  puts "eco clock: $ports port buffers moved"
+}
+
+# ----------------------------------------------------------------------------
 # Slew
 # ----------------------------------------------------------------------------
 
-# In run 15 the worst slews and every setup miss came from one net: a
-# BUFx10 that drives 82 loads of the fine lane's row buffer, whose wire the
-# global-route estimate put at 36 ps and 127 ps of slew and extraction at
-# 72 ps and 218 ps. repair_design splits such nets on the extracted figures.
+# Run 16 left 13 pins over the 200 ps slew limit on the extraction, six of
+# them output ports (apb_prdata[7] at 301 ps): their port buffers sit
+# 100 um and more from the pins. repair_design splits such nets on the
+# extracted figures.
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 tnr_eco_report "after repair_design"
-
-# ----------------------------------------------------------------------------
-# Threshold-voltage swaps
-# ----------------------------------------------------------------------------
-
-# An SLVT cell has the footprint and pins of its LVT or RVT twin, so a swap
-# needs no new placement or routing. It is used for slew and setup, where
-# the flow's parasitics hid the miss.
-proc tnr_eco_slvt {inst} {
-  set name [[$inst getMaster] getName]
-  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base]} {
-    return 0
-  }
-  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-  if {$twin eq "NULL"} {
-    return 0
-  }
-  $inst swapMaster $twin
-  return 1
-}
-
-# Slew left over: the driver of each pin within 5% of the 200 ps limit
-set slew_limit [expr {0.95 * 200.0}]
-set slew_swaps 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set driver ""
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-    set pin [get_pins -quiet [$iterm getInst]/[[$iterm getMTerm] getName]]
-    if {$pin ne ""} {
-      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    }
-  }
-  if {$driver ne "" && $worst > $slew_limit} {
-    incr slew_swaps [tnr_eco_slvt $driver]
-  }
-}
-puts "eco: $slew_swaps slew drivers swapped to SLVT"
-
-# Setup: every cell on the paths within 5 ps of a miss
-set setup_swaps 0
-set ::tnr_eco_swapped {}
-foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 5.0] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin is_port]} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {![[$inst getMaster] isBlock] && [$inst getName] ni $::tnr_eco_swapped} {
-      lappend ::tnr_eco_swapped [$inst getName]
-      incr setup_swaps [tnr_eco_slvt $inst]
-    }
-  }
-}
-puts "eco: $setup_swaps cells on setup paths swapped to SLVT"
-tnr_eco_report "after swaps"
 
 # ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
 
-# The parasitics are extracted, so 5 ps of margin is kept in place of the
+# The parasitics are extracted, so 3 ps of margin is kept in place of the
 # flow's 12
-repair_timing -hold -hold_margin 5 -verbose
-tnr_eco_report "after hold repair"
+if {$round eq "hold"} {
+  repair_timing -hold -hold_margin 3 -verbose
+  tnr_eco_report "after hold repair"
+}
 
 # ----------------------------------------------------------------------------
 # Placement and routing of what changed
 # ----------------------------------------------------------------------------
 
-# Only new cells move, so that few nets are rerouted
+# Only new and moved cells move, so that few nets are rerouted
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $old_masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $old_masters $name] && $name ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -140,15 +273,17 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# A net is rerouted when one of its cells is new or has moved
+# A net is rerouted when one of its cells is new, has moved or has a new
+# master
 set touched {}
-set added 0
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $old_places $name] && [dict get $old_places $name] eq [$inst getLocation]} {
+  if {[dict exists $old_places $name] && [dict get $old_places $name] eq [$inst getLocation]
+      && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
     continue
   }
-  incr added
+  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -162,10 +297,10 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $added cells added or moved, [dict size $touched] nets rerouted"
+puts "eco $round: $changed cells added, moved or resized, [dict size $touched] nets to reroute"
 
 global_route -end_incremental
 
 # The detailed route runs in a session of its own (eco_route.tcl), because
 # with the parasitics of both corners loaded this session reached 37 GB
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(TNR_ECO_OUT)
