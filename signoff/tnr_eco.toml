@@ -15,17 +15,30 @@ gds   = "build/eco/flow/results/asap7/tnr/base/6_final.gds"
 # Frozen design
 # ----------------------------------------------------------------------------
 
-# The ECO only adds cells to the frozen database
+# The ECO replaces the register cones that the coring changes. It moves no
+# frozen cell, but it removes the frozen gates of the replaced cones (537
+# on run 16's database), which the placement item counts as changes, so
+# placement is bounded by the goals below instead of kept.
 [frozen]
 start  = "build/flow/results/asap7/tnr/base/6_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the ECO removes the frozen gates of the register cones it replaces; cells_moved is held at 0 by a goal"
 
-# The flow's synthesis of the whole design grows by 435 cells with the
-# coring (70 of them flops). The bound adds half as much again for repair
-# buffers on the threshold nets and hold cells on the new flop paths.
+# The edit list on run 16's database adds 850 cells (72 flops) and removes
+# 537: the extra stage shifts every operand of the fine lane, so ABC maps
+# those cones anew. The bound leaves 150 cells for the repair of the
+# touched paths.
 [[goal]]
 figure = "cells_added"
-max    = 650
+max    = 1000
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 600
 
 # ----------------------------------------------------------------------------
 # Modes
