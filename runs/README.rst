@@ -48,4 +48,10 @@ router's markers (the kit's deck found none).
                    checks
    17    2a558ee   ECO route on   n/a        n/a        n/a       n/a      163   10,177     full3.rst
                    run 15, killed
+   18    fd862b3   closing ECO on n/a        n/a        -0.9      n/a      424   10,301     full4.rst
+                   run 16, round
+                   clock, stopped
+   19    fd862b3   release:       running    running    running   n/a      n/a   10,301     full4.rst
+                   closing ECO,
+                   GDS, sign-off
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================

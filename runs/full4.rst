@@ -92,3 +92,115 @@ extraction in its session and saw 163 markers.
 
 The extraction now runs in a session of its own (flow/lib/eco_extract.tcl)
 that writes only the SPEF, and the edit session reads it.
+
+4 The closing ECO, rounds clock and hold
+========================================
+
+Run 18 ran round clock on run 16's routed database with the scripts of
+commit fd862b3, the detailed route on 8 threads. The round moved four
+clock buffers and seven port buffers, and repair_design added one buffer.
+
+.. code-block:: text
+
+   eco clock: 13750 registers on clk, mean arrival 383.1 ps at the slow corner
+   eco clock: clkbuf_6_37_0_clk_regs, level 1, latest register 69.6 ps after the mean,
+              slew 164.7 ps, 89.1 um from its loads, farthest load 111.4 -> 89.0 um
+   eco clock: 4 clock buffers moved: clkbuf_3_6_0_u_decompress.u_decoder.u_word_gate.gated_clk
+              clkbuf_3_5_0_u_decompress.u_decoder.u_word_gate.gated_clk clkbuf_6_37_0_clk_regs
+              clkbuf_6_14_0_clk_regs
+   eco clock: port apb_prdata[7], slew 301.4 ps, buffer output372 moved 119.2 um to its pin
+   eco clock: 7 port buffers moved
+   eco clock: 12 cells added, moved or resized, 23 nets to reroute
+
+The mean here is the latest rise arrival of every register on clk, which
+reads about 25 ps above the sign-off's figure; the thresholds are relative
+to it. Pin access took about 10 minutes, and the router's first iteration
+visited the whole die in 38 minutes with 424 markers left, the second at
+about the same pace. The run was stopped in its second iteration to give
+the machine to run 19. The edit session took 3.5 minutes and 3.8 GB, the
+detailed route 32 GB.
+
+The edit session of round hold was tried on run 16's database (without
+the clock edits) to check the script: hold went from -0.9 ps to +3.5 ps
+over both corners with nine buffers, and repair_design found nothing more.
+
+Run 19 is ``make signoff`` on a clean clone of fd862b3 with the ECO routes
+on 14 threads. Its results follow when it ends.
+
+5 The rtl check's residual
+==========================
+
+The rtl check of run 16 proved outputs, clocks, resets and every macro
+input, and left 152 of 14,196 register next states unpaired. None of them
+is a difference in function. The points file was read and each class was
+simulated unit by unit against its own synthesis with the flow's settings
+(Icarus, random stimulus from a random reset).
+
+.. table:: The 152 registers the rtl check left open
+
+   ===================================== ====== ================================================
+   Class                                 Points Cause
+   ===================================== ====== ================================================
+   1-D array paired in reverse order     12     --no-implicit-memories packs an unpacked array
+                                                with element 0 at the top bit, so the netlist's
+                                                entry_slot[0] holds RTL element 3; head_slot,
+                                                head_store and two sequencer registers read them
+   2-D window array without a partner    31     the fine unpacker's window[2] of 128 bits has
+                                                no name the check pairs (256 bits each side)
+   Constant or unread bits removed       107    the fine unpacker's job inputs are constants at
+                                                its instance; next states read bits that exist
+                                                only in the RTL
+   Removed bit, coarse unpacker          2      beside position[7], whose carry alone is read
+   ===================================== ====== ================================================
+
+In the AXI write unit, element k against netlist bit 3-k differed in none
+of 1,599,600 comparisons over 199,950 cycles, and the same-name pairing in
+798,890. The fine unpacker (two seeds of 60,000 cycles) and the coarse
+unpacker (59,950 cycles) showed no output mismatch. An RTL change would
+let the check pair them: packed vectors for entry_slot and entry_store,
+two named registers for the window, and the constant bits dropped. It is
+not made, because the freeze (specification, section 8.1) admits a change
+only for a shown fault, and it would move the frozen database that the
+coring ECO starts from. The item stays in signoff/pending.
+
+6 Soft coring: the frozen database and the review
+=================================================
+
+Before the layout script was written the frozen routed database of run 16
+was read. The stage that the plan had reserved for the coring (the L_0
+detail register to the fine blend's difference register) has 218.9 ps of
+slack at SS, extracted (u_fine.reference_2[0] to u_mix.difference[11], a
+13-bit ripple at about 51 ps a bit), not the 300 ps that the plan
+expected. The SPARE register has no reader in the frozen design, so
+synthesis kept u_regs.u_apb.spare[15:0] and removed the hold and core
+copies behind it (hold_spare, cfg_spare) and their path to the blend.
+
+A review of the change, by a reviewer who had no part in it, gave seven
+findings (doc/design_review.rst, entries 17 to 23). The two of high
+severity were the setup of the shared stage (the plan's own figures gave
+-72 ps before wires) and the missing threshold path. The coring now has a
+register stage of its own: the fine lane is 13 cycles deep, and the
+workload run gives 1,028 cycles a tile and a latency of 1,193 cycles
+(limits 1,088 and 1,200). The latency grew by three cycles where one was
+expected, and the cause was not traced. The ECO rebuilds the register
+file's SPARE capture registers. On the patched copy the bench passed 16 of
+16 runs, and coverage and mutants passed.
+
+The layout change is built by flow/lib/cone_patch.py from the frozen and
+patched syntheses: every register input whose cone differs in structure is
+proved equal or different with ABC, and only the different ones are
+rebuilt. On run 16's database the edit list adds 850 cells (72 flops, none
+on a scan chain) and removes 537 frozen gates of the replaced cones;
+5,006 register inputs differed in structure and 4,974 of them were proved
+unchanged. flow/lib/coring_eco.tcl placed all 850 cells in the reserved
+area with no frozen cell moved, and the incremental global route had no
+overflow (1,273 nets). The cone check of the result against the patched
+synthesis passed (418 missing and 32 different inputs are inherited from
+the frozen layout: unloaded flops that the flow removed and the scan
+outputs), and it failed, as it should, on a run with one gate input taken
+from slot_threshold[1] instead of [0].
+
+The new flops take the leaf clock net of the nearest frozen register of
+their unit. The register file's 22 new flops are placed in the reserved
+area with the rest, 90 to 110 um from those leaf buffers; their skew and
+slew were not analysed before routing.

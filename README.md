@@ -7,7 +7,7 @@ reference, collapsed into the output tile, and stored again as compressed
 bands over a 128-bit AXI4 master. It is a flat ASAP7 block with 16 SRAMs,
 built for 1.0 GHz at the SS corner (0.63 V, 100 C).
 
-![Layout after global route, run 13](runs/full2_grt.png)
+![Final layout, run 16](runs/full4_run16.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review findings with their
@@ -18,65 +18,74 @@ models in [doc/models.rst](doc/models.rst) and the integration notes in
 
 ## Status
 
-The design is not signed off. Run 13, `make signoff` on a clean clone of
-commit c1cf6be, built the layout to GDS with no router marker, its project
-checks passed, and its whole sign-off run passed 25 checks and failed four
-(setup, hold, slew and the rtl check; the record check has no row yet).
-Run 15 rebuilt it on the fixed outline at 2a558ee and repeated its timing
-figures exactly. The correlation of run 15 traced every setup miss and the
-worst slews to one net of 82 loads whose wire the global-route estimate put
-at half its extracted delay (runs/full3.rst).
+The design is not signed off yet. The frozen design (RTL at 84462b8, with
+the frame number of review finding 16 as the one change since, commit
+839691e) was built by the release flow at c55883c from an empty build
+folder (run 16) and routed with no marker. Its whole sign-off, completed
+on the same database, passed every check but four: hold at FF missed by
+0.9 ps on one SRAM address pin, 13 pins exceeded the 200 ps slew limit at
+SS (six apb_prdata ports, up to 301 ps), the clocks check failed on port
+skew (63.9 ps against 50) and clock slew (64.4 ps at TT against 60), and
+the rtl check left 152 register next states unpaired (runs/full4.rst).
 
-Since then the RTL gained the frame number in the slot header (review
-finding 16, commit 839691e; bench, coverage and mutants pass), synthesis
-keeps every register under its RTL name, and the flow carries a 25 ps setup
-margin, a 20% slew margin and delay cells for hold (c55883c). Run 16, the
-release flow on a clean clone of c55883c, routed with no marker. Its
-extracted timing met setup at every corner (+41.0 ps at SS) and hold at SS
-and TT; hold misses by 0.9 ps at FF on one SRAM address pin, and 13 pins
-exceed the slew limit at SS, now at the APB read-data ports (worst 301 ps).
-Its whole sign-off run had passed 20 checks (among them bench, gatesim,
-equiv, crossings, lvs and ir) and failed the clocks check (port skew 63.9 ps
-at SS against 50, a check that run 13 passed) when the session ended; rtl,
-routing, drc, goals and record had not reported.
-Each open item is listed in signoff/pending.
+The causes were found on the routed database (runs/full4.rst). All 146
+late registers hang below one tree buffer placed 95 um from its leaf
+buffers, the slow clock pins below two gated buffers placed 40 um from
+their registers, and the slow ports behind port buffers placed over
+100 um from their pins. The rtl residual is a naming matter: arrays that
+synthesis packs in reverse order and bits it removes, with no difference
+in function in unit simulations. The closing ECO stage (`make close`,
+inside `make signoff`) now moves those buffers and repairs slew and hold
+on the routed database, in two rounds of extraction, edits, incremental
+global route and detailed route. Its first round routed the touched nets
+on run 16's database (run 18). A detailed route of a database written
+after extract_parasitics broke every wire, which was the cause of run 14's
+1.4 million markers, so the extraction now runs in a session of its own.
 
-The closing ECO stage (`make close`, flow/lib/eco.tcl, outside
-`make signoff`) keeps every untouched wire, but its detailed route sweeps
-the whole die: over 40 minutes and 30 GB for two nets (run 17). It has not
-run to its end. The soft-coring ECO's specification, RTL, model and bench
-patches are in place (`make eco` applies them to a copy under build/eco,
-`make eco-function` judges the copy); its layout script is not written.
+Release run 19, `make signoff` on a clean clone of fd862b3, is running at
+the time of writing. It reuses run 16's stage databases through detailed
+route, whose input hashes equal those of fd862b3, and builds the closing
+ECO, the final database, the project's checks and the whole sign-off. It
+was not started from an empty build folder.
 
-The RTL was frozen at commit 84462b8; the frame number of finding 16 is the
-one change since (specification, section 8.1).
+The soft-coring ECO (specification, section 9) is specified, reviewed
+(seven findings, doc/design_review.rst) and patched: the coring has a
+register stage of its own, and on the patched copy the bench, coverage and
+mutants pass. Its layout script builds the edit list from the frozen and
+patched syntheses and proves every register cone of the result; on run
+16's database it added 850 cells in the reserved area with no frozen cell
+moved, and the incremental global route had no overflow. Its detailed
+route, final database and sign-off have not run.
 
-The targets and the measured results are given below, from the sign-off
-run of run 13 unless another run is named. Run 15 gave the same timing
-figures.
+Each open item is listed in signoff/pending. The targets and measured
+results are given below. The frozen column comes from run 16 at c55883c
+unless another run is named; the ECO column from the patched copy at
+f4623df.
 
-| Target | Limit | Measured | Commit, run | State |
+| Target | Limit | Frozen design | ECO design | State |
 |---|---|---|---|---|
-| Tile period (bench_tile_cycles) | 1088 cycles | 1027 | c1cf6be, run 13 | met |
-| Tile latency (bench_latency_cycles) | 1200 cycles | 1190 | c1cf6be, run 13 | met |
-| Bench runs, RTL and both netlists | 12 of 12 pass | 12 of 12 on the RTL of 839691e (stale_slot added); gatesim 24 of 24 at run 13 | 839691e; c1cf6be, run 13 | met on RTL, gatesim not rerun |
-| Coverage | 90% lines and branches | 99.1% lines, 98.1% branches | c1cf6be, run 13 | met |
-| Mutants | 26 of 30, 14 of 20 control | 100%, 90% control | c1cf6be, run 13 | met |
-| Setup at SS, FF, TT, extracted | 0 ps | +41.0 ps at SS, +125.8 at TT, +170.2 at FF (run 16, routed database); run 13: -17.3 ps | c55883c, run 16 | met on run 16's routed database; whole sign-off not recorded |
-| Hold at SS, TT, FF, extracted | 0 ps | +13.9 ps at SS, +7.6 at TT, -0.9 ps at FF on one endpoint (run 16); run 13: -4.6 at SS | c55883c, run 16 | open, listed |
-| Slew | 200 ps | 13 pins over at SS, worst 301 ps at apb_prdata[7] (run 16); run 13: 59 pins, 234 ps | c55883c, run 16 | open, listed |
-| Port-register skew | 50 ps | 63.9 ps at SS (run 16); run 13: 30.0 ps | c55883c, run 16 | open, listed |
-| Static IR drop, 7 x 7 M9 feed points | 3% per rail | 2.53% at 129.6 mW (97.2 mW in the macros) | c1cf6be, run 13 | met |
-| Router markers, DRC deck, LVS | clean | 0 markers; deck clean on the 180 of 900 windows it ran; LVS passed (pins and wires traced, ASAP7 has no device deck) | c1cf6be, run 13 | met |
-| Equivalence, synthesis to layout | proved | 6 of 6 items | c1cf6be, run 13 | met |
-| RTL to layout (rtl check) | proved | 457 of 13,989 next states not proved (run 13); on the synthesized netlist of c55883c 153 of 14,183, every macro input proved | c1cf6be, run 13; c55883c | open, listed |
-| Global route overflow | 0 | 0 | c1cf6be, run 13 | met |
-| Utilization at start | 52% | 52.0% on the fixed outline | c55883c, run 16 | met |
-| Outline (die_area_um2) | at most 89,500 um2 | 299.16 um square die (89,497 um2), 294.84 um core, fixed in flow/config.mk | 2a558ee, runs 15 and 16 | met |
-| Cells against the plan | about 50,000 (requirements' estimate) | 82,596 synthesized; TILE_WIDTH stays 32, since width 16 saves about 9% and has no 4 x 4 group in band 3 | c55883c, run 16 | missed, listed |
-| Scan chains | 32 of at most 500 flops | 31 of 440 to 441, 1 of 367, all shift | c1cf6be, run 13 | met |
-| SLVT share | 35% of cells | 5.8% of 91,823 cells (fill and taps aside) | c1cf6be, run 13; check at b65fdbb | met |
-| Signal layers | M1 to M7 | none above M7 | c1cf6be, run 13 | met |
+| Tile period (bench_tile_cycles) | 1088 cycles | 1027 (run 16) | 1028 (f4623df, RTL) | met |
+| Tile latency (bench_latency_cycles) | 1200 cycles | 1190 (run 16) | 1193 (f4623df, RTL) | met |
+| Bench runs, RTL and both netlists | 12 of 12 pass | 16 of 16 items; gatesim 24 of 24 (run 16) | 16 of 16 items on the RTL | met; ECO netlists not built |
+| Coverage | 90% lines and branches | passed (run 16); 99.1% lines, 98.1% branches at 839691e | passed on the RTL | met |
+| Mutants | 26 of 30, 14 of 20 control | passed at 839691e (not reached in run 16's sign-off) | passed on the RTL | met |
+| Setup at SS, TT, FF, extracted | 0 ps | +41.0 ps at SS, +125.8 at TT, +170.2 at FF | not built | met on the frozen design |
+| Hold at SS, TT, FF, extracted | 0 ps | +13.9 ps at SS, +7.6 at TT, -0.9 ps at FF on one endpoint | not built | open, closing ECO in run 19 |
+| Slew | 200 ps | 13 pins over at SS, worst 301 ps at apb_prdata[7] | not built | open, closing ECO in run 19 |
+| Port-register skew | 50 ps | 63.9 ps at SS on 146 registers | not built | open, closing ECO in run 19 |
+| Clock-pin slew at TT | 60 ps | 64.4 ps on 7 pins | not built | open, closing ECO in run 19 |
+| Static IR drop, 7 x 7 M9 feed points | 3% per rail | passed (run 16); 2.53% at 129.6 mW (run 13) | not built | met |
+| Router markers, DRC deck, LVS | clean | 0 markers; deck passed on 180 of 900 windows; LVS passed (pins and wires traced, no device deck in ASAP7) | not built | met |
+| Equivalence, synthesis to layout | proved | 6 of 6 items (run 16) | every register cone proved before routing (run 16's database) | met |
+| RTL to layout (rtl check) | proved | 152 of 14,196 next states unpaired, all naming (runs/full4.rst) | not built | open, listed |
+| Global route overflow | 0 | 0 | 0 (incremental, run 16's database) | met |
+| Utilization at start | 52% | 52.0% on the fixed outline | same outline | met |
+| Outline (die_area_um2) | at most 89,500 um2 | 299.16 um square die (89,497 um2), fixed in flow/config.mk | kept by [frozen] | met |
+| Cells against the requirements' estimate | about 50,000 (estimate) | 82,560 synthesized, 88,974 after layout (fill and taps aside); per-unit breakdown in the specification, section 6.1; TILE_WIDTH stays 32 | +850 cells, -537 (edit list) | above the estimate, listed |
+| ECO cells added | at most 1,000 (goal) | n/a | 850 before repair | met before routing |
+| Scan chains | 32 of at most 500 flops | 31 of 443 to 444, 1 of 366, all shift (run 16) | 72 new flops on no chain | met; ECO flops unscanned |
+| Signal layers | M1 to M7 | none above M7 | same | met |
+| Sign-off verdict | SIGNOFF PASS | run 16: four checks open (above); run 19 running | not run | open |
 
 ## Test
 
@@ -93,9 +102,18 @@ ordering models outside CI.
 runs the project's own checks on it (`make check-final`, `make scan-shift-sim`,
 `make four-state-sim`) and then the whole `signoff run signoff/tnr.toml`.
 Each flow stage keeps its database under build/flow and reruns only when
-the content of its inputs changes. `make handoff` writes the integration
-views (doc/integration.rst, section 4); it has run on a clock-tree database
-only, not yet on a routed one.
+the content of its inputs changes. The closing ECO stage adds about two
+hours on 14 threads (two detailed routes of the touched nets, each of
+which visits the whole die). `make handoff` writes the integration views
+of the frozen database and, when it exists, of the ECO database
+(doc/integration.rst, section 8); its parts passed on run 16's final
+database.
+
+The soft-coring ECO: `make eco-apply` patches a copy of the RTL, model and
+bench under build/eco, `make eco-function` judges the copy, `make
+eco-synth` synthesizes it with the flow's synthesis stage and `make
+eco-layout` applies the change to the closed frozen database and routes it.
+Its sign-off configuration is signoff/tnr_eco.toml.
 
 ## Tools
 
