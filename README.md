@@ -26,9 +26,9 @@ on the same database, passed every check but four: hold at FF missed by
 0.9 ps on one SRAM address pin, 13 pins exceeded the 200 ps slew limit at
 SS (six apb_prdata ports, up to 301 ps), the clocks check failed on port
 skew (63.9 ps against 50) and clock slew (64.4 ps at TT against 60), and
-the rtl check left 152 register next states unpaired (runs/full4.rst).
+the rtl check left 152 register next states unpaired (Runs 18 to 20, in runs/).
 
-The causes were found on the routed database (runs/full4.rst). All 146
+The causes were found on the routed database (Runs 18 to 20, in runs/). All 146
 late registers hang below one tree buffer placed 95 um from its leaf
 buffers, the slow clock pins below two gated buffers placed 40 um from
 their registers, and the slow ports behind port buffers placed over
@@ -49,7 +49,7 @@ ECO, the final database, the project's checks and the whole sign-off. It
 was not started from an empty build folder.
 
 The soft-coring ECO (specification, section 9) is specified, reviewed
-(seven findings, doc/design_review.rst) and patched: the coring has a
+(seven findings in the design review) and patched: the coring has a
 register stage of its own, and on the patched copy the bench, coverage and
 mutants pass. Its layout script builds the edit list from the frozen and
 patched syntheses and proves every register cone of the result; on run
@@ -77,7 +77,7 @@ f4623df.
 | Static IR drop, 7 x 7 M9 feed points | 3% per rail | passed (run 16); 2.53% at 129.6 mW (run 13) | not built | met |
 | Router markers, DRC deck, LVS | clean | 0 markers; deck passed on 180 of 900 windows; LVS passed (pins and wires traced, no device deck in ASAP7) | not built | met |
 | Equivalence, synthesis to layout | proved | 6 of 6 items (run 16) | every register cone proved before routing (run 16's database) | met |
-| RTL to layout (rtl check) | proved | 152 of 14,196 next states unpaired, all naming (runs/full4.rst) | not built | open, listed |
+| RTL to layout (rtl check) | proved | 152 of 14,196 next states unpaired, all naming (Runs 18 to 20, in runs/) | not built | open, listed |
 | Global route overflow | 0 | 0 | 0 (incremental, run 16's database) | met |
 | Utilization at start | 52% | 52.0% on the fixed outline | same outline | met |
 | Outline (die_area_um2) | at most 89,500 um2 | 299.16 um square die (89,497 um2), fixed in flow/config.mk | kept by [frozen] | met |
@@ -106,7 +106,7 @@ the content of its inputs changes. The closing ECO stage adds about two
 hours on 14 threads (two detailed routes of the touched nets, each of
 which visits the whole die). `make handoff` writes the integration views
 of the frozen database and, when it exists, of the ECO database
-(doc/integration.rst, section 8); its parts passed on run 16's final
+(Integration Notes, section 8); its parts passed on run 16's final
 database.
 
 The soft-coring ECO: `make eco-apply` patches a copy of the RTL, model and
