@@ -207,31 +207,41 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# The closing ECO works on the routed database in two rounds, each an
-# extraction, edits, an incremental global route and a detailed route of
-# the touched nets: first the clock buffers and port buffers that sit far
-# from their loads, then slew and hold on an extraction of the new wires.
-# Its result replaces 5_route.odb, which the final stage reads. The router's
-# first pass visits the whole die however few nets are open (38 minutes on
-# 8 threads in run 19), so the ECO routes run on 14 threads, with nothing
-# else beside them.
+# The closing ECO repairs the routed database on its own extraction. Round
+# swap changes only threshold-voltage flavours, which share footprints and
+# pins, so no wire changes: the late clock branch goes to SLVT and hold
+# paths to RVT. The extraction runs in a session of its own, because
+# extract_parasitics rewrites the wires of the database it reads. Rounds
+# clock and hold (moves, buffers, detailed route of the touched nets) are
+# kept in eco.tcl and eco_route.tcl for make close-routed; their detailed
+# route visits the whole die in every iteration and stopped on DRT-1231 in
+# run 19, so they are not part of make signoff.
 ECO_ROUTE_CORES := 14
-ECO_ROUND = TNR_ECO_IN=$(2) TNR_ECO_SPEF=5_4_eco_$(1).spef \
+
+ECO_EDIT = TNR_ECO_IN=$(2) TNR_ECO_SPEF=5_4_eco_$(1).spef \
 	  /usr/bin/time -f "close $(1) extraction %e s" -a -o $(STAMPS)/close.time \
 	  $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_LIB)/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_$(1)_extract && \
-	TNR_ECO_ROUND=$(1) TNR_ECO_IN=$(2) TNR_ECO_SPEF=5_4_eco_$(1).spef TNR_ECO_OUT=5_4_eco_$(1)_grt.odb \
+	TNR_ECO_ROUND=$(1) TNR_ECO_IN=$(2) TNR_ECO_SPEF=5_4_eco_$(1).spef TNR_ECO_OUT=$(3) \
 	  /usr/bin/time -f "close $(1) %e s" -a -o $(STAMPS)/close.time \
-	  $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_LIB)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$(1) && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_LIB)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$(1)
+
+ECO_ROUND = $(call ECO_EDIT,$(1),$(2),5_4_eco_$(1)_grt.odb) && \
 	TNR_ECO_IN=5_4_eco_$(1)_grt.odb TNR_ECO_OUT=5_4_eco_$(1).odb \
 	  /usr/bin/time -f "close $(1) route %e s" -a -o $(STAMPS)/close.time \
 	  $(ORFS) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(abspath $(FLOW_LIB)/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_eco_route_$(1)
 
 $(STAMPS)/close.done: $(STAMPS)/close.hash $(STAMPS)/route.done
 	rm -f $(STAMPS)/close.time
+	$(call ECO_EDIT,swap,5_3_fillcell.odb,5_4_eco_swap.odb)
+	cp $(RESULTS)/5_4_eco_swap.odb $(RESULTS)/5_route.odb
+	touch $@
+
+.PHONY: close-routed
+close-routed: route
+	rm -f $(STAMPS)/close.time $(STAMPS)/close.done
 	$(call ECO_ROUND,clock,5_3_fillcell.odb)
 	$(call ECO_ROUND,hold,5_4_eco_clock.odb)
 	cp $(RESULTS)/5_4_eco_hold.odb $(RESULTS)/5_route.odb
-	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/close.done
 	/usr/bin/time -f "final %e s" -o $(STAMPS)/final.time $(ORFS) do-finish do-gds

@@ -51,8 +51,10 @@ foreach inst [$block getInsts] {
   dict set old_places [$inst getName] [$inst getLocation]
 }
 
-remove_fillers
-global_route -start_incremental
+if {$round ne "swap"} {
+  remove_fillers
+  global_route -start_incremental
+}
 
 # ----------------------------------------------------------------------------
 # Clock: buffers placed away from their loads
@@ -233,6 +235,114 @@ if {$round eq "clock"} {
 }
 
 # ----------------------------------------------------------------------------
+# Threshold-voltage swaps
+# ----------------------------------------------------------------------------
+
+# The twins of a cell in the three Vt flavours share footprint and pins, so
+# a swap needs no new placement or routing. Round swap fixes with swaps
+# alone what the routed rounds fixed with moves, since their detailed route
+# did not finish in a release run (run 19: DRT-1231 in the third iteration,
+# after an hour).
+
+proc tnr_swap {inst flavour} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $name -> base current] || $current eq $flavour} {
+    return 0
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavour]
+  if {$twin eq "NULL"} {
+    return 0
+  }
+  replace_cell [$inst getName] [$twin getName]
+  return 1
+}
+
+proc tnr_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+if {$round eq "swap"} {
+  # Clock branches that arrive late: every buffer of the last two levels
+  # with a register over 40 ps after the mean, and the parent of each such
+  # level-1 buffer, go to SLVT. On run 16's extraction that took the 146
+  # late registers 27 ps earlier at SS, 16 at TT and 9 at FF.
+  tnr_walk [[$block findBTerm clk] getNet]
+  set count [llength $::tnr_sinks]
+  set mean [expr {[tcl::mathop::+ {*}$::tnr_sinks] / $count}]
+  puts "eco swap: $count registers on clk, mean arrival [format %.1f $mean] ps at the slow corner"
+  set branch {}
+  dict for {name figures} $::tnr_below {
+    lassign $figures level latest slew
+    set inst [$block findInst $name]
+    if {$level > 1 || $latest <= $mean + 40.0 || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    dict set branch $name $inst
+    if {$level == 1} {
+      set parent [tnr_driver [[$inst findITerm A] getNet]]
+      if {$parent ne "NULL"} {
+        dict set branch [$parent getName] $parent
+      }
+    }
+  }
+  set swapped 0
+  dict for {name inst} $branch {
+    incr swapped [tnr_swap $inst SL]
+  }
+  puts "eco swap: $swapped clock buffers of late branches swapped to SLVT: [dict keys $branch]"
+
+  # After replace_cell the timer's view of the parasitics is unreliable (run
+  # 20: -1,127 ps of setup in the session against +39.2 ps on a fresh read),
+  # so the SPEF is read again after each group of swaps
+  proc tnr_reread {} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(RESULTS_DIR)/$::env(TNR_ECO_SPEF)
+    }
+  }
+  tnr_reread
+  tnr_eco_report "after clock swaps"
+
+  # Hold: on each path under 2 ps, the first cell from the launching
+  # register on that has over 60 ps of setup slack goes to RVT. Path
+  # objects die with a netlist edit, so the paths are read into names first.
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -slack_max 2.0 -group_path_count 200 -endpoint_path_count 1] {
+    set outputs {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+        lappend outputs [get_full_name $pin]
+      }
+    }
+    lappend misses [get_full_name [get_property $path endpoint]] $outputs
+  }
+  set hold_swaps 0
+  foreach {endpoint outputs} $misses {
+    foreach output $outputs {
+      set pin [get_pins $output]
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock] || [string match clkbuf* [$inst getName]]
+          || [get_property $pin slack_max] < 60.0} {
+        continue
+      }
+      if {[tnr_swap $inst R]} {
+        incr hold_swaps
+        puts "eco swap: [$inst getName] to RVT for $endpoint"
+        break
+      }
+    }
+  }
+  tnr_reread
+  puts "eco swap: $hold_swaps cells on hold paths swapped to RVT"
+  tnr_eco_report "after hold swaps"
+}
+
+# ----------------------------------------------------------------------------
 # Slew
 # ----------------------------------------------------------------------------
 
@@ -240,8 +350,10 @@ if {$round eq "clock"} {
 # them output ports (apb_prdata[7] at 301 ps): their port buffers sit
 # 100 um and more from the pins. repair_design splits such nets on the
 # extracted figures.
-repair_design -slew_margin 5 -cap_margin 5 -verbose
-tnr_eco_report "after repair_design"
+if {$round ne "swap"} {
+  repair_design -slew_margin 5 -cap_margin 5 -verbose
+  tnr_eco_report "after repair_design"
+}
 
 # ----------------------------------------------------------------------------
 # Hold
@@ -254,53 +366,58 @@ if {$round eq "hold"} {
   tnr_eco_report "after hold repair"
 }
 
-# ----------------------------------------------------------------------------
-# Placement and routing of what changed
-# ----------------------------------------------------------------------------
+# Round swap changes no wire, so its database is written as it is
+if {$round eq "swap"} {
+  orfs_write_db $::env(RESULTS_DIR)/$::env(TNR_ECO_OUT)
+} else {
+  # ----------------------------------------------------------------------------
+  # Placement and routing of what changed
+  # ----------------------------------------------------------------------------
 
-# Only new and moved cells move, so that few nets are rerouted
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old_masters $name] && $name ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# A net is rerouted when one of its cells is new, has moved or has a new
-# master
-set touched {}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old_places $name] && [dict get $old_places $name] eq [$inst getLocation]
-      && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  # Only new and moved cells move, so that few nets are rerouted
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_masters $name] && $name ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
+  check_placement -verbose
+
+  # A net is rerouted when one of its cells is new, has moved or has a new
+  # master
+  set touched {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_places $name] && [dict get $old_places $name] eq [$inst getLocation]
+        && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco $round: $changed cells added, moved or resized, [dict size $touched] nets to reroute"
+
+  global_route -end_incremental
+
+  # The detailed route runs in a session of its own (eco_route.tcl), because
+  # with the parasitics of both corners loaded this session reached 37 GB
+  orfs_write_db $::env(RESULTS_DIR)/$::env(TNR_ECO_OUT)
 }
-puts "eco $round: $changed cells added, moved or resized, [dict size $touched] nets to reroute"
-
-global_route -end_incremental
-
-# The detailed route runs in a session of its own (eco_route.tcl), because
-# with the parasitics of both corners loaded this session reached 37 GB
-orfs_write_db $::env(RESULTS_DIR)/$::env(TNR_ECO_OUT)
