@@ -51,7 +51,10 @@ router's markers (the kit's deck found none).
    18    fd862b3   closing ECO on n/a        n/a        -0.9      n/a      424   10,301     full4.rst
                    run 16, round
                    clock, stopped
-   19    fd862b3   release:       running    running    running   n/a      n/a   10,301     full4.rst
-                   closing ECO,
-                   GDS, sign-off
+   19    fd862b3   release: close n/a        n/a        n/a       n/a      251   10,301     full4.rst
+                   stopped on
+                   DRT-1231
+   20    9906f38   release: swap  running    running    running   n/a      n/a   10,301     full4.rst
+                   ECO, GDS,
+                   sign-off
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================

@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 ===============================================
-Runs 18 to 20: Closing ECO and the Last Misses
+Runs 18 to 21: Closing ECO and the Last Misses
 ===============================================
 
 Run 16 is the release flow at commit c55883c on a clean clone with an empty
@@ -28,7 +28,8 @@ the bench check, which that run left out.
 Run 16 therefore missed four items: hold at FF by 0.9 ps on one endpoint,
 slew on 13 pins at SS, port skew and clock slew (the clocks check), and the
 rtl check's registers item. Runs 18 to 20 take the first three to the
-closing ECO stage on the routed database. The rtl check's residual is
+closing ECO stage on the routed database, and run 21 is the coring ECO on
+the closed database. The rtl check's residual is
 explained in section 5.
 
 1 Port skew and clock slew
@@ -124,8 +125,71 @@ The edit session of round hold was tried on run 16's database (without
 the clock edits) to check the script: hold went from -0.9 ps to +3.5 ps
 over both corners with nine buffers, and repair_design found nothing more.
 
-Run 19 is ``make signoff`` on a clean clone of fd862b3 with the ECO routes
-on 14 threads. Its results follow when it ends.
+Run 19 was ``make signoff`` on a clean clone of fd862b3, with the ECO
+routes on 14 threads. Its round clock made the same edits. The detailed
+route's first iteration took 27 minutes with 424 markers left, the second
+28 minutes with 251, and the third stopped at once:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_compress.dr_rsp_data\[105\]$_DFFE_PP_/SI does not have access point
+   make: *** [Makefile:231: /work/release4/build/flow/stamps/close.done] Error 2
+
+The pin belongs to an untouched scan flop. The router's iterations each
+visit the whole die whatever the size of the change, so a round costs over
+an hour here, and a retry with that net's wires destroyed would cost as
+much again. The moves of round clock and the repairs of round hold are
+kept (``make close-routed``) but left out of ``make signoff``.
+
+The stage in ``make signoff`` is now round swap, which changes only the
+threshold-voltage flavour of cells. The three flavours of an ASAP7 cell
+share footprint and pins, so no wire changes and nothing is routed. Its
+edits were chosen with what-if timing on run 16's extraction:
+
+.. table:: Swaps tried on run 16's extraction
+
+   ===================================== ============== ============== ==============
+   Change                                SS             TT             FF
+   ===================================== ============== ============== ==============
+   value_6[0] clock arrival, before      452.6 ps       352.3 ps       296.5 ps
+   clkbuf_6_37_0 to SLVT                 -9.2 ps        -5.3 ps        -3.0 ps
+   and its 15 leaf buffers               -20.6 ps       -12.6 ps       -7.0 ps
+   and their parent clkbuf_4_9_0         -27.2 ps       -16.4 ps       -9.1 ps
+   write_data[84] clock slew, before     70.3 ps        64.4 ps        63.3 ps
+   clkbuf_3_6_0 (gated) to SLVT          66.9 ps        62.7 ps        62.3 ps
+   apb_prdata[7] slew, before            301.4 ps       260.6 ps       240.8 ps
+   output372 to SLVT                     283.0 ps       252.7 ps       236.8 ps
+   ===================================== ============== ============== ==============
+
+Port skew needs 13.9 ps at SS, 8.7 at TT and 6.4 at FF, so the late
+branch, its leaf buffers and their parent go to SLVT. Clock-pin slew and
+port slew are set by their wires, which a swap cannot change, so round
+swap leaves them. On the same extraction round swap moved 40 clock buffers
+to SLVT (the rule also takes the fine lane's branch below clkbuf_6_14_0,
+whose registers arrive over 40 ps after the mean by the ECO's measure),
+and the launching register of each of the three hold paths under 2 ps to
+RVT:
+
+.. code-block:: text
+
+   eco swap after clock swaps: setup 39.2 ps, hold -0.8 ps
+   eco swap: u_store.u_axi_read.rd_beat_data\[7\]$_DFF_P_ to RVT for u_decompress.prefetch_ram_0.u_macro/wd_in[7]
+   eco swap: u_store.u_axi_read.rd_beat_data\[2\]$_DFF_P_ to RVT for u_decompress.prefetch_ram_0.u_macro/wd_in[2]
+   eco swap: u_blend.u_fine.write_addr\[5\]$_DFFE_PP_ to RVT for u_blend.fine_ram_1.u_macro/addr_in[5]
+   eco swap after hold swaps: setup 39.2 ps, hold 2.4 ps
+
+In the first try the session timed each swap at once and read -1,127 ps of
+setup after three swaps, while a fresh session on the written database
+read +39.2 ps. After replace_cell the timer's view of the parasitics is
+not to be trusted, so the SPEF is now read again after each group of
+swaps.
+
+Run 20 is ``make signoff`` on a clean clone of 9906f38. It reused run 16's
+stage databases through detailed route, whose input hashes equal those of
+9906f38, and built the closing ECO (the same swaps as above, in 8 minutes),
+the final database, the project's checks and the whole sign-off.
+
+RUN20_PLACEHOLDER
 
 5 The rtl check's residual
 ==========================

@@ -28,23 +28,30 @@ SS (six apb_prdata ports, up to 301 ps), the clocks check failed on port
 skew (63.9 ps against 50) and clock slew (64.4 ps at TT against 60), and
 the rtl check left 152 register next states unpaired (Runs 18 to 20, in runs/).
 
-The causes were found on the routed database (Runs 18 to 20, in runs/). All 146
-late registers hang below one tree buffer placed 95 um from its leaf
-buffers, the slow clock pins below two gated buffers placed 40 um from
-their registers, and the slow ports behind port buffers placed over
+The causes were found on the routed database (Runs 18 to 21, in runs/).
+All 146 late registers hang below one tree buffer placed 95 um from its
+leaf buffers, the slow clock pins below two gated buffers placed 40 um
+from their registers, and the slow ports behind port buffers placed over
 100 um from their pins. The rtl residual is a naming matter: arrays that
 synthesis packs in reverse order and bits it removes, with no difference
-in function in unit simulations. The closing ECO stage (`make close`,
-inside `make signoff`) now moves those buffers and repairs slew and hold
-on the routed database, in two rounds of extraction, edits, incremental
-global route and detailed route. Its first round routed the touched nets
-on run 16's database (run 18). A detailed route of a database written
-after extract_parasitics broke every wire, which was the cause of run 14's
-1.4 million markers, so the extraction now runs in a session of its own.
+in function in unit simulations.
 
-Release run 19, `make signoff` on a clean clone of fd862b3, is running at
+A closing ECO that moved those buffers and repaired hold, with a detailed
+route of the touched nets, was built and run twice (runs 18 and 19). Its
+router visits the whole die in every iteration, over an hour a round, and
+in release run 19 it stopped on DRT-1231 at an untouched pin. It is kept
+as `make close-routed`. A detailed route of a database written after
+extract_parasitics broke every wire, which was also the cause of run 14's
+1.4 million markers, so the extraction runs in a session of its own. The
+closing stage of `make signoff` now swaps threshold-voltage flavours only,
+which needs no routing: the late clock branch goes to SLVT, and the
+launching registers of the hold paths under 2 ps go to RVT. It cannot
+shorten a wire, so the clock-pin slew and the port slew that come from
+long wires stay open.
+
+Release run 20, `make signoff` on a clean clone of 9906f38, is running at
 the time of writing. It reuses run 16's stage databases through detailed
-route, whose input hashes equal those of fd862b3, and builds the closing
+route, whose input hashes equal those of 9906f38, and builds the closing
 ECO, the final database, the project's checks and the whole sign-off. It
 was not started from an empty build folder.
 
@@ -70,10 +77,10 @@ f4623df.
 | Coverage | 90% lines and branches | passed (run 16); 99.1% lines, 98.1% branches at 839691e | passed on the RTL | met |
 | Mutants | 26 of 30, 14 of 20 control | passed at 839691e (not reached in run 16's sign-off) | passed on the RTL | met |
 | Setup at SS, TT, FF, extracted | 0 ps | +41.0 ps at SS, +125.8 at TT, +170.2 at FF | not built | met on the frozen design |
-| Hold at SS, TT, FF, extracted | 0 ps | +13.9 ps at SS, +7.6 at TT, -0.9 ps at FF on one endpoint | not built | open, closing ECO in run 19 |
-| Slew | 200 ps | 13 pins over at SS, worst 301 ps at apb_prdata[7] | not built | open, closing ECO in run 19 |
-| Port-register skew | 50 ps | 63.9 ps at SS on 146 registers | not built | open, closing ECO in run 19 |
-| Clock-pin slew at TT | 60 ps | 64.4 ps on 7 pins | not built | open, closing ECO in run 19 |
+| Hold at SS, TT, FF, extracted | 0 ps | +13.9 ps at SS, +7.6 at TT, -0.9 ps at FF on one endpoint | not built | open, closing ECO in run 20 |
+| Slew | 200 ps | 13 pins over at SS, worst 301 ps at apb_prdata[7] | not built | open, closing ECO in run 20 |
+| Port-register skew | 50 ps | 63.9 ps at SS on 146 registers | not built | open, closing ECO in run 20 |
+| Clock-pin slew at TT | 60 ps | 64.4 ps on 7 pins | not built | open, closing ECO in run 20 |
 | Static IR drop, 7 x 7 M9 feed points | 3% per rail | passed (run 16); 2.53% at 129.6 mW (run 13) | not built | met |
 | Router markers, DRC deck, LVS | clean | 0 markers; deck passed on 180 of 900 windows; LVS passed (pins and wires traced, no device deck in ASAP7) | not built | met |
 | Equivalence, synthesis to layout | proved | 6 of 6 items (run 16) | every register cone proved before routing (run 16's database) | met |
@@ -85,7 +92,7 @@ f4623df.
 | ECO cells added | at most 1,000 (goal) | n/a | 850 before repair | met before routing |
 | Scan chains | 32 of at most 500 flops | 31 of 443 to 444, 1 of 366, all shift (run 16) | 72 new flops on no chain | met; ECO flops unscanned |
 | Signal layers | M1 to M7 | none above M7 | same | met |
-| Sign-off verdict | SIGNOFF PASS | run 16: four checks open (above); run 19 running | not run | open |
+| Sign-off verdict | SIGNOFF PASS | run 16: four checks open (above); run 20 running | not run | open |
 
 ## Test
 
@@ -102,9 +109,8 @@ ordering models outside CI.
 runs the project's own checks on it (`make check-final`, `make scan-shift-sim`,
 `make four-state-sim`) and then the whole `signoff run signoff/tnr.toml`.
 Each flow stage keeps its database under build/flow and reruns only when
-the content of its inputs changes. The closing ECO stage adds about two
-hours on 14 threads (two detailed routes of the touched nets, each of
-which visits the whole die). `make handoff` writes the integration views
+the content of its inputs changes. The closing ECO stage (threshold-voltage
+swaps on the extracted routed database) takes about 8 minutes. `make handoff` writes the integration views
 of the frozen database and, when it exists, of the ECO database
 (Integration Notes, section 8); its parts passed on run 16's final
 database.
