@@ -57,4 +57,7 @@ router's markers (the kit's deck found none).
    20    9906f38   release: swap  running    running    running   n/a      n/a   10,301     full4.rst
                    ECO, GDS,
                    sign-off
+   21    9906f38   coring ECO on  n/a        n/a        n/a       0        n/a   10,301     full4.rst
+                   run 20, global
+                   route
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================

@@ -266,5 +266,31 @@ from slot_threshold[1] instead of [0].
 
 The new flops take the leaf clock net of the nearest frozen register of
 their unit. The register file's 22 new flops are placed in the reserved
-area with the rest, 90 to 110 um from those leaf buffers; their skew and
+area with the rest, 90 to 120 um from those leaf buffers; their skew and
 slew were not analysed before routing.
+
+7 Run 21: the coring ECO on the closed database
+================================================
+
+Run 21 applied the coring ECO of commit 9906f38 (``make eco-synth`` at 2
+threads, then the steps of ``make eco-layout`` up to the cone check) to
+run 20's closed database, 5_route.odb after the swap round. The edit list
+and the result equal those on run 16's database, since the swaps change no
+connection:
+
+.. code-block:: text
+
+   cone_patch: 850 cells added (72 flops), 328 existing signals reused, 530 frozen cells left without loads
+   coring eco: 850 of 850 new cells inside the reserved area
+   coring eco: 850 cells created, 537 removed, 1273 nets to reroute
+   Total          8566335         73833            0.86%             0 /  0 /  0
+   cone_check: 30387 endpoints, 5006 differ in structure, 4974 of them proved equal
+   cone_check: PASS
+
+Its detailed route was not run. Each detailed route of this design after
+an ECO visits the whole die in every iteration (section 4), and the
+machine's memory allows one at a time, which run 20's sign-off needed.
+The ECO database therefore has no final database, GDS or sign-off run,
+and signoff/tnr_eco.toml has judged only the patched RTL (lock, design,
+bench, coverage, mutants). The 72 new flops are on no scan chain, and the
+22 of the register file are clocked 90 to 120 um from their leaf buffers.

@@ -59,10 +59,13 @@ The soft-coring ECO (specification, section 9) is specified, reviewed
 (seven findings in the design review) and patched: the coring has a
 register stage of its own, and on the patched copy the bench, coverage and
 mutants pass. Its layout script builds the edit list from the frozen and
-patched syntheses and proves every register cone of the result; on run
-16's database it added 850 cells in the reserved area with no frozen cell
-moved, and the incremental global route had no overflow. Its detailed
-route, final database and sign-off have not run.
+patched syntheses and proves every register cone of the result. On run
+20's closed database (run 21) it added 850 cells (72 flops) in the
+reserved area and removed 537 frozen gates of the replaced cones, with no
+frozen cell moved; the incremental global route had no overflow and the
+cone check passed. Its detailed route, final database and sign-off have
+not run, since each ECO route here takes over an hour and one route at a
+time fits in the machine's memory.
 
 Each open item is listed in signoff/pending. The targets and measured
 results are given below. The frozen column comes from run 16 at c55883c
@@ -83,12 +86,12 @@ f4623df.
 | Clock-pin slew at TT | 60 ps | 64.4 ps on 7 pins | not built | open, closing ECO in run 20 |
 | Static IR drop, 7 x 7 M9 feed points | 3% per rail | passed (run 16); 2.53% at 129.6 mW (run 13) | not built | met |
 | Router markers, DRC deck, LVS | clean | 0 markers; deck passed on 180 of 900 windows; LVS passed (pins and wires traced, no device deck in ASAP7) | not built | met |
-| Equivalence, synthesis to layout | proved | 6 of 6 items (run 16) | every register cone proved before routing (run 16's database) | met |
+| Equivalence, synthesis to layout | proved | 6 of 6 items (run 16) | every register cone proved before routing (run 21) | met |
 | RTL to layout (rtl check) | proved | 152 of 14,196 next states unpaired, all naming (Runs 18 to 20, in runs/) | not built | open, listed |
-| Global route overflow | 0 | 0 | 0 (incremental, run 16's database) | met |
+| Global route overflow | 0 | 0 | 0 (incremental, run 21) | met |
 | Utilization at start | 52% | 52.0% on the fixed outline | same outline | met |
 | Outline (die_area_um2) | at most 89,500 um2 | 299.16 um square die (89,497 um2), fixed in flow/config.mk | kept by [frozen] | met |
-| Cells against the requirements' estimate | about 50,000 (estimate) | 82,560 synthesized, 88,974 after layout (fill and taps aside); per-unit breakdown in the specification, section 6.1; TILE_WIDTH stays 32 | +850 cells, -537 (edit list) | above the estimate, listed |
+| Cells against the requirements' estimate | about 50,000 (estimate) | 82,560 synthesized, 88,974 after layout (fill and taps aside); per-unit breakdown in the specification, section 6.1; TILE_WIDTH stays 32 | +850 cells, -537 (run 21) | above the estimate, listed |
 | ECO cells added | at most 1,000 (goal) | n/a | 850 before repair | met before routing |
 | Scan chains | 32 of at most 500 flops | 31 of 443 to 444, 1 of 366, all shift (run 16) | 72 new flops on no chain | met; ECO flops unscanned |
 | Signal layers | M1 to M7 | none above M7 | same | met |
