@@ -635,6 +635,13 @@ In function mode ``scan_en`` is free, with the budget of the scan ports, so
 that the flow repairs hold on the shift paths. Its changes between shift and
 capture are timed in neither mode, since no at-speed capture is specified.
 
+The routed database is closed on its own extraction before the final
+stage. The closing ECO changes only the threshold-voltage flavour of cells,
+which keeps every footprint, pin and wire: a clock branch whose registers
+arrive over 40 ps after the mean goes to SLVT, and the launching register
+of each hold path under 2 ps goes to RVT. Moves and new buffers would need a
+detailed route, which after an ECO visits the whole die in every iteration.
+
 8.1 RTL freeze
 --------------
 
@@ -784,9 +791,10 @@ muxes, and mapping noise of ABC elsewhere in the design.
 The ECO design is judged by ``signoff run signoff/tnr_eco.toml``, with the
 limits of the frozen design. Its design file is build/eco/design.json, which
 names the patched copy. The final database must keep the frozen database's
-ports, pin shapes, pin order, outline and the place of every frozen cell,
-and may add at most 650 cells. That is the synthesized growth of 435 cells
-and half as much again for the buffers that repair puts on the threshold
-nets from the register file (about 150 um) and for hold cells on the new
-flop-to-flop paths. The testbench runs that leave SPARE at 0 must pass on
-the ECO design unchanged.
+ports, pin shapes, pin order and outline, and move no frozen cell. The
+layout change rebuilds every register cone that the patch changes, so it
+removes the frozen gates of those cones (537 on the closed database of run
+20) and may remove at most 600. It may add at most 1,000 cells: the 850 of
+the edit list (72 flops) and 150 for the buffers and hold cells that repair
+puts around the new logic. The testbench runs that leave SPARE at 0 must
+pass on the ECO design unchanged.
