@@ -249,7 +249,8 @@ if {!$placed} {
 
   puts "Scan"
 
-  # Next chain element behind a net, through the buffers that repair added:
+  # Next chain element behind a net, through the buffers and delay cells
+  # that repair added:
   # {flop INST} or {port NAME}
   proc scan_next {net} {
     set nets [list $net]
@@ -262,7 +263,7 @@ if {!$placed} {
         if {$pin eq "SI" && [string match SDFH* $master]} {
           return [list flop $inst]
         }
-        if {$pin eq "A" && [regexp {^BUF} $master]} {
+        if {$pin eq "A" && [regexp {^(BUF|HB)} $master]} {
           set output [[$inst findITerm Y] getNet]
           if {$output ne "NULL"} {
             lappend nets $output
