@@ -54,10 +54,14 @@ router's markers (the kit's deck found none).
    19    fd862b3   release: close n/a        n/a        n/a       n/a      251   10,301     full4.rst
                    stopped on
                    DRT-1231
-   20    9906f38   release: swap  running    running    running   n/a      n/a   10,301     full4.rst
-                   ECO, GDS,
+   20    9906f38   release: swap  met        0.0        met       n/a      n/a   10,301     full4.rst
+                   ECO, GDS;
                    sign-off
+                   stopped
    21    9906f38   coring ECO on  n/a        n/a        n/a       0        n/a   10,301     full4.rst
                    run 20, global
                    route
+   22    38374e6   release: whole running    running    running   n/a      n/a   10,301     full4.rst
+                   sign-off on
+                   run 20
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================

@@ -189,7 +189,40 @@ stage databases through detailed route, whose input hashes equal those of
 9906f38, and built the closing ECO (the same swaps as above, in 8 minutes),
 the final database, the project's checks and the whole sign-off.
 
-RUN20_PLACEHOLDER
+Run 20's make check-final failed: it traced no scan chain (32 chains
+ending at once, 13,731 flops on none), while the scan shift simulation of
+the same database shifted all 32 chains. Since c55883c the tree stage's
+hold repair uses the HB delay cells, and the check's chain tracer followed
+only buffers. With the tracer fixed (it passes HB cells too) the check is
+clean on run 20's final database: 32 chains of 366 to 444 flops, one clock
+domain each, 88,974 cells, SLVT 6.1%. Its self-test still rejects the bad
+floorplan. The four-state simulation passed.
+
+Run 20's sign-off run had passed 24 checks when it was stopped after
+1,438 s. Port skew, hold and setup are closed: the clocks check failed
+only on the clock-pin slew at TT, and the slack check passed every timing
+item and failed on its pending row, which named a miss that no longer
+exists.
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 632 s
+           fail slew/func/SS: 13 pins over; worst apb_prdata[7] 0.3014 ns (at most 0.2)
+   FAIL  slack        36 of 37 items passed, 642 s
+           fail pending/*: nothing fails under the pending row tnr:slack: remove the row
+   OPEN  clocks       14 of 16 items passed, 1435 s
+           fail slew/func/TT: 64.44 ps (at most 60), u_decompress.u_decoder.write_data[84]$_DFFE_PP_/CLK; 7 of 14116 pins over
+
+The row was removed (38374e6) and the run was stopped, so that one whole
+run judges the release commit. The hand-off views of run 20's final
+database were built meanwhile and passed their check (function mode at
+the slow and typical corners, shift mode at the fast one).
+
+Run 22 is ``make signoff`` on a clean clone of 38374e6, with the stage
+databases of run 20 (whose input hashes, the closing stage's included,
+equal those of 38374e6).
+
+RUN22_PLACEHOLDER
 
 5 The rtl check's residual
 ==========================

@@ -49,11 +49,14 @@ launching registers of the hold paths under 2 ps go to RVT. It cannot
 shorten a wire, so the clock-pin slew and the port slew that come from
 long wires stay open.
 
-Release run 20, `make signoff` on a clean clone of 9906f38, is running at
-the time of writing. It reuses run 16's stage databases through detailed
-route, whose input hashes equal those of 9906f38, and builds the closing
-ECO, the final database, the project's checks and the whole sign-off. It
-was not started from an empty build folder.
+Release run 20, `make signoff` on a clean clone of 9906f38, built the
+closing ECO and the final database on run 16's stage databases (whose
+input hashes equal those of the commit; it did not start from an empty
+build folder). Its sign-off run was stopped after 24 checks: port skew,
+setup and hold were closed, clock-pin slew at TT and port slew remained,
+and a pending row for the closed hold miss had to go. Release run 22,
+`make signoff` on a clean clone of 38374e6 with run 20's databases, is
+running at the time of writing.
 
 The soft-coring ECO (specification, section 9) is specified, reviewed
 (seven findings in the design review) and patched: the coring has a
@@ -80,10 +83,10 @@ f4623df.
 | Coverage | 90% lines and branches | passed (run 16); 99.1% lines, 98.1% branches at 839691e | passed on the RTL | met |
 | Mutants | 26 of 30, 14 of 20 control | passed at 839691e (not reached in run 16's sign-off) | passed on the RTL | met |
 | Setup at SS, TT, FF, extracted | 0 ps | +41.0 ps at SS, +125.8 at TT, +170.2 at FF | not built | met on the frozen design |
-| Hold at SS, TT, FF, extracted | 0 ps | +13.9 ps at SS, +7.6 at TT, -0.9 ps at FF on one endpoint | not built | open, closing ECO in run 20 |
-| Slew | 200 ps | 13 pins over at SS, worst 301 ps at apb_prdata[7] | not built | open, closing ECO in run 20 |
-| Port-register skew | 50 ps | 63.9 ps at SS on 146 registers | not built | open, closing ECO in run 20 |
-| Clock-pin slew at TT | 60 ps | 64.4 ps on 7 pins | not built | open, closing ECO in run 20 |
+| Hold at SS, TT, FF, extracted | 0 ps | met in run 20 (slack check: every timing item passed); run 16: -0.9 ps at FF on one endpoint | not built | met |
+| Slew | 200 ps | 13 pins over at SS, worst 301 ps at apb_prdata[7] (run 20) | not built | missed, listed |
+| Port-register skew | 50 ps | met in run 20; run 16: 63.9 ps at SS on 146 registers | not built | met |
+| Clock-pin slew at TT | 60 ps | 64.4 ps on 7 pins (run 20) | not built | missed, listed |
 | Static IR drop, 7 x 7 M9 feed points | 3% per rail | passed (run 16); 2.53% at 129.6 mW (run 13) | not built | met |
 | Router markers, DRC deck, LVS | clean | 0 markers; deck passed on 180 of 900 windows; LVS passed (pins and wires traced, no device deck in ASAP7) | not built | met |
 | Equivalence, synthesis to layout | proved | 6 of 6 items (run 16) | every register cone proved before routing (run 21) | met |
@@ -95,7 +98,7 @@ f4623df.
 | ECO cells added | at most 1,000 (goal) | n/a | 850 before repair | met before routing |
 | Scan chains | 32 of at most 500 flops | 31 of 443 to 444, 1 of 366, all shift (run 16) | 72 new flops on no chain | met; ECO flops unscanned |
 | Signal layers | M1 to M7 | none above M7 | same | met |
-| Sign-off verdict | SIGNOFF PASS | run 16: four checks open (above); run 20 running | not run | open |
+| Sign-off verdict | SIGNOFF PASS | run 20: stopped after 24 checks; run 22 running | not run | open |
 
 ## Test
 
