@@ -7,7 +7,7 @@ reference, collapsed into the output tile, and stored again as compressed
 bands over a 128-bit AXI4 master. It is a flat ASAP7 block with 16 SRAMs,
 built for 1.0 GHz at the SS corner (0.63 V, 100 C).
 
-![Final layout, run 16](runs/full4_run16.png)
+![Final layout of runs 16 and 20; the closing ECO changes only Vt flavours](runs/full4_run16.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review findings with their
