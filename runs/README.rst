@@ -61,7 +61,7 @@ router's markers (the kit's deck found none).
    21    9906f38   coring ECO on  n/a        n/a        n/a       0        n/a   10,301     full4.rst
                    run 20, global
                    route
-   22    38374e6   release: whole running    running    running   n/a      n/a   10,301     full4.rst
+   22    38374e6   release: whole +39.2      0.0        +2.4      0        0     10,301     full4.rst
                    sign-off on
                    run 20
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================

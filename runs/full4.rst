@@ -222,7 +222,40 @@ Run 22 is ``make signoff`` on a clean clone of 38374e6, with the stage
 databases of run 20 (whose input hashes, the closing stage's included,
 equal those of 38374e6).
 
-RUN22_PLACEHOLDER
+Run 22 ended SIGNOFF OPEN: 25 checks passed, and every failed item is on
+the pending list.
+
+.. code-block:: text
+
+   check_floorplan: clean
+   scan shift PASS: 32 of 32 chains shift, 299 s
+   PASS tnr four-state: 4803 clk and 477 pclk cycles checked
+   PASS  slack        36 of 36 items passed, 625 s
+   OPEN  electrical   7 of 13 items passed, 607 s
+   OPEN  clocks       14 of 16 items passed, 1592 s
+   PASS  routing      5 of 5 items passed, 1856 s
+   PASS  drc          3 of 3 items passed, 2042 s
+   OPEN  rtl          5 of 6 items passed, 2247 s
+   PASS  goals        3 of 3 items passed, 0 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF OPEN tnr (not signed off): 25 passed; open: rtl, clocks, electrical, record; not applicable: frozen, antenna
+
+.. table:: Run 22, sign-off figures
+
+   ============================ ==================================================
+   Figure                       Value
+   ============================ ==================================================
+   setup, func, SS / TT / FF    +39.2 / +125.6 / +170.3 ps
+   hold, func, SS / TT / FF     +7.5 / +6.2 / +2.4 ps
+   port skew                    48.6 ps (limit 50)
+   clock-pin slew at TT         64.4 ps (limit 60), 7 pins, open
+   slew at SS                   13 pins over 200 ps, worst 301.4 ps, open
+   IR drop                      2.53% at 129.8 mW
+   cells                        88,974 placed, 82,544 synthesized
+   ============================ ==================================================
+
+The make signoff target itself exits with an error, because the sign-off
+run is not SIGNOFF PASS.
 
 5 The rtl check's residual
 ==========================

@@ -55,8 +55,10 @@ input hashes equal those of the commit; it did not start from an empty
 build folder). Its sign-off run was stopped after 24 checks: port skew,
 setup and hold were closed, clock-pin slew at TT and port slew remained,
 and a pending row for the closed hold miss had to go. Release run 22,
-`make signoff` on a clean clone of 38374e6 with run 20's databases, is
-running at the time of writing.
+`make signoff` on a clean clone of 38374e6 with run 20's databases, ended
+SIGNOFF OPEN: 25 checks passed, and rtl, clocks (clock-pin slew at TT),
+electrical (port slew) and record are open and listed in signoff/pending.
+Its project checks (check-final, scan shift, four-state) passed.
 
 The soft-coring ECO (specification, section 9) is specified, reviewed
 (seven findings in the design review) and patched: the coring has a
@@ -82,10 +84,10 @@ f4623df.
 | Bench runs, RTL and both netlists | 12 of 12 pass | 16 of 16 items; gatesim 24 of 24 (run 16) | 16 of 16 items on the RTL | met; ECO netlists not built |
 | Coverage | 90% lines and branches | passed (run 16); 99.1% lines, 98.1% branches at 839691e | passed on the RTL | met |
 | Mutants | 26 of 30, 14 of 20 control | passed at 839691e (not reached in run 16's sign-off) | passed on the RTL | met |
-| Setup at SS, TT, FF, extracted | 0 ps | +41.0 ps at SS, +125.8 at TT, +170.2 at FF | not built | met on the frozen design |
-| Hold at SS, TT, FF, extracted | 0 ps | met in run 20 (slack check: every timing item passed); run 16: -0.9 ps at FF on one endpoint | not built | met |
+| Setup at SS, TT, FF, extracted | 0 ps | +39.2 ps at SS, +125.6 at TT, +170.3 at FF (run 22) | not built | met |
+| Hold at SS, TT, FF, extracted | 0 ps | +7.5 ps at SS, +6.2 at TT, +2.4 at FF (run 22); run 16: -0.9 ps at FF | not built | met |
 | Slew | 200 ps | 13 pins over at SS, worst 301 ps at apb_prdata[7] (run 20) | not built | missed, listed |
-| Port-register skew | 50 ps | met in run 20; run 16: 63.9 ps at SS on 146 registers | not built | met |
+| Port-register skew | 50 ps | 48.6 ps (run 22); run 16: 63.9 ps | not built | met |
 | Clock-pin slew at TT | 60 ps | 64.4 ps on 7 pins (run 20) | not built | missed, listed |
 | Static IR drop, 7 x 7 M9 feed points | 3% per rail | passed (run 16); 2.53% at 129.6 mW (run 13) | not built | met |
 | Router markers, DRC deck, LVS | clean | 0 markers; deck passed on 180 of 900 windows; LVS passed (pins and wires traced, no device deck in ASAP7) | not built | met |
@@ -98,7 +100,7 @@ f4623df.
 | ECO cells added | at most 1,000 (goal) | n/a | 850 before repair | met before routing |
 | Scan chains | 32 of at most 500 flops | 31 of 443 to 444, 1 of 366, all shift (run 16) | 72 new flops on no chain | met; ECO flops unscanned |
 | Signal layers | M1 to M7 | none above M7 | same | met |
-| Sign-off verdict | SIGNOFF PASS | run 20: stopped after 24 checks; run 22 running | not run | open |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 25 passed; rtl, clocks, electrical, record open (run 22, 38374e6) | not run | open |
 
 ## Test
 
