@@ -102,6 +102,9 @@ model-selftest: model-tools
 FLOW_HOME  ?= /opt/orfs/flow
 FLOW_WORK  := $(abspath $(BUILD))/flow
 FLOW_CORES := 8
+# The detailed route runs alone and takes most of the time (129 minutes on
+# 8 threads in run 16); it is pinned at 14 threads
+ROUTE_CORES := 14
 STAMPS     := $(FLOW_WORK)/stamps
 RESULTS    := $(FLOW_WORK)/results/asap7/tnr/base
 REPORTS    := $(FLOW_WORK)/reports/asap7/tnr/base
@@ -204,7 +207,7 @@ $(STAMPS)/grt.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 
 $(STAMPS)/route.done: $(STAMPS)/grt.done
 	/usr/bin/time -f "route %e s" -o $(STAMPS)/route.time \
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # The closing ECO repairs the routed database on its own extraction. Round

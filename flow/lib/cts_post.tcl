@@ -13,6 +13,116 @@ source $::env(TNR_SDC_FILE)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Clock buffers away from their loads
+# ----------------------------------------------------------------------------
+
+# The tree builder places a branch buffer at its geometric branch point,
+# which need not lie among its loads where sinks are sparse. In run 16 a
+# level-1 buffer sat beside an SRAM 95 um from its 15 leaf buffers (146
+# registers 64 ps after the mean at SS, port skew limit 50 ps), and two
+# buffers below the decoder's word clock gate sat 40 um from their
+# registers (64.4 ps of clock-pin slew at TT, limit 60). Both are wire, so
+# no resize or Vt swap fixed them on the routed database. A buffer of the
+# last two levels (driving registers, or driving buffers that do) that lies
+# over 10 um outside the bounding box of its loads moves to their centroid,
+# where every load is nearer. Higher levels are not moved, since a move
+# there shifts whole branches.
+proc tnr::drives_registers {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![$master isBlock] && [$master isSequential] &&
+        ![string match ICG* [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set clock_buffers {}
+set level_of {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst findITerm Y] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lappend clock_buffers $inst
+  if {[tnr::drives_registers $inst]} {
+    dict set level_of [$inst getName] 0
+  }
+}
+foreach inst $clock_buffers {
+  if {[dict exists $level_of [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $level_of [[$iterm getInst] getName]] &&
+        [dict get $level_of [[$iterm getInst] getName]] == 0} {
+      dict set level_of [$inst getName] 1
+      break
+    }
+  }
+}
+
+set site [[lindex [$block getRows] 0] getSite]
+set core [$block getCoreArea]
+set clock_moves 0
+foreach inst $clock_buffers {
+  if {![dict exists $level_of [$inst getName]]} {
+    continue
+  }
+  set points {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $x $y]
+    }
+  }
+  if {![llength $points]} {
+    continue
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  set bx [expr {$x + [$master getWidth] / 2}]
+  set by [expr {$y + [$master getHeight] / 2}]
+  set outside [expr {(max(0, [tcl::mathfunc::min {*}$xs] - $bx, $bx - [tcl::mathfunc::max {*}$xs]) +
+                      max(0, [tcl::mathfunc::min {*}$ys] - $by, $by - [tcl::mathfunc::max {*}$ys])) / double($dbu)}]
+  if {$outside <= 10.0} {
+    continue
+  }
+  set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set before 0
+  set after 0
+  foreach point $points {
+    lassign $point px py
+    set before [expr {max($before, abs($px - $bx) + abs($py - $by))}]
+    set after [expr {max($after, abs($px - $cx) + abs($py - $cy))}]
+  }
+  if {$after >= $before} {
+    continue
+  }
+  set nx [expr {min(max($cx - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set ny [expr {min(max($cy - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set nx [expr {[$core xMin] + ($nx - [$core xMin]) / [$site getWidth] * [$site getWidth]}]
+  set ny [expr {[$core yMin] + ($ny - [$core yMin]) / [$site getHeight] * [$site getHeight]}]
+  puts [format "cts_post: %s, level %d, %.1f um outside its %d loads, farthest load %.1f -> %.1f um" [$inst getName] \
+    [dict get $level_of [$inst getName]] $outside [llength $points] [expr {$before / double($dbu)}] [expr {$after / double($dbu)}]]
+  $inst setLocation $nx $ny
+  $inst setPlacementStatus PLACED
+  incr clock_moves
+}
+puts "cts_post: $clock_moves clock buffers moved to their loads"
+if {$clock_moves} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Register tree
 # ----------------------------------------------------------------------------
 
