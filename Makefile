@@ -539,6 +539,6 @@ eco-layout: close eco-synth
 	$(PYTHON) $(FLOW_LIB)/cone_patch.py check --reference $(ECO_RESULTS)/1_2_yosys.v --layout $(ECO_RESULTS)/5_4_coring_grt.v \
 	  --frozen-reference $(RESULTS)/1_2_yosys.v --frozen-layout $(ECO_RESULTS)/5_3_frozen.v --work $(ECO_FLOW) \
 	  --liberty $(FLOW_SLOW_LIBS)
-	TNR_ECO_IN=5_4_coring_grt.odb TNR_ECO_OUT=5_route.odb \
+	TNR_ECO_IN=5_4_coring_grt.odb TNR_ECO_OUT=5_route.odb TNR_ECO_REROUTE=all \
 	  $(ECO_ORFS) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(abspath $(FLOW_LIB)/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_coring_route
 	$(ECO_ORFS) do-finish do-gds

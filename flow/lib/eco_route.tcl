@@ -20,10 +20,25 @@ proc tnr_unrouted {} {
   }
   return $count
 }
+# Whole reroute on the ECO's guides
+# With the old wires kept, every router iteration still visits the whole
+# die (27 to 38 minutes each in runs 18 and 19), and run 19 stopped in its
+# third on DRT-1231 at an untouched scan pin. TNR_ECO_REROUTE = all drops
+# every signal wire and keeps the global route's guides, so that the router
+# does one clean route of the whole block as in the flow.
+if {[info exists ::env(TNR_ECO_REROUTE)] && $::env(TNR_ECO_REROUTE) eq "all"} {
+  set dropped 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr dropped
+    }
+  }
+  puts "eco route: wires of $dropped nets dropped, guides kept"
+}
 puts "eco route: [tnr_unrouted] nets without wires before the detailed route"
 
-# Nets that eco.tcl left without wires are routed; the others keep theirs.
-# The router's first pass still visits the whole die.
+# Nets without wires are routed; the others keep theirs
 set report $::env(REPORTS_DIR)/[file rootname $::env(TNR_ECO_OUT)]_drc.rpt
 detailed_route -output_drc $report -verbose 1
 
