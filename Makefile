@@ -457,14 +457,31 @@ signoff-early: place
 check-final: final
 	TNR_FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb TNR_PLACED_DB=$(RESULTS)/6_final.odb $(CHECK_FLOORPLAN)
 
-# Layout to GDS, the project's own checks, then the whole sign-off run. Every
-# step runs, and the target fails if any of them failed.
-signoff: final
+# Both levels to GDS, each with the project's own checks and its whole
+# sign-off run. Every step runs, and the target fails if any of them failed.
+.PHONY: signoff-frozen signoff-eco check-final-eco
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-frozen || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-frozen: final
 	@status=0; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory scan-shift-sim || status=1; \
 	$(MAKE) --no-print-directory four-state-sim || status=1; \
 	signoff run signoff/tnr.toml || status=1; \
+	exit $$status
+
+check-final-eco:
+	TNR_FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb TNR_PLACED_DB=$(ECO_RESULTS)/6_final.odb $(CHECK_FLOORPLAN)
+
+signoff-eco: eco-layout
+	@status=0; \
+	$(MAKE) --no-print-directory check-final-eco || status=1; \
+	$(MAKE) --no-print-directory scan-shift-sim SCAN_DB=$(ECO_RESULTS)/6_final.odb SCAN_BUILD=$(BUILD)/eco/scan-shift || status=1; \
+	signoff run signoff/tnr_eco.toml || status=1; \
 	exit $$status
 
 # CI simulates the chains of the placed database, since it stops there

@@ -418,16 +418,23 @@ Both clock trees start at the north centre and are built of LVT buffers
 (BUFx4 to BUFx12). Clock nets are routed on M4 and above and are estimated
 with M5's resistance and capacitance. The SRAM clock pins are taken off the
 tree builder, which would give them a macro tree of their own, and each is
-hung on the register tree through a BUFx16f placed next to its pin. The SDC
-is read again once the tree is built, so that the port budgets count from
-the tree's mean arrival at the registers.
+hung on the register tree through a BUFx16f placed next to its pin. A
+buffer of the last two tree levels that lies over 10 um outside the
+bounding box of its loads is moved to their centroid before timing repair,
+because the tree builder places a branch buffer at its geometric branch
+point, which can lie beside a macro far from its loads (95 um in run 16,
+which broke port skew, and 40 um below the decoder's word clock gate, which
+broke the clock-pin slew). The SDC is read again once the tree is built, so
+that the port budgets count from the tree's mean arrival at the registers.
 
 5.1 Port budgets
 ----------------
 
 Port delays count from the mean clock arrival at the port registers. Each
-input is driven by BUFx4f_ASAP7_75t_R and each output sees 5 fF. The budgets
-are given in the following table.
+input is driven by BUFx4f_ASAP7_75t_R and each output sees 5 fF. Every port
+has a buffer, which is placed within 10 um of its pin after placement, so
+that the port wire stays short and the wire inside is repaired like any
+other net. The budgets are given in the following table.
 
 .. table:: Port budgets
 
@@ -798,3 +805,9 @@ removes the frozen gates of those cones (537 on the closed database of run
 the edit list (72 flops) and 150 for the buffers and hold cells that repair
 puts around the new logic. The testbench runs that leave SPARE at 0 must
 pass on the ECO design unchanged.
+
+The edits end with an incremental global route. The detailed route then
+drops every signal wire and routes the whole block again on those guides,
+because with the frozen wires kept each router iteration visits the whole
+die and an untouched pin can lose its access (run 19). ``make signoff``
+builds and judges both levels.
