@@ -26,7 +26,10 @@ estimate_parasitics -placement
 # last two levels (driving registers, or driving buffers that do) that lies
 # over 10 um outside the bounding box of its loads moves to their centroid,
 # where every load is nearer. Higher levels are not moved, since a move
-# there shifts whole branches.
+# there shifts whole branches. The tree builder's dummy loads (inverters
+# with no output net, placed beside the buffer to balance it) are left out
+# of the box and move with their buffer; counted as loads, they had hidden
+# the buffer of run 16 and of the first tree of run 23.
 proc tnr::drives_registers {inst} {
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     set master [[$iterm getInst] getMaster]
@@ -36,6 +39,18 @@ proc tnr::drives_registers {inst} {
     }
   }
   return 0
+}
+
+proc tnr::dummy_load {inst} {
+  if {[[$inst getMaster] isSequential]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
 }
 
 set clock_buffers {}
@@ -74,11 +89,17 @@ foreach inst $clock_buffers {
     continue
   }
   set points {}
+  set dummies {}
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend points [list $x $y]
+    if {![$iterm isInputSignal]} {
+      continue
     }
+    if {[tnr::dummy_load [$iterm getInst]]} {
+      lappend dummies [$iterm getInst]
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y]
   }
   if {![llength $points]} {
     continue
@@ -114,6 +135,10 @@ foreach inst $clock_buffers {
     [dict get $level_of [$inst getName]] $outside [llength $points] [expr {$before / double($dbu)}] [expr {$after / double($dbu)}]]
   $inst setLocation $nx $ny
   $inst setPlacementStatus PLACED
+  foreach dummy $dummies {
+    $dummy setLocation $nx $ny
+    $dummy setPlacementStatus PLACED
+  }
   incr clock_moves
 }
 puts "cts_post: $clock_moves clock buffers moved to their loads"
@@ -284,6 +309,48 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
   estimate_parasitics -placement
 }
+
+# The eight base-store buffers found no tree net within reach, and all
+# hung on the one leaf in the north centre, whose registers then saw 88 ps
+# of clock slew at SS on the estimate (run 23). A tree net that feeds more
+# than one SRAM buffer hands them to a BUFx16f of their own, placed at the
+# net's driver and fed from the driver's input, so that the registers keep
+# a short net and the SRAMs' arrival stays about the same.
+set fanouts {}
+foreach entry $sram_buffers {
+  set net [[[lindex $entry 0] findITerm A] getNet]
+  dict lappend fanouts [$net getName] [lindex $entry 0]
+}
+dict for {net_name buffers} $fanouts {
+  if {[llength $buffers] < 2} {
+    continue
+  }
+  set net [$block findNet $net_name]
+  set driver [tnr::driver $net]
+  set source $net
+  if {$driver ne "" && ![string match "*BTerm*" $driver] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set source [[[$driver getInst] findITerm A] getNet]
+  }
+  set fanout [odb::dbInst_create $block $sram_buffer "clkbuf_sram_fanout_$net_name"]
+  set output [odb::dbNet_create $block "clknet_sram_fanout_$net_name"]
+  $output setSigType CLOCK
+  [$fanout findITerm A] connect $source
+  [$fanout findITerm Y] connect $output
+  foreach buffer $buffers {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $output
+  }
+  if {$driver ne "" && ![string match "*BTerm*" $driver]} {
+    lassign [[$driver getInst] getLocation] x y
+  } else {
+    lassign [[lindex $buffers 0] getLocation] x y
+  }
+  $fanout setLocation $x $y
+  $fanout setPlacementStatus PLACED
+  puts "cts_post: [llength $buffers] SRAM buffers moved from $net_name to [$fanout getName] on [$source getName]"
+}
+detailed_placement
+estimate_parasitics -placement
 
 foreach entry $sram_buffers {
   lassign $entry buffer name root_name
