@@ -504,7 +504,7 @@ ECO_DESIGN = import json, sys; \
   design = move(json.load(open(root + "/design.json"))); \
   json.dump(design, open(root + "/design.json", "w"), indent=2)
 
-.PHONY: eco eco-apply eco-function eco-synth eco-layout
+.PHONY: eco eco-apply eco-function eco-synth eco-grt eco-layout
 
 eco: eco-apply
 
@@ -543,7 +543,7 @@ ECO_ORFS    = $(ORFS) WORK_HOME=$(ECO_FLOW)
 ECO_NETLIST = echo "read_db $(ECO_RESULTS)/$(1).odb; write_verilog $(ECO_RESULTS)/$(1).v" > $(ECO_FLOW)/write_verilog.tcl && \
 	$(OPENROAD) $(ECO_FLOW)/write_verilog.tcl
 
-eco-layout: close eco-synth
+eco-grt: close eco-synth
 	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_3_frozen.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(call ECO_NETLIST,5_3_frozen)
@@ -556,6 +556,10 @@ eco-layout: close eco-synth
 	$(PYTHON) $(FLOW_LIB)/cone_patch.py check --reference $(ECO_RESULTS)/1_2_yosys.v --layout $(ECO_RESULTS)/5_4_coring_grt.v \
 	  --frozen-reference $(RESULTS)/1_2_yosys.v --frozen-layout $(ECO_RESULTS)/5_3_frozen.v --work $(ECO_FLOW) \
 	  --liberty $(FLOW_SLOW_LIBS)
+
+eco-layout: eco-grt
 	TNR_ECO_IN=5_4_coring_grt.odb TNR_ECO_OUT=5_route.odb TNR_ECO_REROUTE=all \
 	  $(ECO_ORFS) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(abspath $(FLOW_LIB)/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_coring_route
 	$(ECO_ORFS) do-finish do-gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(FLOW_LIB)/picture.py \
+	  -rd def_file=$(ECO_RESULTS)/6_final.def -rd out_file=$(ECO_FLOW)/tnr_eco_final.png
