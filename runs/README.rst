@@ -64,4 +64,8 @@ router's markers (the kit's deck found none).
    22    38374e6   release: whole +39.2      0.0        +2.4      0        0     10,301     full4.rst
                    sign-off on
                    run 20
+   23    649499a   release from   +45.2      0.0        +3.4      0        0     10,301     full5.rst
+                   empty: whole
+                   sign-off,
+                   rtl open
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================

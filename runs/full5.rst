@@ -70,3 +70,78 @@ run again on the same placement).
 The register mean is 446 ps on this estimate. The SRAMs of the base store
 still get their clock about 100 ps after it, which the hold repair at
 their inputs absorbs, as in run 16.
+
+3 Route, closing ECO and sign-off
+=================================
+
+The detailed route took 2,382 s on 14 threads and ended with no marker;
+the whole flow from synthesis to the final database took 80 minutes of
+stage time. The stage times are given in the following table.
+
+.. table:: Stage times of run 23
+
+   ================================ ========== =========
+   Stage                            Threads    Time (s)
+   ================================ ========== =========
+   synthesis                        8          197
+   floorplan                        8          89
+   global placement                 8          389
+   placement                        8          128
+   clock tree (second tree)         8          299
+   global route                     8          623
+   detailed route                   14         2,382
+   closing ECO, extraction and swap 8          274
+   final and GDS                    8          415
+   ================================ ========== =========
+
+The closing ECO found no clock branch late enough to swap, and swapped the
+launching registers of three hold paths to RVT:
+
+.. code-block:: text
+
+   eco swap before: setup 45.2 ps, hold -0.9 ps
+   eco swap: 0 clock buffers of late branches swapped to SLVT:
+   eco swap: 3 cells on hold paths swapped to RVT
+   eco swap after hold swaps: setup 45.2 ps, hold 3.4 ps
+
+The project's checks passed on the final database:
+
+.. code-block:: text
+
+   check_floorplan: clean (88,621 cells, SLVT 6.1%, chains of 443 and 444 flops, chain 31 of 366)
+   scan shift PASS: 32 of 32 chains shift, 208 s
+   PASS tnr four-state: 4803 clk and 477 pclk cycles checked
+
+The sign-off run of ``make signoff-frozen`` failed only on the pending
+rows of electrical and clocks, since both checks passed every item. The
+rows were removed (033b272, e9d8ead), and the whole run was repeated with
+``--record`` on the same database, which wrote runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 360 s
+   PASS  slack        36 of 36 items passed, 367 s
+   PASS  clocks       16 of 16 items passed, 838 s
+   PASS  routing      5 of 5 items passed, 1039 s
+   PASS  drc          3 of 3 items passed, 1143 s
+   OPEN  rtl          5 of 6 items passed, 1320 s
+   SIGNOFF OPEN tnr (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. table:: Sign-off figures, run 22 against run 23
+
+   ============================ ========================== ==========================
+   Figure                       Run 22                     Run 23
+   ============================ ========================== ==========================
+   setup, func, SS / TT / FF    +39.2 / +125.6 / +170.3 ps +45.2 / +123.7 / +165.9 ps
+   hold, func, SS / TT / FF     +7.5 / +6.2 / +2.4 ps      +14.6 / +8.9 / +3.4 ps
+   port skew, clk, SS           48.6 ps                    43.0 ps
+   clock-pin slew, TT           64.4 ps, 7 pins over       24.6 ps
+   worst slew, SS               301.4 ps, 13 pins over     185.5 ps (place10393/A)
+   IR drop                      2.53% at 129.8 mW          2.52% at 129.4 mW
+   placed cells                 88,974                     88,621
+   open checks                  rtl, clocks, electrical,   rtl
+                                record
+   ============================ ========================== ==========================
+
+The rtl check's residual is the same 152 register next states as in run
+16 (runs/full4.rst, section 5), since synthesis did not change.

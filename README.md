@@ -7,7 +7,7 @@ reference, collapsed into the output tile, and stored again as compressed
 bands over a 128-bit AXI4 master. It is a flat ASAP7 block with 16 SRAMs,
 built for 1.0 GHz at the SS corner (0.63 V, 100 C).
 
-![Final layout of runs 16 and 20; the closing ECO changes only Vt flavours](runs/full4_run16.png)
+![Final layout of run 23](runs/full5_run23.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review findings with their
@@ -18,89 +18,74 @@ models in [doc/models.rst](doc/models.rst) and the integration notes in
 
 ## Status
 
-The design is not signed off yet. The frozen design (RTL at 84462b8, with
-the frame number of review finding 16 as the one change since, commit
-839691e) was built by the release flow at c55883c from an empty build
-folder (run 16) and routed with no marker. Its whole sign-off, completed
-on the same database, passed every check but four: hold at FF missed by
-0.9 ps on one SRAM address pin, 13 pins exceeded the 200 ps slew limit at
-SS (six apb_prdata ports, up to 301 ps), the clocks check failed on port
-skew (63.9 ps against 50) and clock slew (64.4 ps at TT against 60), and
-the rtl check left 152 register next states unpaired (Runs 18 to 20, in runs/).
+The design is not signed off: the sign-off verdict is SIGNOFF OPEN, with
+the rtl check as its one open item.
 
-The causes were found on the routed database (Runs 18 to 21, in runs/).
-All 146 late registers hang below one tree buffer placed 95 um from its
-leaf buffers, the slow clock pins below two gated buffers placed 40 um
-from their registers, and the slow ports behind port buffers placed over
-100 um from their pins. The rtl residual is a naming matter: arrays that
-synthesis packs in reverse order and bits it removes, with no difference
-in function in unit simulations.
+The frozen design (RTL at 84462b8, with the frame number of review finding
+16 as the one change since, commit 839691e) was built by `make
+signoff-frozen` on a clean clone of 649499a from an empty build folder (run
+23, Run 23 in runs/). Every check of its sign-off run passed except rtl:
+setup, hold, slew, port skew, clock-pin slew, IR drop, routing, the DRC
+deck and LVS. The run was repeated with `--record` after the pending rows
+of the closed items had been removed (e9d8ead), and wrote
+runs/signoff.csv. The project's own checks (check-final, scan shift of 32
+chains, four-state simulation) and the hand-off views' check passed on the
+same database.
 
-A closing ECO that moved those buffers and repaired hold, with a detailed
-route of the touched nets, was built and run twice (runs 18 and 19). Its
-router visits the whole die in every iteration, over an hour a round, and
-in release run 19 it stopped on DRT-1231 at an untouched pin. It is kept
-as `make close-routed`. A detailed route of a database written after
-extract_parasitics broke every wire, which was also the cause of run 14's
-1.4 million markers, so the extraction runs in a session of its own. The
-closing stage of `make signoff` now swaps threshold-voltage flavours only,
-which needs no routing: the late clock branch goes to SLVT, and the
-launching registers of the hold paths under 2 ps go to RVT. It cannot
-shorten a wire, so the clock-pin slew and the port slew that come from
-long wires stay open.
+The misses of runs 16 to 22 (port slew up to 301 ps, clock-pin slew of
+64.4 ps at TT, port skew) came from wires behind misplaced buffers, which
+no change on the routed database could shorten. Run 23 fixes them where
+the wires are decided: port buffers are placed beside their pins after
+placement, and tree buffers of the last two levels that lie outside their
+loads move to them after the tree (the tree builder's dummy loads had
+hidden them), with the base-store SRAM buffers on a fan-out buffer of their
+own.
 
-Release run 20, `make signoff` on a clean clone of 9906f38, built the
-closing ECO and the final database on run 16's stage databases (whose
-input hashes equal those of the commit; it did not start from an empty
-build folder). Its sign-off run was stopped after 24 checks: port skew,
-setup and hold were closed, clock-pin slew at TT and port slew remained,
-and a pending row for the closed hold miss had to go. Release run 22,
-`make signoff` on a clean clone of 38374e6 with run 20's databases, ended
-SIGNOFF OPEN: 25 checks passed, and rtl, clocks (clock-pin slew at TT),
-electrical (port slew) and record are open and listed in signoff/pending.
-Its project checks (check-final, scan shift, four-state) passed.
+The rtl check leaves 152 of 14,196 register next states unpaired, all a
+matter of naming (arrays that synthesis packs in reverse order, one window
+array and bits that synthesis removes), with no difference in function in
+unit simulations (Runs 18 to 21, section 5, in runs/). The RTL change that
+would pair them is not made after the freeze, so the item stays in
+signoff/pending.
 
 The soft-coring ECO (specification, section 9) is specified, reviewed
 (seven findings in the design review) and patched: the coring has a
 register stage of its own, and on the patched copy the bench, coverage and
 mutants pass. Its layout script builds the edit list from the frozen and
 patched syntheses and proves every register cone of the result. On run
-20's closed database (run 21) it added 850 cells (72 flops) in the
-reserved area and removed 537 frozen gates of the replaced cones, with no
-frozen cell moved; the incremental global route had no overflow and the
-cone check passed. Its detailed route, final database and sign-off have
-not run, since each ECO route here takes over an hour and one route at a
-time fits in the machine's memory.
+23's closed database it added 850 cells (72 flops) in the reserved area and
+removed 537 frozen gates of the replaced cones, with no frozen cell moved;
+the incremental global route had no overflow and the cone check passed.
+Its detailed route, final database and sign-off are being built.
 
 Each open item is listed in signoff/pending. The targets and measured
-results are given below. The frozen column comes from run 16 at c55883c
-unless another run is named; the ECO column from the patched copy at
-f4623df.
+results are given below. The frozen column comes from run 23 (flow at
+649499a, sign-off at e9d8ead); the ECO column from the patched copy at f4623df and the ECO layout on run 23.
 
 | Target | Limit | Frozen design | ECO design | State |
 |---|---|---|---|---|
-| Tile period (bench_tile_cycles) | 1088 cycles | 1027 (run 16) | 1028 (f4623df, RTL) | met |
-| Tile latency (bench_latency_cycles) | 1200 cycles | 1190 (run 16) | 1193 (f4623df, RTL) | met |
-| Bench runs, RTL and both netlists | 12 of 12 pass | 16 of 16 items; gatesim 24 of 24 (run 16) | 16 of 16 items on the RTL | met; ECO netlists not built |
-| Coverage | 90% lines and branches | passed (run 16); 99.1% lines, 98.1% branches at 839691e | passed on the RTL | met |
-| Mutants | 26 of 30, 14 of 20 control | passed at 839691e (not reached in run 16's sign-off) | passed on the RTL | met |
-| Setup at SS, TT, FF, extracted | 0 ps | +39.2 ps at SS, +125.6 at TT, +170.3 at FF (run 22) | not built | met |
-| Hold at SS, TT, FF, extracted | 0 ps | +7.5 ps at SS, +6.2 at TT, +2.4 at FF (run 22); run 16: -0.9 ps at FF | not built | met |
-| Slew | 200 ps | 13 pins over at SS, worst 301 ps at apb_prdata[7] (run 20) | not built | missed, listed |
-| Port-register skew | 50 ps | 48.6 ps (run 22); run 16: 63.9 ps | not built | met |
-| Clock-pin slew at TT | 60 ps | 64.4 ps on 7 pins (run 20) | not built | missed, listed |
-| Static IR drop, 7 x 7 M9 feed points | 3% per rail | passed (run 16); 2.53% at 129.6 mW (run 13) | not built | met |
-| Router markers, DRC deck, LVS | clean | 0 markers; deck passed on 180 of 900 windows; LVS passed (pins and wires traced, no device deck in ASAP7) | not built | met |
-| Equivalence, synthesis to layout | proved | 6 of 6 items (run 16) | every register cone proved before routing (run 21) | met |
-| RTL to layout (rtl check) | proved | 152 of 14,196 next states unpaired, all naming (Runs 18 to 20, in runs/) | not built | open, listed |
-| Global route overflow | 0 | 0 | 0 (incremental, run 21) | met |
+| Tile period (bench_tile_cycles) | 1088 cycles | 1027 (run 23) | 1028 (f4623df, RTL) | met |
+| Tile latency (bench_latency_cycles) | 1200 cycles | 1190 (run 23) | 1193 (f4623df, RTL) | met |
+| Bench runs, RTL and both netlists | 12 of 12 pass | 16 of 16 items; gatesim 24 of 24 (run 23) | 16 of 16 items on the RTL (f4623df) | met |
+| Coverage | 90% lines and branches | 99.1% lines, 98.1% branches (run 23) | passed on the RTL (f4623df) | met |
+| Mutants | 26 of 30, 14 of 20 control | 96.7%, control 90% (run 23) | passed on the RTL (f4623df) | met |
+| Setup at SS, TT, FF, extracted | 0 ps | +45.2 ps at SS, +123.7 at TT, +165.9 at FF (run 23) | not built | met |
+| Hold at SS, TT, FF, extracted | 0 ps | +14.6 ps at SS, +8.9 at TT, +3.4 at FF (run 23) | not built | met |
+| Slew | 200 ps | 0 pins over, worst 185.5 ps at SS (run 23) | not built | met |
+| Port-register skew | 50 ps | 43.0 ps at SS (run 23) | not built | met |
+| Clock-pin slew at TT | 60 ps | 24.6 ps (run 23) | not built | met |
+| Static IR drop, 7 x 7 M9 feed points | 3% per rail | 2.52% at 129.4 mW (run 23) | not built | met |
+| Router markers, DRC deck, LVS | clean | 0 markers; deck passed on 180 of 900 windows; LVS passed (pins and wires traced, no device deck in ASAP7) (run 23) | not built | met |
+| Equivalence, synthesis to layout | proved | 6 of 6 items (run 23) | every register cone proved before routing (run 23) | met |
+| RTL to layout (rtl check) | proved | 152 of 14,196 next states unpaired, all naming (run 23) | not built | open, listed |
+| Global route overflow | 0 | 0 (run 23) | 0 (incremental, run 23) | met |
 | Utilization at start | 52% | 52.0% on the fixed outline | same outline | met |
 | Outline (die_area_um2) | at most 89,500 um2 | 299.16 um square die (89,497 um2), fixed in flow/config.mk | kept by [frozen] | met |
-| Cells against the requirements' estimate | about 50,000 (estimate) | 82,560 synthesized, 88,974 after layout (fill and taps aside); per-unit breakdown in the specification, section 6.1; TILE_WIDTH stays 32 | +850 cells, -537 (run 21) | above the estimate, listed |
+| Cells against the requirements' estimate | about 50,000 (estimate) | 82,544 synthesized, 88,621 after layout (fill and taps aside, run 23); per-unit breakdown in the specification, section 6.1; TILE_WIDTH stays 32 | +850 cells, -537 (run 23) | above the estimate, listed |
 | ECO cells added | at most 1,000 (goal) | n/a | 850 before repair | met before routing |
-| Scan chains | 32 of at most 500 flops | 31 of 443 to 444, 1 of 366, all shift (run 16) | 72 new flops on no chain | met; ECO flops unscanned |
+| Scan chains | 32 of at most 500 flops | 31 of 443 to 444, 1 of 366, all shift (run 23) | 72 new flops on no chain | ECO flops unscanned |
 | Signal layers | M1 to M7 | none above M7 | same | met |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 25 passed; rtl, clocks, electrical, record open (run 22, 38374e6) | not run | open |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; rtl open (run 23, e9d8ead) | not run | open |
 
 ## Test
 
@@ -113,21 +98,27 @@ project's placed-design and floorplan checks (`make flow-ci`),
 of the placed database with its self-test. `make model` runs the Rumur
 ordering models outside CI.
 
-`make signoff` builds the layout to GDS (85 to 150 minutes on 8 threads) and
-runs the project's own checks on it (`make check-final`, `make scan-shift-sim`,
-`make four-state-sim`) and then the whole `signoff run signoff/tnr.toml`.
+`make signoff` builds both levels and judges each. `make signoff-frozen`
+builds the frozen layout to GDS (about 80 minutes of stage time from an
+empty build folder in run 23, the detailed route on 14 threads and the
+rest on 8), runs the project's own checks on it (`make check-final`, `make
+scan-shift-sim`, `make four-state-sim`) and then the whole `signoff run
+signoff/tnr.toml`. `make signoff-eco` builds the soft-coring ECO on the
+closed frozen database and runs `make check-final-eco`, the scan shift
+simulation of the ECO database and `signoff run signoff/tnr_eco.toml`.
 Each flow stage keeps its database under build/flow and reruns only when
 the content of its inputs changes. The closing ECO stage (threshold-voltage
-swaps on the extracted routed database) takes about 8 minutes. `make handoff` writes the integration views
-of the frozen database and, when it exists, of the ECO database
-(Integration Notes, section 8); its parts passed on run 16's final
-database.
+swaps on the extracted routed database) takes about 5 minutes. `make
+handoff` writes the integration views of the frozen database and, when it
+exists, of the ECO database (Integration Notes, section 8); the frozen
+views passed their check on run 23's final database.
 
 The soft-coring ECO: `make eco-apply` patches a copy of the RTL, model and
 bench under build/eco, `make eco-function` judges the copy, `make
-eco-synth` synthesizes it with the flow's synthesis stage and `make
-eco-layout` applies the change to the closed frozen database and routes it.
-Its sign-off configuration is signoff/tnr_eco.toml.
+eco-synth` synthesizes it with the flow's synthesis stage, `make eco-grt`
+applies the change to the closed frozen database through an incremental
+global route and proves every register cone, and `make eco-layout` routes
+and finishes it. Its sign-off configuration is signoff/tnr_eco.toml.
 
 ## Tools
 
