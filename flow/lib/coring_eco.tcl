@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file dirname [info script]]/trace.tcl
 load_design $::env(TNR_ECO_IN) 5_route.sdc
 
 set block [ord::get_db_block]
@@ -10,12 +11,26 @@ set db    [ord::get_db]
 set um    [$block getDbUnitsPerMicron]
 
 remove_fillers
-global_route -start_incremental
 
-# Frozen cells and their placement status
+# The block is routed globally before the edits, so that the changed nets
+# are routed around the others and the timing below sees the wire of every
+# net. The router skips nets that already have detailed wires, however, and
+# its estimate then gives them no wire at all, so on a detail-routed
+# database the timing is estimated from placement.
+global_route
+global_route -start_incremental
+if {[grt::have_detailed_route $block]} {
+  set parasitics placement
+} else {
+  set parasitics global_routing
+}
+
+# Frozen cells, their placement status and their places
 set frozen {}
+set places {}
 foreach inst [$block getInsts] {
   dict set frozen [$inst getName] [$inst getPlacementStatus]
+  dict set places [$inst getName] [$inst getLocation]
 }
 
 # ----------------------------------------------------------------------------
@@ -47,7 +62,9 @@ proc tnr_inst {name} {
   return $inst
 }
 
-# Existing net named by one of its driver pins, the one nearest the area
+# Existing net named by one of its driver pins, the one nearest the area.
+# A hold delay cell comes last, because a new load behind it takes on its
+# delay and slows the frozen path that it was put on for.
 proc tnr_existing_net {candidates} {
   set block [ord::get_db_block]
   set best NULL
@@ -66,6 +83,9 @@ proc tnr_existing_net {candidates} {
       set net [$iterm getNet]
       lassign [$inst getLocation] x y
       set distance [expr {abs($x - $::area_x) + abs($y - $::area_y)}]
+      if {[string match HB* [[$inst getMaster] getName]] || [string match hold* [$inst getName]]} {
+        set distance [expr {$distance + 1e9}]
+      }
     }
     if {$net ne "NULL" && ($best eq "NULL" || $distance < $best_distance)} {
       set best $net
@@ -79,6 +99,7 @@ proc tnr_existing_net {candidates} {
 }
 
 set created {}
+set scan_flops {}
 set new_nets {}
 set touched {}
 set released {}
@@ -94,8 +115,20 @@ foreach line $edits {
       if {$master eq "NULL"} {
         error "coring eco: no master $pin"
       }
+
+      # New flops are made as the scan twins that scan_insert.tcl gives
+      # the frozen ones, so that the legalizer places the wider cell
+      if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $pin -> drive vt]} {
+        set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+        if {$master eq "NULL"} {
+          error "coring eco: no scan flop for $pin"
+        }
+      }
       set inst [odb::dbInst_create $block $master [tnr_db_name $name]]
       lappend created [$inst getName]
+      if {[string match SDFH* [$master getName]]} {
+        lappend scan_flops [$inst getName]
+      }
     }
     connect {
       set iterm [[tnr_inst $name] findITerm $pin]
@@ -123,7 +156,7 @@ foreach line $edits {
   }
 }
 global_connect
-puts "coring eco: [llength $created] cells created, [dict size $new_nets] nets created"
+puts "coring eco: [llength $created] cells created ([llength $scan_flops] scan flops), [dict size $new_nets] nets created"
 
 # ----------------------------------------------------------------------------
 # Cells left without loads
@@ -227,19 +260,24 @@ foreach name $created {
   incr x $step
 }
 
-foreach inst [$block getInsts] {
-  if {[dict exists $frozen [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+# Frozen cells are locked while the legalizer runs, so that only new cells
+# move
+proc tnr_place_new {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $::frozen [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $frozen $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus [dict get $frozen $name]
+  detailed_placement
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::frozen $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus [dict get $::frozen $name]
+    }
   }
+  check_placement -verbose
 }
-check_placement -verbose
+tnr_place_new
 
 set inside 0
 foreach name $created {
@@ -334,6 +372,187 @@ dict for {name reference} $clocks {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains of the new flops
+# ----------------------------------------------------------------------------
+
+# Scan flop or scan_in port that drives a net, through buffers and
+# inverters that hold repair or the enable tree put on the chain
+proc tnr_scan_source {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set source [tnr::driver $net]
+    if {$source eq "" || [string match "*BTerm*" $source]} {
+      return $source
+    }
+    set cell [$source getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return $cell
+    }
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      return ""
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return ""
+}
+
+# Frozen links, each flop to the next one on its chain
+set scan_limit $::env(TNR_SCAN_MAX_LENGTH)
+set starts {}
+set next {}
+set frozen_scan {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || ![dict exists $frozen [$inst getName]]} {
+    continue
+  }
+  lappend frozen_scan $inst
+  set source [tnr_scan_source [[$inst findITerm SI] getNet]]
+  if {$source eq ""} {
+    error "coring eco: [$inst getName] has no scan flop or scan_in port behind its SI"
+  } elseif {[string match "*BTerm*" $source]} {
+    dict set starts [$source getName] $inst
+  } elseif {[dict exists $next [$source getName]]} {
+    error "coring eco: [$source getName] feeds two scan inputs"
+  } else {
+    dict set next [$source getName] $inst
+  }
+}
+
+set links {}
+set lengths {}
+set room {}
+set chain_domains {}
+set on_chains 0
+for {set chain 0} {$chain < $::env(TNR_SCAN_CHAINS)} {incr chain} {
+  if {![dict exists $starts "scan_in\[$chain\]"]} {
+    error "coring eco: no flop after scan_in\[$chain\]"
+  }
+  set inst [dict get $starts "scan_in\[$chain\]"]
+  dict set chain_domains $chain [tnr::clock_domain $inst]
+  set length 1
+  while {[dict exists $next [$inst getName]]} {
+    set following [dict get $next [$inst getName]]
+    set net [[$following findITerm SI] getNet]
+    lassign [[[tnr::driver $net] getInst] getLocation] x y
+    lappend links [list $chain $inst $following $net $x $y {*}[$following getLocation]]
+    set inst $following
+    incr length
+  }
+  dict set lengths $chain $length
+  dict set room $chain [expr {$scan_limit - $length}]
+  incr on_chains $length
+}
+if {$on_chains != [llength $frozen_scan]} {
+  error "coring eco: [llength $frozen_scan] frozen scan flops, $on_chains of them on chains"
+}
+
+# Each new flop joins the link of its own clock domain that it lengthens
+# least, on a chain with room. The link's wire starts at the driver of the
+# next flop's SI, which is a buffer where hold repair put one.
+set joins {}
+set sources {}
+foreach name $scan_flops {
+  set flop [$block findInst $name]
+  set domain [tnr::clock_domain $flop]
+  lassign [$flop getLocation] nx ny
+  set best {}
+  set best_cost 0
+  foreach link $links {
+    lassign $link chain first second net fx fy sx sy
+    if {[dict get $chain_domains $chain] ne $domain || [dict get $room $chain] <= 0} {
+      continue
+    }
+    set cost [expr {abs($nx - $fx) + abs($ny - $fy) + abs($sx - $nx) + abs($sy - $ny)
+                    - abs($sx - $fx) - abs($sy - $fy)}]
+    if {$best eq {} || $cost < $best_cost} {
+      set best $link
+      set best_cost $cost
+    }
+  }
+  if {$best eq {}} {
+    error "coring eco: no $domain chain has room for $name"
+  }
+  set second [lindex $best 2]
+  dict lappend joins [$second getName] $flop
+  dict set sources [$second getName] $best
+  dict incr room [lindex $best 0] -1
+}
+
+# Several new flops on one link go in nearest-first order from its start
+set inserted 0
+dict for {second_name flops} $joins {
+  lassign [dict get $sources $second_name] chain first second net x y
+  set previous $net
+  set path [list [$first getName]]
+  while {[llength $flops]} {
+    set nearest 0
+    set nearest_distance -1
+    for {set k 0} {$k < [llength $flops]} {incr k} {
+      lassign [[lindex $flops $k] getLocation] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$nearest_distance < 0 || $distance < $nearest_distance} {
+        set nearest $k
+        set nearest_distance $distance
+      }
+    }
+    set flop [lindex $flops $nearest]
+    set flops [lreplace $flops $nearest $nearest]
+    [$flop findITerm SI] connect $previous
+    dict set touched [$previous getName] $previous
+    set qn [$flop findITerm QN]
+    if {[$qn getNet] eq "NULL"} {
+      $qn connect [odb::dbNet_create $block "[$flop getName]_scan_qn"]
+    }
+    set previous [$qn getNet]
+    lappend path [$flop getName]
+    lassign [$flop getLocation] x y
+    incr inserted
+  }
+  set si [$second findITerm SI]
+  $si disconnect
+  $si connect $previous
+  dict set touched [$previous getName] $previous
+  lappend path [$second getName]
+  puts "coring eco: scan chain $chain, [join $path { -> }]"
+}
+if {$inserted != [llength $scan_flops]} {
+  error "coring eco: $inserted of [llength $scan_flops] new flops on chains"
+}
+dict for {chain length} $lengths {
+  set final [expr {$scan_limit - [dict get $room $chain]}]
+  if {$final != $length} {
+    puts [format "coring eco: scan chain %2d  %-4s %4d -> %4d flops" $chain [dict get $chain_domains $chain] $length $final]
+  }
+}
+
+# Scan enable comes from the enable tree's leaf net of the nearest frozen
+# scan flop, at most four new flops on a net, because the port net only
+# feeds the tree's root buffer
+set enable_used {}
+foreach name $scan_flops {
+  set flop [$block findInst $name]
+  lassign [$flop getLocation] nx ny
+  set best NULL
+  set best_distance 0
+  foreach inst $frozen_scan {
+    set net [[$inst findITerm SE] getNet]
+    if {[dict exists $enable_used [$net getName]] && [dict get $enable_used [$net getName]] >= 4} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $nx) + abs($y - $ny)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  [$flop findITerm SE] connect $best
+  dict incr enable_used [$best getName]
+  dict set touched [$best getName] $best
+}
+puts "coring eco: scan enable of [llength $scan_flops] new flops from [dict size $enable_used] leaf nets"
+
+# ----------------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 
@@ -360,5 +579,190 @@ puts "coring eco: [llength $created] cells created, [llength $removed] removed, 
 
 global_route -end_incremental -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/5_4_coring_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Timing of the new paths
+# ----------------------------------------------------------------------------
+
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -$::parasitics
+
+# Worst slack through the pins of the new cells, then over the block, both
+# corners
+proc tnr_slack_report {when} {
+  set setup 1e30
+  set hold 1e30
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $::frozen [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} {
+        continue
+      }
+      set setup [expr {min($setup, [get_property $pin slack_max])}]
+      set hold [expr {min($hold, [get_property $pin slack_min])}]
+    }
+  }
+  puts [format "coring eco %s: new paths setup %.1f ps, hold %.1f ps; block setup %s ps, hold %s ps" $when \
+    $setup $hold [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::worst_slack_cmd min] 1]]
+  return [list $setup $hold]
+}
+tnr_slack_report "before repair"
+
+# Repairs stay on the new paths. Nets without a new cell are dont-touch
+# while they run, and so are the frozen cells in kept and those that are
+# no load of the other nets. Those loads stay open, because a repair stops
+# on a buffer ahead of a dont-touch load pin (RSZ-3006).
+proc tnr_hold_frozen {kept} {
+  set block [ord::get_db_block]
+  set held {}
+  set open_loads {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    set open 0
+    foreach iterm [$net getITerms] {
+      if {![dict exists $::frozen [[$iterm getInst] getName]]} {
+        set open 1
+        break
+      }
+    }
+    if {!$open} {
+      $net setDoNotTouch 1
+      lappend held $net
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict set open_loads [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::frozen $name] && ![$inst isDoNotTouch]
+        && (![dict exists $open_loads $name] || $name in $kept)} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  return $held
+}
+
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# One repair on the new paths. A frozen cell that it resized gets its own
+# master back, since a wider cell would overlap its locked neighbours, and
+# the repair runs once more with that cell kept.
+proc tnr_repair {label args} {
+  set block [ord::get_db_block]
+  set count [llength [$block getInsts]]
+  set kept {}
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set held [tnr_hold_frozen $kept]
+    {*}$args
+    foreach object $held {
+      $object setDoNotTouch 0
+    }
+    set restored {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $::frozen $name] && [[$inst getMaster] getName] ne [dict get $::masters $name]} {
+        replace_cell $name [dict get $::masters $name]
+        lappend restored $name
+      }
+    }
+    if {![llength $restored]} {
+      break
+    }
+    puts "coring eco: $label resized [llength $restored] frozen cells, restored"
+    lappend kept {*}$restored
+  }
+  puts "coring eco: $label added [expr {[llength [$block getInsts]] - $count}] cells"
+}
+
+# Route and parasitics of what a repair added
+source [file dirname [info script]]/route_pre.tcl
+proc tnr_route_repairs {} {
+  global_route -start_incremental
+  tnr::rows_for_new_cells $::frozen
+  tnr_place_new
+  global_route -end_incremental
+  estimate_parasitics -$::parasitics
+}
+
+# The synthesized cones come without the flow's buffering of long and
+# high-fanout nets
+tnr_repair "repair_design" repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+tnr_route_repairs
+lassign [tnr_slack_report "after repair_design"] setup hold
+
+# Setup is repaired only where a new path is inside the flow's margin.
+# Pin swaps, clones and buffer removal are left out, since they would tie
+# an open frozen load to a dont-touch net (ODB-0373).
+if {$setup < $::env(SETUP_SLACK_MARGIN)} {
+  tnr_repair "setup repair" repair_timing -setup \
+    -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  tnr_route_repairs
+  tnr_slack_report "after setup repair"
+}
+
+tnr_repair "hold repair" repair_timing -hold \
+  -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# ----------------------------------------------------------------------------
+# Placement and routing of the repairs
+# ----------------------------------------------------------------------------
+
+tnr_route_repairs
+tnr_slack_report "routed"
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# Counts against the ECO's goals
+set added 0
+set moved 0
+set resized 0
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $frozen $name]} {
+    incr added
+    lappend changed $inst
+    continue
+  }
+  if {[$inst getLocation] ne [dict get $places $name]} {
+    incr moved
+  }
+  if {[[$inst getMaster] getName] ne [dict get $masters $name]} {
+    incr resized
+    lappend changed $inst
+  }
+}
+puts "coring eco: $added cells added, [llength $removed] frozen cells removed, $moved frozen cells moved, $resized resized"
+if {$moved} {
+  error "coring eco: $moved frozen cells moved"
+}
+
+# Nets of new and resized cells go to the detailed route without wires
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(TNR_ECO_OUT)
