@@ -769,13 +769,14 @@ are estimates before placement.
    cored and reference_3 to difference    653.4 ps  300.6 ps  180 ps
    ====================================== ========= ========= ==========
 
-The ECO adds 70 flops, none of them scan flops. The flow maps no scan flop
-in synthesis and swaps them in after the floorplan, and the chains are
-stitched by location after global placement. Neither step is run again on
-the routed database, and stitching the new flops in would reroute frozen
-scan nets. The new flops are therefore on no chain and are not tested by
-scan, which is a limitation of the ECO design. The 32 frozen chains keep
-their flops and lengths, so the 500-flop limit still holds.
+The ECO adds 70 flops to the synthesized netlist, and the edit list of
+the layout change creates 72 flops (the two extra are not traced). They are
+made as scan flops. Each
+new flop joins the frozen chain link of its own clock domain that it
+lengthens least, and takes its scan enable from the nearest leaf of the
+enable tree. On run 23's routed database this grew chains 23, 24 and 31 to
+468, 480 and 377 flops, within the 500-flop limit. Chains that gain an odd
+number of flops change polarity, which the scan shift simulation traces.
 
 The flow's synthesis of the whole design, run on the frozen and the patched
 RTL with the same settings, gives the counts in the following table. The
@@ -803,7 +804,12 @@ layout change rebuilds every register cone that the patch changes, so it
 removes the frozen gates of those cones (537 on the closed database of run
 20) and may remove at most 600. It may add at most 1,000 cells: the 850 of
 the edit list (72 flops) and 150 for the buffers and hold cells that repair
-puts around the new logic. The testbench runs that leave SPARE at 0 must
+puts around the new logic. The estimate of 150 was low. The new cells sit
+in the reserved area and 284 of their nets to frozen logic run over 50 um,
+so the repair of slew and capacitance on the new nets alone added 695
+buffers on run 23's database, and the ECO adds 1,572 cells in all. The
+repairs run with every net that has no new cell held dont-touch, so that
+no frozen cell is moved or resized. The testbench runs that leave SPARE at 0 must
 pass on the ECO design unchanged.
 
 The edits end with an incremental global route. The detailed route then

@@ -668,6 +668,7 @@ foreach inst [$block getInsts] {
 proc tnr_repair {label args} {
   set block [ord::get_db_block]
   set count [llength [$block getInsts]]
+  global_route -start_incremental
   set kept {}
   for {set pass 0} {$pass < 2} {incr pass} {
     set held [tnr_hold_frozen $kept]
@@ -692,10 +693,12 @@ proc tnr_repair {label args} {
   puts "coring eco: $label added [expr {[llength [$block getInsts]] - $count}] cells"
 }
 
-# Route and parasitics of what a repair added
+# Route and parasitics of what a repair added. The incremental window
+# opens ahead of the repair, since the global router routes only the nets
+# that change inside it: nets that repair_design made before the window
+# had no guides and no wires after the detailed route (94 nets in run 23).
 source [file dirname [info script]]/route_pre.tcl
 proc tnr_route_repairs {} {
-  global_route -start_incremental
   tnr::rows_for_new_cells $::frozen
   tnr_place_new
   global_route -end_incremental
@@ -753,6 +756,18 @@ foreach inst [$block getInsts] {
 puts "coring eco: $added cells added, [llength $removed] frozen cells removed, $moved frozen cells moved, $resized resized"
 if {$moved} {
   error "coring eco: $moved frozen cells moved"
+}
+
+# Every net with two pins or more needs a guide for the detailed route
+set unguided {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [$net getWire] eq "NULL" && ![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "coring eco: [llength $unguided] nets without wires or guides: [lrange $unguided 0 9]"
 }
 
 # Nets of new and resized cells go to the detailed route without wires
