@@ -145,3 +145,39 @@ rows were removed (033b272, e9d8ead), and the whole run was repeated with
 
 The rtl check's residual is the same 152 register next states as in run
 16 (runs/full4.rst, section 5), since synthesis did not change.
+
+4 Soft-coring ECO on run 23
+===========================
+
+The coring ECO ran on run 23's closed routed database with ``make
+signoff-eco``. Its script now makes the new flops as scan flops on the
+chains and repairs the new paths, with every net that has no new cell held
+dont-touch, so that no frozen cell moves or changes size:
+
+.. code-block:: text
+
+   coring eco: 850 cells created (72 scan flops), 850 nets created
+   coring eco: 541 frozen cells removed (coring_removed.txt)
+   coring eco: scan chain 23  clk   444 ->  468 flops
+   coring eco: scan chain 24  clk   443 ->  480 flops
+   coring eco: scan chain 31  pclk  366 ->  377 flops
+   coring eco before repair: new paths setup -299.0 ps, hold -36.7 ps
+   coring eco: repair_design added 695 cells
+   coring eco: setup repair added 4 cells
+   coring eco: hold repair added 23 cells
+   coring eco routed: new paths setup 23.9 ps, hold 12.2 ps; block setup 23.9 ps, hold 7.6 ps
+   coring eco: 1572 cells added, 541 frozen cells removed, 0 frozen cells moved, 0 resized
+   cone_check: PASS
+
+The 850 new cells sit in the reserved area and 284 of their nets to frozen
+logic run over 50 um, so repair_design added 695 buffers, and the ECO's
+goal of 1,000 added cells is missed (signoff/pending). The timing above is
+estimated from placement, since the frozen nets keep their detailed wires
+in the edit session.
+
+The detailed route drops every signal wire and routes the block again on
+the guides of the incremental global route. Its first run ended with no
+marker and 94 nets without wires: the nets that repair_design had made
+before the incremental window opened got no guides. The window now opens
+ahead of each repair, and the edit script stops when a net has neither
+wires nor guides.
