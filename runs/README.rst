@@ -68,4 +68,8 @@ router's markers (the kit's deck found none).
                    empty: whole
                    sign-off,
                    rtl open
+   24    a8e8405   coring ECO on  -16.3      -23.7      -5.2      0        0     n/a        full5.rst
+                   run 23: whole
+                   sign-off,
+                   misses listed
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================

@@ -181,3 +181,54 @@ marker and 94 nets without wires: the nets that repair_design had made
 before the incremental window opened got no guides. The window now opens
 ahead of each repair, and the edit script stops when a net has neither
 wires nor guides.
+
+With that fix (a8e8405) the route ended with no marker and no net without
+wires. ``make signoff-eco`` then ran the project's checks and the ECO's
+sign-off on the final database:
+
+.. code-block:: text
+
+   check_floorplan: clean (89,652 cells, SLVT 6.3%, 14,188 scan flops, chains 23, 24 and 31 of 468, 480 and 377)
+   scan shift PASS: 32 of 32 chains shift, 152 s
+   PASS  frozen       4 of 4 items passed, 253 s
+   FAIL  electrical   11 of 13 items passed, 237 s
+           fail slew/func/SS: 30 pins over; worst eco__124560_/A 0.2373 ns (at most 0.2), hold16020/A 0.2354 ns (at most 0.2)
+   FAIL  slack        33 of 36 items passed, 249 s
+           fail setup/func/SS: -0.016274 ns (at least 0), u_blend.u_fine.stage_slot[1]$_DFF_P_/QN to u_blend.u_fine.cored[1]$_DFF_P_/D; 3 of 43733 endpoints miss
+           fail hold/func/FF: -0.005168 ns (at least 0), u_regs.u_apb.hold_spare[3]$_DFFE_PP_/QN to u_regs.u_apb.hold_spare[8]$_DFFE_PP_/SI; 1 of 43350 endpoints miss
+   FAIL  clocks       14 of 16 items passed, 622 s
+           fail slew/func/TT: 132.5 ps (at most 60), u_regs.u_apb.hold_spare[9]$_DFFE_PP_/CLK; 13 of 14188 pins over
+   PASS  equiv        6 of 6 items passed, 786 s
+   PASS  routing      5 of 5 items passed, 928 s
+   PASS  drc          3 of 3 items passed, 1008 s
+   OPEN  rtl          5 of 6 items passed, 1166 s
+   OPEN  goals        5 of 6 items passed, 0 s
+   SIGNOFF FAIL tnr_eco (not signed off): 24 passed; failed: slack, clocks, electrical, record; open: rtl, goals
+
+The misses have three causes. The edit session can only estimate the new
+nets from placement, since the frozen nets keep their detailed wires there,
+and the extraction read about 40 ps less setup than that estimate on the
+coring's carry chain (a 12-stage MAJ chain from stage_slot to cored) and
+more slew on the long nets to frozen logic. The new APB flops of the SPARE
+capture path are clocked from a leaf of the nearest frozen APB register,
+90 to 120 um away in the north centre, which gives 132.5 ps of clock slew
+at TT. The cell goal was set before the repair of those long nets was
+known. The misses were listed in signoff/pending (6e0f72c) and the ECO's
+sign-off was run again with ``--record``. A closing round on the ECO's own
+extraction (Vt swaps and sizing of the missing paths) and a leaf clock
+buffer placed beside the new APB flops were not written in this run.
+
+.. table:: ECO sign-off figures, run 23
+
+   ============================ ==================================================
+   Figure                       Value
+   ============================ ==================================================
+   setup, func, SS / TT / FF    -16.3 / +125.8 / +168.0 ps
+   hold, func, SS / TT / FF     +12.7 / +5.7 / -5.2 ps
+   port skew                    46.9 ps
+   clock-pin slew at TT         132.5 ps, 13 pins over
+   slew at SS                   30 pins over 200 ps, worst 237.3 ps
+   IR drop                      2.53% at 129.8 mW
+   cells                        89,652 placed; 1,572 added, 541 removed, 0 moved, 0 resized
+   frozen                       ports, pins, pin order and outline unchanged
+   ============================ ==================================================

@@ -48,44 +48,50 @@ unit simulations (Runs 18 to 21, section 5, in runs/). The RTL change that
 would pair them is not made after the freeze, so the item stays in
 signoff/pending.
 
-The soft-coring ECO (specification, section 9) is specified, reviewed
-(seven findings in the design review) and patched: the coring has a
-register stage of its own, and on the patched copy the bench, coverage and
-mutants pass. Its layout script builds the edit list from the frozen and
-patched syntheses and proves every register cone of the result. On run
-23's closed database it added 850 cells (72 flops) in the reserved area and
-removed 537 frozen gates of the replaced cones, with no frozen cell moved;
-the incremental global route had no overflow and the cone check passed.
-Its detailed route, final database and sign-off are being built.
+The soft-coring ECO (specification, section 9) was built by `make
+signoff-eco` on run 23's closed database: 850 cells of the edit list (72
+scan flops, joined to three chains), 722 repair cells and 541 frozen gates
+removed, no frozen cell moved or resized, every register cone proved
+before routing, and a clean detailed route. Its sign-off passed 24 checks,
+frozen (ports, pins, pin order, outline), equiv, routing, the DRC deck, LVS
+and IR drop among them, and the project's checks (check-final-eco, scan
+shift of 32 chains) passed. It is not closed: setup misses by 16.3 ps at
+SS on the coring's carry chain, hold by 5.2 ps at FF on one new scan link,
+30 pins exceed the slew limit (237 ps), 13 new APB flops clocked from a
+leaf 90 to 120 um away see 132.5 ps of clock slew, and 1,572 cells were
+added against the goal of 1,000. The edit session repaired the new paths on
+placement estimates, which the extraction read 40 ps worse; a closing round
+on the ECO's own extraction and a leaf clock buffer beside the new APB
+flops are the next steps (Run 23, section 4, in runs/).
 
 Each open item is listed in signoff/pending. The targets and measured
 results are given below. The frozen column comes from run 23 (flow at
-649499a, sign-off at e9d8ead); the ECO column from the patched copy at f4623df and the ECO layout on run 23.
+649499a, sign-off at e9d8ead); the ECO column from the ECO layout on run 23 (make signoff-eco at a8e8405), or the patched copy at f4623df where the RTL is named.
 
 | Target | Limit | Frozen design | ECO design | State |
 |---|---|---|---|---|
-| Tile period (bench_tile_cycles) | 1088 cycles | 1027 (run 23) | 1028 (f4623df, RTL) | met |
-| Tile latency (bench_latency_cycles) | 1200 cycles | 1190 (run 23) | 1193 (f4623df, RTL) | met |
-| Bench runs, RTL and both netlists | 12 of 12 pass | 16 of 16 items; gatesim 24 of 24 (run 23) | 16 of 16 items on the RTL (f4623df) | met |
-| Coverage | 90% lines and branches | 99.1% lines, 98.1% branches (run 23) | passed on the RTL (f4623df) | met |
-| Mutants | 26 of 30, 14 of 20 control | 96.7%, control 90% (run 23) | passed on the RTL (f4623df) | met |
-| Setup at SS, TT, FF, extracted | 0 ps | +45.2 ps at SS, +123.7 at TT, +165.9 at FF (run 23) | not built | met |
-| Hold at SS, TT, FF, extracted | 0 ps | +14.6 ps at SS, +8.9 at TT, +3.4 at FF (run 23) | not built | met |
-| Slew | 200 ps | 0 pins over, worst 185.5 ps at SS (run 23) | not built | met |
-| Port-register skew | 50 ps | 43.0 ps at SS (run 23) | not built | met |
-| Clock-pin slew at TT | 60 ps | 24.6 ps (run 23) | not built | met |
-| Static IR drop, 7 x 7 M9 feed points | 3% per rail | 2.52% at 129.4 mW (run 23) | not built | met |
-| Router markers, DRC deck, LVS | clean | 0 markers; deck passed on 180 of 900 windows; LVS passed (pins and wires traced, no device deck in ASAP7) (run 23) | not built | met |
-| Equivalence, synthesis to layout | proved | 6 of 6 items (run 23) | every register cone proved before routing (run 23) | met |
-| RTL to layout (rtl check) | proved | 152 of 14,196 next states unpaired, all naming (run 23) | not built | open, listed |
+| Tile period (bench_tile_cycles) | 1088 cycles | 1027 (run 23) | 1028 (run 23 ECO) | met |
+| Tile latency (bench_latency_cycles) | 1200 cycles | 1190 (run 23) | 1193 (run 23 ECO) | met |
+| Bench runs, RTL and both netlists | 12 of 12 pass | 16 of 16 items; gatesim 24 of 24 (run 23) | 16 of 16 items; gatesim 24 of 24 (run 23 ECO) | met |
+| Coverage | 90% lines and branches | 99.1% lines, 98.1% branches (run 23) | 99.1% lines, 98.1% branches (run 23 ECO) | met |
+| Mutants | 26 of 30, 14 of 20 control | 96.7%, control 90% (run 23) | 96.7%, control 90% (run 23 ECO) | met |
+| Setup at SS, TT, FF, extracted | 0 ps | +45.2 ps at SS, +123.7 at TT, +165.9 at FF (run 23) | -16.3 ps at SS on 3 endpoints, +125.8 at TT, +168.0 at FF (run 23 ECO) | frozen met; ECO missed, listed |
+| Hold at SS, TT, FF, extracted | 0 ps | +14.6 ps at SS, +8.9 at TT, +3.4 at FF (run 23) | +12.7 ps at SS, +5.7 at TT, -5.2 at FF on 1 endpoint (run 23 ECO) | frozen met; ECO missed, listed |
+| Slew | 200 ps | 0 pins over, worst 185.5 ps at SS (run 23) | 30 pins over at SS, worst 237.3 ps (run 23 ECO) | frozen met; ECO missed, listed |
+| Port-register skew | 50 ps | 43.0 ps at SS (run 23) | 46.9 ps (run 23 ECO) | met |
+| Clock-pin slew at TT | 60 ps | 24.6 ps (run 23) | 132.5 ps on 13 new APB flops (run 23 ECO) | frozen met; ECO missed, listed |
+| Static IR drop, 7 x 7 M9 feed points | 3% per rail | 2.52% at 129.4 mW (run 23) | 2.53% at 129.8 mW (run 23 ECO) | met |
+| Router markers, DRC deck, LVS | clean | 0 markers; deck passed on 180 of 900 windows; LVS passed (pins and wires traced, no device deck in ASAP7) (run 23) | 0 markers; deck passed; LVS passed (run 23 ECO) | met |
+| Equivalence, synthesis to layout | proved | 6 of 6 items (run 23) | 6 of 6 items; every register cone proved before routing (run 23 ECO) | met |
+| RTL to layout (rtl check) | proved | 152 of 14,196 next states unpaired, all naming (run 23) | 152 of 14,266 next states unpaired, the same naming points (run 23 ECO) | open, listed |
 | Global route overflow | 0 | 0 (run 23) | 0 (incremental, run 23) | met |
 | Utilization at start | 52% | 52.0% on the fixed outline | same outline | met |
-| Outline (die_area_um2) | at most 89,500 um2 | 299.16 um square die (89,497 um2), fixed in flow/config.mk | kept by [frozen] | met |
-| Cells against the requirements' estimate | about 50,000 (estimate) | 82,544 synthesized, 88,621 after layout (fill and taps aside, run 23); per-unit breakdown in the specification, section 6.1; TILE_WIDTH stays 32 | +850 cells, -537 (run 23) | above the estimate, listed |
-| ECO cells added | at most 1,000 (goal) | n/a | 850 before repair | met before routing |
-| Scan chains | 32 of at most 500 flops | 31 of 443 to 444, 1 of 366, all shift (run 23) | 72 new flops on no chain | ECO flops unscanned |
+| Outline (die_area_um2) | at most 89,500 um2 | 299.16 um square die (89,497 um2), fixed in flow/config.mk | kept, frozen check 0 changes (run 23 ECO) | met |
+| Cells against the requirements' estimate | about 50,000 (estimate) | 82,544 synthesized, 88,621 after layout (fill and taps aside, run 23); per-unit breakdown in the specification, section 6.1; TILE_WIDTH stays 32 | 89,652 placed; +1,572 cells, -541 (run 23 ECO) | above the estimate, listed |
+| ECO cells added | at most 1,000 (goal) | n/a | 1,572 (850 of the edit list, 722 of repair; run 23 ECO) | missed, listed |
+| Scan chains | 32 of at most 500 flops | 31 of 443 to 444, 1 of 366, all shift (run 23) | 29 of 443 to 444, chains 23 and 24 of 468 and 480, chain 31 of 377, all shift (run 23 ECO) | met |
 | Signal layers | M1 to M7 | none above M7 | same | met |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; rtl open (run 23, e9d8ead) | not run | open |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; rtl open (run 23, e9d8ead) | SIGNOFF FAIL before the ECO rows were listed; see Run 23, section 4 (run 23 ECO) | open |
 
 ## Test
 
