@@ -72,4 +72,9 @@ router's markers (the kit's deck found none).
                    run 23: whole
                    sign-off,
                    misses listed
+   25    a8e8405   ECO edit       n/a        n/a        -15.6     n/a      n/a   n/a        full5.rst
+                   session with
+                   a changed
+                   script, not
+                   adopted
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================

@@ -2,9 +2,9 @@
 .. full5.rst    Run 23, the release from an empty build folder
 .. ----------------------------------------------------------------------------
 
-===========================================
+============================================
 Run 23: Wire Fixes at Placement and the Tree
-===========================================
+============================================
 
 The build machine was replaced between runs 22 and 23, so run 23 starts
 from an empty build folder: every stage of ``make signoff-frozen`` ran on a
@@ -232,3 +232,33 @@ buffer placed beside the new APB flops were not written in this run.
    cells                        89,652 placed; 1,572 added, 541 removed, 0 moved, 0 resized
    frozen                       ports, pins, pin order and outline unchanged
    ============================ ==================================================
+
+5 A second edit session, not adopted
+====================================
+
+A second edit session (run 25, stopped after the cone check, on a copy of
+run 23's build folder) tried the two fixes named above: a BUFx8 beside the
+new flops that sit over 40 um from their leaf driver, fed from that
+driver's input, and repair margins that carry the measured gaps (setup
+margin 65 ps, hold margin 30 ps, slew margin 35%). It made two such
+buffers, for 11 clk flops (fed from clknet_6_48_0_clk_regs) and 11 pclk
+flops.
+
+.. code-block:: text
+
+   coring eco: repair_design added 1129 cells
+   coring eco after setup repair: new paths setup 68.2 ps, hold -28.7 ps
+   coring eco: hold repair added 212 cells
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   coring eco routed: new paths setup 68.8 ps, hold -15.6 ps; block setup 28.3 ps, hold -15.6 ps
+   coring eco: 2200 cells added, 541 frozen cells removed, 0 frozen cells moved, 0 resized
+   cone_check: PASS
+
+Setup gained the margin, but hold on the new paths ended at -15.6 ps on
+the estimate, where run 23's session had reached +12.2 ps, and the ECO grew
+to 2,200 added cells. The clk buffer is fed from a level-6 net and so skips
+the leaf level, which moves the clock of its 11 flops against their frozen
+neighbours; the hold endpoints were not traced. The session was not routed
+and the script was not changed. A buffer fed from the leaf net's own
+driver output, or a leaf buffer of the register tree placed beside the far
+flops, is the next thing to try.
