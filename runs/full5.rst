@@ -214,7 +214,13 @@ capture path are clocked from a leaf of the nearest frozen APB register,
 90 to 120 um away in the north centre, which gives 132.5 ps of clock slew
 at TT. The cell goal was set before the repair of those long nets was
 known. The misses were listed in signoff/pending (6e0f72c) and the ECO's
-sign-off was run again with ``--record``. A closing round on the ECO's own
+sign-off was run again with ``--record``, which added the ECO's rows to
+runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF OPEN tnr_eco (not signed off): 24 passed; open: rtl, slack, clocks, electrical, goals; not applicable: antenna, rebuilt, levels, faults, record
+ A closing round on the ECO's own
 extraction (Vt swaps and sizing of the missing paths) and a leaf clock
 buffer placed beside the new APB flops were not written in this run.
 

@@ -55,7 +55,7 @@ removed, no frozen cell moved or resized, every register cone proved
 before routing, and a clean detailed route. Its sign-off passed 24 checks,
 frozen (ports, pins, pin order, outline), equiv, routing, the DRC deck, LVS
 and IR drop among them, and the project's checks (check-final-eco, scan
-shift of 32 chains) passed. It is not closed: setup misses by 16.3 ps at
+shift of 32 chains) passed. Its verdict is SIGNOFF OPEN and it is not closed: setup misses by 16.3 ps at
 SS on the coring's carry chain, hold by 5.2 ps at FF on one new scan link,
 30 pins exceed the slew limit (237 ps), 13 new APB flops clocked from a
 leaf 90 to 120 um away see 132.5 ps of clock slew, and 1,572 cells were
@@ -91,7 +91,7 @@ results are given below. The frozen column comes from run 23 (flow at
 | ECO cells added | at most 1,000 (goal) | n/a | 1,572 (850 of the edit list, 722 of repair; run 23 ECO) | missed, listed |
 | Scan chains | 32 of at most 500 flops | 31 of 443 to 444, 1 of 366, all shift (run 23) | 29 of 443 to 444, chains 23 and 24 of 468 and 480, chain 31 of 377, all shift (run 23 ECO) | met |
 | Signal layers | M1 to M7 | none above M7 | same | met |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; rtl open (run 23, e9d8ead) | SIGNOFF FAIL before the ECO rows were listed; see Run 23, section 4 (run 23 ECO) | open |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; rtl open (run 23, e9d8ead) | SIGNOFF OPEN, 24 passed; rtl, slack, clocks, electrical, goals open (run 23 ECO, 6e0f72c) | open |
 
 ## Test
 
