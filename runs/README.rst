@@ -77,4 +77,8 @@ router's markers (the kit's deck found none).
                    a changed
                    script, not
                    adopted
+   26    a8e8405   ECO edit       n/a        n/a        -37.2     n/a      n/a   n/a        full5.rst
+                   session, leaf-
+                   fed buffers,
+                   stopped
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================

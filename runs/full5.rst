@@ -239,7 +239,7 @@ buffer placed beside the new APB flops were not written in this run.
    frozen                       ports, pins, pin order and outline unchanged
    ============================ ==================================================
 
-5 A second edit session, not adopted
+5 Two more edit sessions, not adopted
 ====================================
 
 A second edit session (run 25, stopped after the cone check, on a copy of
@@ -265,6 +265,22 @@ the estimate, where run 23's session had reached +12.2 ps, and the ECO grew
 to 2,200 added cells. The clk buffer is fed from a level-6 net and so skips
 the leaf level, which moves the clock of its 11 flops against their frozen
 neighbours; the hold endpoints were not traced. The session was not routed
-and the script was not changed. A buffer fed from the leaf net's own
-driver output, or a leaf buffer of the register tree placed beside the far
-flops, is the next thing to try.
+and the script was not changed.
+
+Run 26 fed the same buffers from the leaf net itself, beside the far
+flops (six buffers for 22 flops, at most four on a leaf). That clocks the
+far flops later than their neighbours, which costs hold on the paths into
+them: the new paths read -56.3 ps of hold before repair and -37.2 ps after
+it, with the worst endpoint at a new scan input.
+
+.. code-block:: text
+
+   coring eco routed: new paths setup 68.8 ps, hold -37.2 ps; block setup 37.3 ps, hold -37.2 ps
+       final |       0 |     213 |            0 |    +0.0% | -37.060 | -108.677 | u_regs.u_core.cfg_spare[10]$_SDFFE_PP0P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The run was stopped before its detailed route. Either way a buffer moves
+the far flops' clock against the frozen flops they exchange data and scan
+bits with, so the hold repair on those links must come with it; the scan
+inputs that repair_timing leaves (RSZ-0064) need delay cells put in by
+hand (insert_buffer -load_pins), which the edit script does not do yet.
