@@ -60,9 +60,13 @@ SS on the coring's carry chain, hold by 5.2 ps at FF on one new scan link,
 30 pins exceed the slew limit (237 ps), 13 new APB flops clocked from a
 leaf 90 to 120 um away see 132.5 ps of clock slew, and 1,572 cells were
 added against the goal of 1,000. The edit session repaired the new paths on
-placement estimates, which the extraction read 40 ps worse; a closing round
-on the ECO's own extraction and a leaf clock buffer beside the new APB
-flops are the next steps (Run 23, section 4, in runs/).
+placement estimates, which the extraction read 40 ps worse. Two further
+edit sessions with a clock buffer beside the far flops (runs 25 and 26)
+moved those flops' clock against their frozen neighbours and left up to
+-37 ps of hold that the repair could not mend at new scan inputs, so they
+were not routed; delay cells on those links and a closing round on the
+ECO's own extraction are the next steps (Run 23, sections 4 and 5, in
+runs/).
 
 Each open item is listed in signoff/pending. The targets and measured
 results are given below. The frozen column comes from run 23 (flow at
