@@ -82,6 +82,28 @@ ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after floorplan and the chains are stitched after global placement"
 
+# Registers that synthesis replaced by constants. Each has no reset and,
+# with the ports that the top level ties for the fine lane and the
+# decoder, loads one value only; Yosys's opt_dff takes the undefined
+# power-up state as that value and drops the flop. The keep attribute of
+# flow/lib/synth_names.tcl does not reach the enable-flop slices that
+# opt_dff makes (reproduced on a one-register case). Synthesis of run 27
+# left out these 15 and no others; what they feed rests on the rtl check's
+# random runs. Registers that nothing reads, which the floorplan's dead
+# logic removal takes out, need no entry.
+[[retimed]]
+registers = ["u_decompress.u_fine_unpack.size_log[0]", "u_decompress.u_fine_unpack.size_log[2]",
+             "u_decompress.u_fine_unpack.count[10]",
+             "u_decompress.u_fine_unpack.row_bit[2]", "u_decompress.u_fine_unpack.row_bit[3]",
+             "u_decompress.u_fine_unpack.row_bit[4]",
+             "u_decompress.u_fine_unpack.row_offset[2]", "u_decompress.u_fine_unpack.row_offset[3]",
+             "u_decompress.u_fine_unpack.row_offset[4]",
+             "u_decompress.u_decoder.start[3][0]",
+             "u_blend.u_collapse_fine.collapsed[0]", "u_blend.u_collapse_fine.collapsed[1]",
+             "u_blend.u_collapse_fine.expanded[0]", "u_blend.u_collapse_fine.expanded[1]",
+             "u_blend.u_fine.blended[12]"]
+reason = "synthesis replaced each by the one constant that it loads (no reset, undefined power-up state)"
+
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
