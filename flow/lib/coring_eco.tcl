@@ -231,6 +231,63 @@ puts $stream [join $removed \n]
 close $stream
 puts "coring eco: [llength $removed] frozen cells removed (coring_removed.txt)"
 
+# Source of a clock net above the tree's buffers and inverters
+proc tnr_clock_root {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {[[$inst getMaster] isSequential] || [llength $inputs] != 1} {
+      return [$inst getName]
+    }
+    set net [lindex $inputs 0]
+  }
+}
+
+# Frozen registers of a reference register's unit on the same clock root,
+# each with its leaf net, kept per unit and root in tnr_roots
+set tnr_roots {}
+set tnr_leaves {}
+proc tnr_unit_registers {reference} {
+  set block [ord::get_db_block]
+  set root [tnr_clock_root [[[tnr_inst $reference] findITerm CLK] getNet]]
+  set unit [string range $reference 0 [string last . $reference]]
+  if {![dict exists $::tnr_roots $unit,$root]} {
+    set candidates {}
+    foreach inst [$block getInsts] {
+      if {![string match $unit* [$inst getName]] || ![dict exists $::frozen [$inst getName]]} {
+        continue
+      }
+      set clock [$inst findITerm CLK]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![[$inst getMaster] isSequential]} {
+        continue
+      }
+      set net [$clock getNet]
+      if {![dict exists $::tnr_leaves [$net getName]]} {
+        dict set ::tnr_leaves [$net getName] [tnr_clock_root $net]
+      }
+      if {[dict get $::tnr_leaves [$net getName]] eq $root} {
+        lappend candidates [list $inst $net]
+      }
+    }
+    dict set ::tnr_roots $unit,$root $candidates
+  }
+  return [list $unit $root]
+}
+
 # ----------------------------------------------------------------------------
 # Placement of the new cells
 # ----------------------------------------------------------------------------
@@ -259,6 +316,74 @@ foreach name $created {
   $inst setPlacementStatus PLACED
   incr x $step
 }
+
+# A new flop whose unit has no register on its clock root within 60 um of
+# the area (the threshold register of the APB unit and its copy in the
+# core's register file) starts on the register of its unit and root that is
+# nearest the area, so that it hangs on a leaf of its own unit's tree. In
+# run 23's ECO, placed in the area, they were clocked from leaves 90 to
+# 120 um away (132.5 ps of clock-pin slew at TT), and a clock buffer beside
+# them moved their clock against their neighbours (runs 25 and 26). A new
+# gate whose new neighbours are only such flops starts at the centre of the
+# cells that it connects.
+set far_limit [expr {60 * $um}]
+set far {}
+dict for {name reference} $clocks {
+  lassign [tnr_unit_registers $reference] unit root
+  set home {}
+  set home_distance 0
+  foreach candidate [dict get $tnr_roots $unit,$root] {
+    lassign [[lindex $candidate 0] getLocation] rx ry
+    set distance [expr {abs($rx - $area_x) + abs($ry - $area_y)}]
+    if {$home eq {} || $distance < $home_distance} {
+      set home [list $rx $ry]
+      set home_distance $distance
+    }
+  }
+  if {$home ne {} && $home_distance > $far_limit} {
+    set inst [tnr_inst $name]
+    $inst setLocation {*}$home
+    dict set far [$inst getName] 1
+  }
+}
+set followers 0
+foreach name $created {
+  if {[dict exists $far $name]} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set near_far 0
+  set inside 0
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} {
+        continue
+      }
+      set other_name [$other_inst getName]
+      if {[dict exists $far $other_name]} {
+        set near_far 1
+      } elseif {![dict exists $frozen $other_name]} {
+        set inside 1
+      }
+      lassign [$other_inst getLocation] ox oy
+      lappend xs $ox
+      lappend ys $oy
+    }
+  }
+  if {$near_far && !$inside && [llength $xs]} {
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    incr followers
+  }
+}
+puts "coring eco: [dict size $far] new flops start beside their unit, $followers gates beside them"
 
 # Frozen cells are locked while the legalizer runs, so that only new cells
 # move
@@ -292,66 +417,16 @@ puts "coring eco: $inside of [llength $created] new cells inside the reserved ar
 # Clocks of the new flops
 # ----------------------------------------------------------------------------
 
-# Source of a clock net above the tree's buffers and inverters
-proc tnr_clock_root {net} {
-  while {1} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} {
-      return [$net getName]
-    }
-    set inst [$driver getInst]
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs [$iterm getNet]
-      }
-    }
-    if {[[$inst getMaster] isSequential] || [llength $inputs] != 1} {
-      return [$inst getName]
-    }
-    set net [lindex $inputs 0]
-  }
-}
-
 # Each new flop takes the leaf clock net of the nearest frozen register of
 # its reference's unit and clock, with at most four new flops on a net
-set roots {}
-set leaves {}
 set used {}
 dict for {name reference} $clocks {
-  set reference_net [[[tnr_inst $reference] findITerm CLK] getNet]
-  set root [tnr_clock_root $reference_net]
-  set unit [string range $reference 0 [string last . $reference]]
-  if {![dict exists $roots $unit,$root]} {
-    set candidates {}
-    foreach inst [$block getInsts] {
-      if {![string match $unit* [$inst getName]] || ![dict exists $frozen [$inst getName]]} {
-        continue
-      }
-      set clock [$inst findITerm CLK]
-      if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![[$inst getMaster] isSequential]} {
-        continue
-      }
-      set net [$clock getNet]
-      if {![dict exists $leaves [$net getName]]} {
-        dict set leaves [$net getName] [tnr_clock_root $net]
-      }
-      if {[dict get $leaves [$net getName]] eq $root} {
-        lappend candidates [list $inst $net]
-      }
-    }
-    dict set roots $unit,$root $candidates
-  }
+  lassign [tnr_unit_registers $reference] unit root
   set flop [tnr_inst $name]
   lassign [$flop getLocation] fx fy
   set best {}
   set best_distance 0
-  foreach candidate [dict get $roots $unit,$root] {
+  foreach candidate [dict get $::tnr_roots $unit,$root] {
     lassign $candidate inst net
     if {[dict exists $used [$net getName]] && [dict get $used [$net getName]] >= 4} {
       continue
@@ -707,23 +782,33 @@ proc tnr_route_repairs {} {
 
 # The synthesized cones come without the flow's buffering of long and
 # high-fanout nets
-tnr_repair "repair_design" repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+# Repair margins of the new paths
+# The edit session sees the new nets only on placement estimates. On run
+# 23's ECO the extraction read 40 ps less setup than the estimate on the
+# coring's carry chain, up to 237 ps of slew on pins that the 20% margin
+# had kept under 160 ps, and 17 ps less hold at FF on a new scan link, so
+# the margins here carry those gaps.
+set setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 40}]
+set hold_margin  [expr {$::env(HOLD_SLACK_MARGIN) + 18}]
+set slew_margin  35
+
+tnr_repair "repair_design" repair_design -slew_margin $slew_margin -cap_margin $::env(CAP_MARGIN) -verbose
 tnr_route_repairs
 lassign [tnr_slack_report "after repair_design"] setup hold
 
 # Setup is repaired only where a new path is inside the flow's margin.
 # Pin swaps, clones and buffer removal are left out, since they would tie
 # an open frozen load to a dont-touch net (ODB-0373).
-if {$setup < $::env(SETUP_SLACK_MARGIN)} {
+if {$setup < $setup_margin} {
   tnr_repair "setup repair" repair_timing -setup \
-    -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -setup_margin $setup_margin -hold_margin $hold_margin \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
   tnr_route_repairs
   tnr_slack_report "after setup repair"
 }
 
 tnr_repair "hold repair" repair_timing -hold \
-  -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 
 # ----------------------------------------------------------------------------
 # Placement and routing of the repairs
