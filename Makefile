@@ -459,6 +459,9 @@ check-final: final
 
 # Both levels to GDS, each with the project's own checks and its whole
 # sign-off run. Every step runs, and the target fails if any of them failed.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv, for a
+# build whose figures have moved.
+SIGNOFF_ARGS ?=
 .PHONY: signoff-frozen signoff-eco check-final-eco
 signoff:
 	@status=0; \
@@ -471,7 +474,7 @@ signoff-frozen: final
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory scan-shift-sim || status=1; \
 	$(MAKE) --no-print-directory four-state-sim || status=1; \
-	signoff run signoff/tnr.toml || status=1; \
+	signoff run signoff/tnr.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 check-final-eco:
@@ -481,7 +484,7 @@ signoff-eco: eco-layout
 	@status=0; \
 	$(MAKE) --no-print-directory check-final-eco || status=1; \
 	$(MAKE) --no-print-directory scan-shift-sim SCAN_DB=$(ECO_RESULTS)/6_final.odb SCAN_BUILD=$(BUILD)/eco/scan-shift || status=1; \
-	signoff run signoff/tnr_eco.toml || status=1; \
+	signoff run signoff/tnr_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # CI simulates the chains of the placed database, since it stops there

@@ -778,6 +778,16 @@ enable tree. On run 23's routed database this grew chains 23, 24 and 31 to
 468, 480 and 377 flops, within the 500-flop limit. Chains that gain an odd
 number of flops change polarity, which the scan shift simulation traces.
 
+The register-file flops of the change (the APB unit's SPARE capture and
+its copy in the core's register file, 22 flops) have no register of their
+unit and clock within 60 um of the reserved area. Placed there, they hung
+on leaves 90 to 120 um away (132.5 ps of clock-pin slew at TT on run 23's
+ECO), so the edit script starts them on the register of their unit nearest
+the area, and they take a leaf of their own unit's tree a few micrometres
+away. The repairs of the new paths carry margins measured on run 23's ECO
+between the edit session's placement estimate and the extraction: setup
+40 ps, hold 18 ps and 35% of slew.
+
 The flow's synthesis of the whole design, run on the frozen and the patched
 RTL with the same settings, gives the counts in the following table. The
 difference beyond the 70 flops is the coring logic, the capture and slot
