@@ -376,24 +376,21 @@ estimates.
 10 Open items
 =============
 
-The block is not signed off. The table of targets and measured results in
-the Status section of the project's README gives every open item with its
-figure and run. The items that reach across the block's boundary are given
-in the following table.
+The frozen design is signed off (run 27: SIGNOFF PASS for
+signoff/tnr.toml). The soft-coring ECO design is not: the table of targets
+and measured results in the Status section of the project's README gives
+its open items with their figures and runs. Those that reach across the
+block's boundary are given in the following table.
 
 .. table:: Open items at the boundary
 
    ==================================== ==============================================
    Item                                 Figure
    ==================================== ==============================================
-   Port-register skew                   63.9 ps at SS against 50 ps, on 146 of
-                                        13,750 port registers, the latest in
-                                        u_decompress.u_fine_unpack (run 16)
-   Slew                                 13 pins over 200 ps at SS, worst 301 ps at
-                                        the port apb_prdata[7] (run 16)
-   ECO views                            the soft coring ECO has no layout yet, so
-                                        ``make handoff`` writes the frozen views only
+   ECO timing                           run 24 (the ECO on run 23's database): setup
+                                        -16.3 ps at SS and hold -5.2 ps at FF inside
+                                        the block; the ports' budgets were met
+   ECO views                            the views of the ECO database are those of
+                                        run 24; the ECO has not yet been signed off
+                                        on run 27's database
    ==================================== ==============================================
-
-Run 16's whole sign-off run had not reported its rtl, routing, drc, goals
-and record checks when it was recorded.

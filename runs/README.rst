@@ -81,4 +81,9 @@ router's markers (the kit's deck found none).
                    session, leaf-
                    fed buffers,
                    stopped
+   27    fba0d35   release from   +37.2      0.0        +3.7      0        0     10,347     full6.rst
+                   empty, new
+                   names in
+                   synthesis:
+                   SIGNOFF PASS
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================

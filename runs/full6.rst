@@ -1,0 +1,185 @@
+======================================================
+Run 27: Register Names Through Synthesis, Rebuilt Whole
+======================================================
+
+Run 23 signed off every check of the frozen design but rtl, which left 152
+of 14,196 register next states unpaired. Run 27 closes that item in the
+synthesis stage, without an RTL change, and rebuilds the frozen design from
+an empty build folder with that synthesis.
+
+1 The rtl check's points
+========================
+
+The check's points.txt of run 23 (sign-off at e9d8ead) held three kinds of
+point:
+
+=========================== ======= =====================================================
+Kind                        Points  Registers
+=========================== ======= =====================================================
+differs                     12      u_store.u_axi_write.entry_slot[0..3],
+                                    entry_store[0..3], head_slot, head_store;
+                                    u_store.u_sequencer.prefetch[0], prefetch_start
+unmatched                   140     u_decompress.u_fine_unpack: window's readers
+                                    (row_current, row_next, chunk_3, index, position,
+                                    ...), and u_coarse_unpack.position[6], row_bit[6]
+undecided                   16      gk_addr and a few adders; these rest on the check's
+                                    random runs and do not fail it
+=========================== ======= =====================================================
+
+with 289 RTL registers and 256 netlist registers without a partner; the
+256 were u_decompress.u_fine_unpack.window[0] to window[255], against
+window[0][0] to window[1][127] in the RTL.
+
+The flow reads the RTL with ``--no-implicit-memories`` (flow/config.mk),
+so an unpacked array becomes one flat vector, and the check reads it with
+implicit memories, so an array indexed by a variable becomes a memory
+whose words map to registers named by address. A test case of three arrays
+(``logic e [4]``, ``logic [3:0] w [2]``, ``logic [3:0] g [1:3]``), read both
+ways, showed that the flat vector holds element 0 in its upper bits: the
+one-bit arrays were paired by name in reverse (entry_slot[0] against
+entry_slot[3]), which gave the 12 differing next states; the wide arrays
+have no common names and the check paired them by function, except the
+fine unpacker's window.
+
+2 The fix
+=========
+
+flow/lib/synth_names.tcl (commit fba0d35), in the synthesis stage's
+canonicalization hook, reads the RTL a second time with implicit memories,
+lists its memories (module, name, size, width, first address) and renames
+each bit of the matching flat vector in the flow's reading to the register
+name of that memory: address OFFSET + i is bits [(SIZE-1-i)*WIDTH +:
+WIDTH]. 98 memories were renamed. On the three-array test case, Yosys's
+equiv_make, equiv_simple and equiv_induct proved every register of the
+renamed netlist equal to its namesake of the implicit-memory reading, and
+the same script with the order not reversed left 29 unproven points.
+
+With the names fixed, the check's run on run 27's floorplan database
+(``signoff run --only rtl -D stage=2_floorplan``) paired the window and
+the reversed arrays, and reported 33 RTL registers without a partner,
+through which it said every remaining difference came. 18 of them are in
+the synthesized netlist and are removed by the floorplan's dead-logic pass
+(nothing reads them). The other 15 are not in the synthesized netlist:
+registers without a reset that load only one constant in this
+configuration, which Yosys's opt_dff replaces by that constant, taking the
+undefined power-up state as equal to it. The keep attribute that
+synth_names.tcl sets on every register does not reach the enable-flop
+slices that opt_dff makes; a one-register test case showed the same
+replacement. These 15 are listed under [[retimed]] in signoff/tnr.toml and
+signoff/tnr_eco.toml with that reason.
+
+The second check run then passed rtl, and failed only the pending row
+tnr:rtl ("nothing fails under the pending row tnr:rtl: remove the row"),
+which fba0d35 removes. Its notes, as printed:
+
+- behind [[retimed]], and never changed in the random cycles:
+  u_decompress.u_coarse_unpack.position[6], row_bit[6],
+  u_decompress.u_fine_unpack.position[0], position[1], position[5] and
+  299 more;
+- not a full proof: 380 of 44,100 compare points rest on 20,000 random
+  cycles (even_sum adders of the window units among them).
+
+The first note is a weakness of this closure: the 304 registers behind the
+15 constants (the fine unpacker's window and its readers among them) are
+neither proved nor moved by the check's random cycles. Their function on
+the netlist is exercised by the sign-off's gate-level simulation of the
+bench (gatesim), not by the rtl check.
+
+Synthesis gave 83,006 cells against 82,560 in run 23 (+0.5%); the cell
+area moved from 4.37E+04 to 4.38E+04 um2 in the synthesis report. The
+difference was not traced.
+
+3 The rebuild
+=============
+
+Run 27 is ``make signoff-frozen SIGNOFF_ARGS=--record`` on a clone whose
+flow inputs are those of commit fba0d35 (and of 2ed84ac, which changes only
+the ECO script, the Makefile's sign-off arguments and documents), from an
+empty build folder, with the flow pinned at 8 threads and the detailed
+route at 14. The machine also ran a CI run and ECO edit-session trials
+during synthesis to global route, so the stage times are longer than run
+23's.
+
+============ ========== ==========
+Stage        Run 27     Run 23
+============ ========== ==========
+synth        201 s      197 s
+floorplan    79 s       89 s
+gplace       438 s      389 s
+place        180 s      128 s
+cts          364 s      299 s
+grt          801 s      623 s
+route        2,861 s    2,382 s
+close        252 s      274 s
+final        404 s      415 s
+============ ========== ==========
+
+The flow's own slow-corner reports (flow/lib/report_timing.tcl) read:
+
+============ ================= =================
+Database     Run 27            Run 23
+============ ================= =================
+placed       setup +7.6 ps,    setup +22.0 ps,
+             hold +10.6 ps     hold +11.4 ps
+cts          setup +5.0 ps,    setup +24.9 ps,
+             hold +20.6 ps     hold +28.8 ps
+grt          setup +35.3 ps,   setup +33.1 ps,
+             hold +21.6 ps     hold +29.6 ps
+============ ================= =================
+
+The detailed route ended with 0 violations (24,992 after the first
+iteration, 1,557 after the third). The layout picture is
+runs/full6_run27.png.
+
+4 Sign-off of run 27
+====================
+
+The sign-off run of ``make signoff-frozen`` (``signoff run
+signoff/tnr.toml --record``) ended, as printed::
+
+  PASS  slack        36 of 36 items passed, 410 s
+  PASS  electrical   13 of 13 items passed, 398 s
+  PASS  clocks       16 of 16 items passed, 925 s
+  PASS  ir           2 of 2 items passed, 916 s
+  PASS  drc          3 of 3 items passed, 1291 s
+  PASS  routing      5 of 5 items passed, 1297 s
+  PASS  rtl          7 of 7 items passed, 1512 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  figures: bench_tile_cycles=1027 bench_latency_cycles=1190 synth_cells=82990
+    die_area_um2=89497 core_area_um2=86931 cell_area_um2=12721
+    wire_length_um=5.0228e+05 power_mw=129.71 period_ns=1
+    setup_slack_ns=0.037245 hold_slack_ns=0.003673 timed_endpoints=73472
+    exceptions=18 excepted_endpoints=1594 max_delays_ns=13
+  SIGNOFF PASS tnr: 28 passed; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+
+The other checks (lock, size, placement, structure, bench, design,
+coverage, equiv, parasitics, grid, corners, crossings, gatesim, macros,
+lvs, power, mutants, constrained, exceptions, sdc, goals) passed. The
+figures against run 23:
+
+=============================== ====================== ======================
+Figure                          Run 27                 Run 23
+=============================== ====================== ======================
+setup at SS, TT, FF             +37.2, +127.0, +168.7  +45.2, +123.7, +165.9
+                                ps                     ps
+hold at SS, TT, FF              +9.6, +6.8, +3.7 ps    +14.6, +8.9, +3.4 ps
+worst slew at SS                192.2 ps, 0 pins over  185.5 ps, 0 pins over
+port-register skew at SS        29.1 ps                43.0 ps
+clock-pin slew at TT            35.1 ps                24.6 ps
+IR drop                         2.52% at 129.7 mW      2.52% at 129.4 mW
+cells after layout              89,088                 88,621
+rtl                             passed                 152 of 14,196 unpaired
+=============================== ====================== ======================
+
+The worst setup path at SS runs from u_blend.u_collapse_coarse.return_lane
+to the window unit's even_sum adder register of the coarse collapse; the
+worst hold at FF is the scan link from scan_in[13] to
+u_reduce.u_level3.u_row_filter.u_line.head[10]/SI, as in run 23. The
+project's own checks on the same database: check-final clean (89,088
+cells), scan shift 32 of 32 chains, four-state simulation PASS. The
+closing ECO swapped the launching registers of four hold paths to RVT.
+
+The rtl check's notes stand as weaknesses: 298 registers behind the 15
+constants of [[retimed]] were not moved by its random cycles, and 380 of
+44,100 compare points rest on 20,000 random cycles rather than a proof.

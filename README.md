@@ -7,7 +7,7 @@ reference, collapsed into the output tile, and stored again as compressed
 bands over a 128-bit AXI4 master. It is a flat ASAP7 block with 16 SRAMs,
 built for 1.0 GHz at the SS corner (0.63 V, 100 C).
 
-![Final layout of run 23](runs/full5_run23.png)
+![Final layout of run 27](runs/full6_run27.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review findings with their
@@ -18,84 +18,83 @@ models in [doc/models.rst](doc/models.rst) and the integration notes in
 
 ## Status
 
-The design is not signed off: the sign-off verdict is SIGNOFF OPEN, with
-the rtl check as its one open item.
+The frozen design is signed off: `make signoff-frozen
+SIGNOFF_ARGS=--record` on a clone with the flow inputs of fba0d35, from an
+empty build folder (run 27, full6.rst in runs/), gave SIGNOFF PASS for
+signoff/tnr.toml, 28 checks passed, and wrote runs/signoff.csv. The
+project's own checks on the same database passed: check-final, the scan
+shift of all 32 chains and the four-state simulation. The soft-coring ECO
+design is not signed off (below).
 
-The frozen design (RTL at 84462b8, with the frame number of review finding
-16 as the one change since, commit 839691e) was built by `make
-signoff-frozen` on a clean clone of 649499a from an empty build folder (run
-23, Run 23 in runs/). Every check of its sign-off run passed except rtl:
-setup, hold, slew, port skew, clock-pin slew, IR drop, routing, the DRC
-deck and LVS. The run was repeated with `--record` after the pending rows
-of the closed items had been removed (e9d8ead), and wrote
-runs/signoff.csv. The project's own checks (check-final, scan shift of 32
-chains, four-state simulation) and the hand-off views' check passed on the
-same database.
+Run 27 differs from run 23 (flow at 649499a) only in synthesis. The rtl
+check of run 23 left 152 of 14,196 register next states unpaired: the flow
+reads unpacked arrays as flat vectors, element 0 in the upper bits, while
+the check reads them as memories named by address, so one-bit arrays were
+paired in reverse and the fine unpacker's window array found no partner.
+flow/lib/synth_names.tcl now reads the RTL a second time with implicit
+memories and gives each array register the check's name, and
+signoff/tnr.toml lists under [[retimed]] the 15 registers that synthesis
+replaces by the one constant they load. The rtl check passed; its notes
+say that 298 registers behind those 15 were not moved by its random cycles
+and that 380 of 44,100 compare points rest on random cycles, not a proof.
+No RTL changed.
 
-The misses of runs 16 to 22 (port slew up to 301 ps, clock-pin slew of
-64.4 ps at TT, port skew) came from wires behind misplaced buffers, which
-no change on the routed database could shorten. Run 23 fixes them where
-the wires are decided: port buffers are placed beside their pins after
-placement, and tree buffers of the last two levels that lie outside their
-loads move to them after the tree (the tree builder's dummy loads had
-hidden them), with the base-store SRAM buffers on a fan-out buffer of their
-own.
-
-The rtl check leaves 152 of 14,196 register next states unpaired, all a
-matter of naming (arrays that synthesis packs in reverse order, one window
-array and bits that synthesis removes), with no difference in function in
-unit simulations (Runs 18 to 21, section 5, in runs/). The RTL change that
-would pair them is not made after the freeze, so the item stays in
-signoff/pending.
+Run 23's fixes stay in the flow: port buffers are placed beside their pins
+after placement, and tree buffers of the last two levels that lie outside
+their loads move to them after the tree, with the base-store SRAM buffers
+on a fan-out buffer of their own (full5.rst in runs/).
 
 The soft-coring ECO (specification, section 9) was built by `make
-signoff-eco` on run 23's closed database: 850 cells of the edit list (72
-scan flops, joined to three chains), 722 repair cells and 541 frozen gates
-removed, no frozen cell moved or resized, every register cone proved
-before routing, and a clean detailed route. Its sign-off passed 24 checks,
-frozen (ports, pins, pin order, outline), equiv, routing, the DRC deck, LVS
-and IR drop among them, and the project's checks (check-final-eco, scan
-shift of 32 chains) passed. Its verdict is SIGNOFF OPEN and it is not closed: setup misses by 16.3 ps at
-SS on the coring's carry chain, hold by 5.2 ps at FF on one new scan link,
-30 pins exceed the slew limit (237 ps), 13 new APB flops clocked from a
-leaf 90 to 120 um away see 132.5 ps of clock slew, and 1,572 cells were
-added against the goal of 1,000. The edit session repaired the new paths on
-placement estimates, which the extraction read 40 ps worse. Two further
-edit sessions with a clock buffer beside the far flops (runs 25 and 26)
-moved those flops' clock against their frozen neighbours and left up to
--37 ps of hold that the repair could not mend at new scan inputs, so they
-were not routed; delay cells on those links and a closing round on the
-ECO's own extraction are the next steps (Run 23, sections 4 and 5, in
-runs/).
+signoff-eco` on run 23's closed database (run 24): 850 cells of the edit
+list (72 scan flops, joined to three chains), 722 repair cells and 541
+frozen gates removed, no frozen cell moved or resized, every register cone
+proved before routing, and a clean detailed route. Its sign-off passed 24
+checks, frozen (ports, pins, pin order, outline), equiv, routing, the DRC
+deck, LVS and IR drop among them, and the project's checks
+(check-final-eco, scan shift of 32 chains) passed. Its verdict is SIGNOFF
+OPEN: setup missed by 16.3 ps at SS on the coring's carry chain, hold by
+5.2 ps at FF on one new scan link, 30 pins exceeded the slew limit (237
+ps), 13 new APB flops clocked from a leaf 90 to 120 um away saw 132.5 ps of
+clock slew, 1,572 cells were added against the goal of 1,000, and rtl had
+the frozen design's naming points. The edit script (a00a79c) now starts
+the 22 new register-file flops beside their own unit's registers, which
+gives them leaves 0.5 to 3 um away, and repairs the new paths with the
+margins that run 24 measured between estimate and extraction (setup 40 ps,
+hold 18 ps, slew 35%); on run 27's database its edit session ended at
++43.1 ps setup and +14.8 ps hold on the estimate, with 2,519 cells added.
+That ECO has not been routed and signed off yet, so the ECO column below
+is still run 24's.
 
 Each open item is listed in signoff/pending. The targets and measured
-results are given below. The frozen column comes from run 23 (flow at
-649499a, sign-off at e9d8ead); the ECO column from the ECO layout on run 23 (make signoff-eco at a8e8405), or the patched copy at f4623df where the RTL is named.
+results are given below. The frozen column comes from run 27 (flow inputs
+of fba0d35, sign-off in the same run); the ECO column from the ECO layout
+on run 23 (run 24, make signoff-eco at a8e8405), or the patched copy at
+f4623df where the RTL is named.
 
 | Target | Limit | Frozen design | ECO design | State |
 |---|---|---|---|---|
-| Tile period (bench_tile_cycles) | 1088 cycles | 1027 (run 23) | 1028 (run 23 ECO) | met |
-| Tile latency (bench_latency_cycles) | 1200 cycles | 1190 (run 23) | 1193 (run 23 ECO) | met |
-| Bench runs, RTL and both netlists | 12 of 12 pass | 16 of 16 items; gatesim 24 of 24 (run 23) | 16 of 16 items; gatesim 24 of 24 (run 23 ECO) | met |
-| Coverage | 90% lines and branches | 99.1% lines, 98.1% branches (run 23) | 99.1% lines, 98.1% branches (run 23 ECO) | met |
-| Mutants | 26 of 30, 14 of 20 control | 96.7%, control 90% (run 23) | 96.7%, control 90% (run 23 ECO) | met |
-| Setup at SS, TT, FF, extracted | 0 ps | +45.2 ps at SS, +123.7 at TT, +165.9 at FF (run 23) | -16.3 ps at SS on 3 endpoints, +125.8 at TT, +168.0 at FF (run 23 ECO) | frozen met; ECO missed, listed |
-| Hold at SS, TT, FF, extracted | 0 ps | +14.6 ps at SS, +8.9 at TT, +3.4 at FF (run 23) | +12.7 ps at SS, +5.7 at TT, -5.2 at FF on 1 endpoint (run 23 ECO) | frozen met; ECO missed, listed |
-| Slew | 200 ps | 0 pins over, worst 185.5 ps at SS (run 23) | 30 pins over at SS, worst 237.3 ps (run 23 ECO) | frozen met; ECO missed, listed |
-| Port-register skew | 50 ps | 43.0 ps at SS (run 23) | 46.9 ps (run 23 ECO) | met |
-| Clock-pin slew at TT | 60 ps | 24.6 ps (run 23) | 132.5 ps on 13 new APB flops (run 23 ECO) | frozen met; ECO missed, listed |
-| Static IR drop, 7 x 7 M9 feed points | 3% per rail | 2.52% at 129.4 mW (run 23) | 2.53% at 129.8 mW (run 23 ECO) | met |
-| Router markers, DRC deck, LVS | clean | 0 markers; deck passed on 180 of 900 windows; LVS passed (pins and wires traced, no device deck in ASAP7) (run 23) | 0 markers; deck passed; LVS passed (run 23 ECO) | met |
-| Equivalence, synthesis to layout | proved | 6 of 6 items (run 23) | 6 of 6 items; every register cone proved before routing (run 23 ECO) | met |
-| RTL to layout (rtl check) | proved | 152 of 14,196 next states unpaired, all naming (run 23) | 152 of 14,266 next states unpaired, the same naming points (run 23 ECO) | open, listed |
-| Global route overflow | 0 | 0 (run 23) | 0 (incremental, run 23) | met |
+| Tile period (bench_tile_cycles) | 1088 cycles | 1027 (run 27) | 1028 (run 23 ECO) | met |
+| Tile latency (bench_latency_cycles) | 1200 cycles | 1190 (run 27) | 1193 (run 23 ECO) | met |
+| Bench runs, RTL and both netlists | 12 of 12 pass | 16 of 16 items; gatesim 24 of 24 (run 27) | 16 of 16 items; gatesim 24 of 24 (run 23 ECO) | met |
+| Coverage | 90% lines and branches | 99.1% lines, 98.1% branches (run 27) | 99.1% lines, 98.1% branches (run 23 ECO) | met |
+| Mutants | 26 of 30, 14 of 20 control | 96.7%, control 90% (run 27) | 96.7%, control 90% (run 23 ECO) | met |
+| Setup at SS, TT, FF, extracted | 0 ps | +37.2 ps at SS, +127.0 at TT, +168.7 at FF (run 27) | -16.3 ps at SS on 3 endpoints, +125.8 at TT, +168.0 at FF (run 23 ECO) | frozen met; ECO missed, listed |
+| Hold at SS, TT, FF, extracted | 0 ps | +9.6 ps at SS, +6.8 at TT, +3.7 at FF (run 27) | +12.7 ps at SS, +5.7 at TT, -5.2 at FF on 1 endpoint (run 23 ECO) | frozen met; ECO missed, listed |
+| Slew | 200 ps | 0 pins over, worst 192.2 ps at SS (run 27) | 30 pins over at SS, worst 237.3 ps (run 23 ECO) | frozen met; ECO missed, listed |
+| Port-register skew | 50 ps | 29.1 ps at SS (run 27) | 46.9 ps (run 23 ECO) | met |
+| Clock-pin slew at TT | 60 ps | 35.1 ps (run 27) | 132.5 ps on 13 new APB flops (run 23 ECO) | frozen met; ECO missed, listed |
+| Static IR drop, 7 x 7 M9 feed points | 3% per rail | 2.52% at 129.7 mW (run 27) | 2.53% at 129.8 mW (run 23 ECO) | met |
+| Router markers, DRC deck, LVS | clean | 0 markers; deck passed on 180 of 900 windows; LVS passed (pins and wires traced, no device deck in ASAP7) (run 27) | 0 markers; deck passed; LVS passed (run 23 ECO) | met |
+| Equivalence, synthesis to layout | proved | 6 of 6 items (run 27) | 6 of 6 items; every register cone proved before routing (run 23 ECO) | met |
+| RTL to layout (rtl check) | proved | passed, 7 of 7 items; 380 of 44,100 points rest on random cycles, 298 registers behind [[retimed]] unmoved (run 27) | 152 of 14,266 next states unpaired, the same naming points (run 23 ECO) | frozen met; ECO open, listed |
+| Global route overflow | 0 | 0 (run 27) | 0 (incremental, run 23) | met |
 | Utilization at start | 52% | 52.0% on the fixed outline | same outline | met |
 | Outline (die_area_um2) | at most 89,500 um2 | 299.16 um square die (89,497 um2), fixed in flow/config.mk | kept, frozen check 0 changes (run 23 ECO) | met |
-| Cells against the requirements' estimate | about 50,000 (estimate) | 82,544 synthesized, 88,621 after layout (fill and taps aside, run 23); per-unit breakdown in the specification, section 6.1; TILE_WIDTH stays 32 | 89,652 placed; +1,572 cells, -541 (run 23 ECO) | above the estimate, listed |
+| Cells against the requirements' estimate | about 50,000 (estimate) | 82,990 synthesized, 89,088 after layout (fill and taps aside, run 27); per-unit breakdown in the specification, section 6.1; TILE_WIDTH stays 32 | 89,652 placed; +1,572 cells, -541 (run 23 ECO) | above the estimate, listed |
 | ECO cells added | at most 1,000 (goal) | n/a | 1,572 (850 of the edit list, 722 of repair; run 23 ECO) | missed, listed |
-| Scan chains | 32 of at most 500 flops | 31 of 443 to 444, 1 of 366, all shift (run 23) | 29 of 443 to 444, chains 23 and 24 of 468 and 480, chain 31 of 377, all shift (run 23 ECO) | met |
+| Scan chains | 32 of at most 500 flops | 31 of 443 to 444, 1 of 366, all shift (run 27) | 29 of 443 to 444, chains 23 and 24 of 468 and 480, chain 31 of 377, all shift (run 23 ECO) | met |
 | Signal layers | M1 to M7 | none above M7 | same | met |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; rtl open (run 23, e9d8ead) | SIGNOFF OPEN, 24 passed; rtl, slack, clocks, electrical, goals open (run 23 ECO, 6e0f72c) | open |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (run 27, fba0d35) | SIGNOFF OPEN, 24 passed; rtl, slack, clocks, electrical, goals open (run 23 ECO, 6e0f72c) | frozen met; ECO open |
 
 ## Test
 
