@@ -86,4 +86,14 @@ router's markers (the kit's deck found none).
                    names in
                    synthesis:
                    SIGNOFF PASS
+   28    a00a79c   ECO edit       n/a        n/a        +12.2     n/a      n/a   n/a        full6.rst
+                   session on
+                   run 23, far
+                   flops beside
+                   their unit
+   29    a00a79c   ECO edit       n/a        n/a        +11.4     n/a      n/a   n/a        full6.rst
+                   session on
+                   run 23, with
+                   margins;
+                   adopted
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================

@@ -183,3 +183,43 @@ closing ECO swapped the launching registers of four hold paths to RVT.
 The rtl check's notes stand as weaknesses: 298 registers behind the 15
 constants of [[retimed]] were not moved by its random cycles, and 380 of
 44,100 compare points rest on 20,000 random cycles rather than a proof.
+
+5 The ECO's edit session
+========================
+
+Run 24 (the ECO on run 23's database) left, among its misses, 132.5 ps of
+clock-pin slew at TT on new APB flops, which the edit script had placed in
+the reserved area and clocked from a leaf of their unit 90 to 120 um away
+(the core register file's new flops, cfg_spare, were 99 to 102 um from
+theirs). Runs 25 and 26 gave them a clock buffer of their own and broke
+hold. The edit script (a00a79c) now starts each new flop whose unit has no
+register on its clock root within 60 um of the reserved area on the
+register of that unit and root nearest the area. Two edit sessions on run
+23's database (global route only, not routed) judged the change:
+
+========== ================================ ============ ============ ===========
+Run        Script                           Hold before  New paths    Cells
+                                            repair       after repair added
+========== ================================ ============ ============ ===========
+24         a8e8405, all in the area         -36.7 ps     setup +23.9, 1,572
+                                                         hold +12.2
+28         far flops beside their unit      -3.5 ps      setup +23.9, 1,715
+                                                         hold +12.2
+29         and margins setup 40 ps, hold    -3.5 ps      setup +68.8, 2,404
+           18 ps, slew 35%                               hold +11.4
+========== ================================ ============ ============ ===========
+
+All figures are the edit session's placement estimates at the worst
+corner. In run 28 a first form of the rule, which judged a flop by its
+reference register alone, also moved the 22 slot_threshold flops of the
+blend unit and was replaced before the session above. The 22 register-file
+flops took leaves 0.5 to 3 um away. The margins are run 24's measured gaps
+between the edit session's estimate and the extraction (section 4 of
+full5.rst); they add about 700 repair cells, so the ECO's cells_added goal
+of 1,000 is missed further.
+
+On run 27's database the same script (the ECO edit session of ``make
+eco-grt``) created 844 cells (72 flops) and removed 521 frozen gates;
+repair added 1,406 cells for slew and capacitance, 7 for setup and 262 hold
+buffers, 2,519 in all, and ended at +43.1 ps setup and +14.8 ps hold on the
+new paths (estimate); the cone check passed.
