@@ -223,3 +223,17 @@ eco-grt``) created 844 cells (72 flops) and removed 521 frozen gates;
 repair added 1,406 cells for slew and capacitance, 7 for setup and 262 hold
 buffers, 2,519 in all, and ended at +43.1 ps setup and +14.8 ps hold on the
 new paths (estimate); the cone check passed.
+
+6 Hand-off views of run 27
+==========================
+
+``make handoff-frozen`` on run 27's final database wrote the views, each
+corner in a session of its own, and its check passed, as printed::
+
+  func-slow: pix_out_data[0] rise from clk at the first load: slow 516.0 ps,
+    typical 380.1 ps, fast 302.3 ps
+  func-slow: hand-off check func/slow PASS
+  func-typical: hand-off check func/typical PASS
+  shift-fast: hand-off check shift/fast PASS
+
+(run 23: 538.5, 397.4 and 315.6 ps at the same output).

@@ -120,8 +120,9 @@ the content of its inputs changes. The closing ECO stage (threshold-voltage
 swaps on the extracted routed database) takes about 5 minutes. `make
 handoff` writes the integration views of the frozen database and, when it
 exists, of the ECO database (Integration Notes, section 8); the views of
-both run 23 databases passed their check (function mode at the slow and
-typical corners, shift mode at the fast one).
+both run 23 databases and of run 27's frozen database passed their check
+(function mode at the slow and typical corners, shift mode at the fast
+one).
 
 The soft-coring ECO: `make eco-apply` patches a copy of the RTL, model and
 bench under build/eco, `make eco-function` judges the copy, `make
