@@ -96,4 +96,9 @@ router's markers (the kit's deck found none).
                    run 23, with
                    margins;
                    adopted
+   30    a00a79c   coring ECO on  +18.3      0.0        +4.3      0        0     n/a        full6.rst
+                   run 27: slack,
+                   clocks, rtl
+                   pass; slew,
+                   cells open
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================

@@ -237,3 +237,41 @@ corner in a session of its own, and its check passed, as printed::
   shift-fast: hand-off check shift/fast PASS
 
 (run 23: 538.5, 397.4 and 315.6 ps at the same output).
+
+7 Run 30: the ECO on run 27's database
+======================================
+
+``make -o eco-grt signoff-eco SIGNOFF_ARGS=--record`` after the edit
+session of section 5 (the detailed route dropped every signal wire and
+routed clean: 27,365 violations after the first iteration, 0 at the end).
+check-final-eco was clean and the scan shift simulation passed on all 32
+chains. The sign-off run ended, as printed::
+
+  OPEN  electrical   11 of 13 items passed
+          fail slew/func/SS: 11 pins over; worst eco__124791_/A 0.2141 ns
+          (at most 0.2), hold18498/A 0.2096 ns (at most 0.2)
+  FAIL  slack        36 of 37 items passed
+          fail pending/*: nothing fails under the pending row tnr_eco:slack
+  FAIL  clocks       16 of 17 items passed
+          fail pending/*: nothing fails under the pending row tnr_eco:clocks
+  FAIL  rtl          7 of 8 items passed
+          fail pending/*: nothing fails under the pending row tnr_eco:rtl
+  OPEN  goals        5 of 6 items passed
+          fail cells_added: 2519 (at most 1000)
+  figures: bench_tile_cycles=1028 bench_latency_cycles=1193 synth_cells=83088
+    die_area_um2=89497 core_area_um2=86931 cell_area_um2=12918
+    wire_length_um=5.4459e+05 power_mw=130.17 period_ns=1
+    setup_slack_ns=0.018311 hold_slack_ns=0.00425 timed_endpoints=73832
+    exceptions=18 excepted_endpoints=1671 max_delays_ns=13
+  SIGNOFF FAIL tnr_eco (not signed off): 24 passed; failed: rtl, slack,
+    clocks; open: electrical, goals
+
+frozen (ports, pins, pin order, outline), equiv, routing, drc, lvs, ir and
+the other checks passed. Setup +18.3/+127.7/+167.4 ps and hold
++11.7/+9.4/+4.3 ps at SS/TT/FF, clock-pin slew 35.2 ps at TT, port skew
+39.4 ps, IR drop 2.53%. Against run 24: setup -16.3 to +18.3 ps, hold -5.2
+to +4.3 ps, 30 to 11 slew pins (237.3 to 214.1 ps), clock-pin slew 132.5 to
+35.2 ps, and 1,572 to 2,519 cells added. The three FAILs are pending rows
+of items that passed; they were removed after the run, which was not
+repeated, so the ECO design's verdict with the current rows has not been
+produced by a run. The electrical and goals rows stay open.

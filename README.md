@@ -62,39 +62,46 @@ gives them leaves 0.5 to 3 um away, and repairs the new paths with the
 margins that run 24 measured between estimate and extraction (setup 40 ps,
 hold 18 ps, slew 35%); on run 27's database its edit session ended at
 +43.1 ps setup and +14.8 ps hold on the estimate, with 2,519 cells added.
-That ECO has not been routed and signed off yet, so the ECO column below
-is still run 24's.
+That ECO was routed and signed off as run 30 (`make signoff-eco
+SIGNOFF_ARGS=--record` on run 27's database): setup, hold, clock-pin slew
+and rtl now pass; 11 pins exceed the slew limit (worst 214.1 ps) and 2,519
+cells were added against the goal of 1,000, both listed in
+signoff/pending. Its verdict was SIGNOFF FAIL only because the pending rows
+of the slack, clocks and rtl items, which passed, were still in place
+(they were removed after the run; the run was not repeated).
+check-final-eco and the scan shift of 32 chains passed on it.
 
 Each open item is listed in signoff/pending. The targets and measured
 results are given below. The frozen column comes from run 27 (flow inputs
-of fba0d35, sign-off in the same run); the ECO column from the ECO layout
-on run 23 (run 24, make signoff-eco at a8e8405), or the patched copy at
+of fba0d35, sign-off in the same run); the ECO column from run 30 (the ECO
+on run 27's database, script a00a79c) where it says so, else from run 24
+(the ECO on run 23, make signoff-eco at a8e8405), or the patched copy at
 f4623df where the RTL is named.
 
 | Target | Limit | Frozen design | ECO design | State |
 |---|---|---|---|---|
-| Tile period (bench_tile_cycles) | 1088 cycles | 1027 (run 27) | 1028 (run 23 ECO) | met |
-| Tile latency (bench_latency_cycles) | 1200 cycles | 1190 (run 27) | 1193 (run 23 ECO) | met |
+| Tile period (bench_tile_cycles) | 1088 cycles | 1027 (run 27) | 1028 (run 30 ECO) | met |
+| Tile latency (bench_latency_cycles) | 1200 cycles | 1190 (run 27) | 1193 (run 30 ECO) | met |
 | Bench runs, RTL and both netlists | 12 of 12 pass | 16 of 16 items; gatesim 24 of 24 (run 27) | 16 of 16 items; gatesim 24 of 24 (run 23 ECO) | met |
 | Coverage | 90% lines and branches | 99.1% lines, 98.1% branches (run 27) | 99.1% lines, 98.1% branches (run 23 ECO) | met |
 | Mutants | 26 of 30, 14 of 20 control | 96.7%, control 90% (run 27) | 96.7%, control 90% (run 23 ECO) | met |
-| Setup at SS, TT, FF, extracted | 0 ps | +37.2 ps at SS, +127.0 at TT, +168.7 at FF (run 27) | -16.3 ps at SS on 3 endpoints, +125.8 at TT, +168.0 at FF (run 23 ECO) | frozen met; ECO missed, listed |
-| Hold at SS, TT, FF, extracted | 0 ps | +9.6 ps at SS, +6.8 at TT, +3.7 at FF (run 27) | +12.7 ps at SS, +5.7 at TT, -5.2 at FF on 1 endpoint (run 23 ECO) | frozen met; ECO missed, listed |
-| Slew | 200 ps | 0 pins over, worst 192.2 ps at SS (run 27) | 30 pins over at SS, worst 237.3 ps (run 23 ECO) | frozen met; ECO missed, listed |
-| Port-register skew | 50 ps | 29.1 ps at SS (run 27) | 46.9 ps (run 23 ECO) | met |
-| Clock-pin slew at TT | 60 ps | 35.1 ps (run 27) | 132.5 ps on 13 new APB flops (run 23 ECO) | frozen met; ECO missed, listed |
-| Static IR drop, 7 x 7 M9 feed points | 3% per rail | 2.52% at 129.7 mW (run 27) | 2.53% at 129.8 mW (run 23 ECO) | met |
+| Setup at SS, TT, FF, extracted | 0 ps | +37.2 ps at SS, +127.0 at TT, +168.7 at FF (run 27) | +18.3 ps at SS, +127.7 at TT, +167.4 at FF (run 30 ECO) | met |
+| Hold at SS, TT, FF, extracted | 0 ps | +9.6 ps at SS, +6.8 at TT, +3.7 at FF (run 27) | +11.7 ps at SS, +9.4 at TT, +4.3 at FF (run 30 ECO) | met |
+| Slew | 200 ps | 0 pins over, worst 192.2 ps at SS (run 27) | 11 pins over at SS, worst 214.1 ps (run 30 ECO) | frozen met; ECO missed, listed |
+| Port-register skew | 50 ps | 29.1 ps at SS (run 27) | 39.4 ps (run 30 ECO) | met |
+| Clock-pin slew at TT | 60 ps | 35.1 ps (run 27) | 35.2 ps (run 30 ECO) | met |
+| Static IR drop, 7 x 7 M9 feed points | 3% per rail | 2.52% at 129.7 mW (run 27) | 2.53% at 130.2 mW (run 30 ECO) | met |
 | Router markers, DRC deck, LVS | clean | 0 markers; deck passed on 180 of 900 windows; LVS passed (pins and wires traced, no device deck in ASAP7) (run 27) | 0 markers; deck passed; LVS passed (run 23 ECO) | met |
 | Equivalence, synthesis to layout | proved | 6 of 6 items (run 27) | 6 of 6 items; every register cone proved before routing (run 23 ECO) | met |
-| RTL to layout (rtl check) | proved | passed, 7 of 7 items; 380 of 44,100 points rest on random cycles, 298 registers behind [[retimed]] unmoved (run 27) | 152 of 14,266 next states unpaired, the same naming points (run 23 ECO) | frozen met; ECO open, listed |
+| RTL to layout (rtl check) | proved | passed, 7 of 7 items; 380 of 44,100 points rest on random cycles, 298 registers behind [[retimed]] unmoved (run 27) | passed (run 30 ECO) | met |
 | Global route overflow | 0 | 0 (run 27) | 0 (incremental, run 23) | met |
 | Utilization at start | 52% | 52.0% on the fixed outline | same outline | met |
 | Outline (die_area_um2) | at most 89,500 um2 | 299.16 um square die (89,497 um2), fixed in flow/config.mk | kept, frozen check 0 changes (run 23 ECO) | met |
 | Cells against the requirements' estimate | about 50,000 (estimate) | 82,990 synthesized, 89,088 after layout (fill and taps aside, run 27); per-unit breakdown in the specification, section 6.1; TILE_WIDTH stays 32 | 89,652 placed; +1,572 cells, -541 (run 23 ECO) | above the estimate, listed |
-| ECO cells added | at most 1,000 (goal) | n/a | 1,572 (850 of the edit list, 722 of repair; run 23 ECO) | missed, listed |
+| ECO cells added | at most 1,000 (goal) | n/a | 2,519 (844 of the edit list, 1,675 of repair; run 30 ECO) | missed, listed |
 | Scan chains | 32 of at most 500 flops | 31 of 443 to 444, 1 of 366, all shift (run 27) | 29 of 443 to 444, chains 23 and 24 of 468 and 480, chain 31 of 377, all shift (run 23 ECO) | met |
 | Signal layers | M1 to M7 | none above M7 | same | met |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (run 27, fba0d35) | SIGNOFF OPEN, 24 passed; rtl, slack, clocks, electrical, goals open (run 23 ECO, 6e0f72c) | frozen met; ECO open |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (run 27, fba0d35) | SIGNOFF FAIL, 24 passed: rtl, slack and clocks passed but failed on their stale pending rows (rows removed after the run); electrical and goals open (run 30 ECO) | frozen met; ECO open |
 
 ## Test
 
