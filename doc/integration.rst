@@ -387,10 +387,11 @@ block's boundary are given in the following table.
    ==================================== ==============================================
    Item                                 Figure
    ==================================== ==============================================
-   ECO timing                           run 24 (the ECO on run 23's database): setup
-                                        -16.3 ps at SS and hold -5.2 ps at FF inside
-                                        the block; the ports' budgets were met
+   ECO slew                             run 30 (the ECO on run 27's database): 11
+                                        pins over 200 ps at SS inside the block,
+                                        worst 214.1 ps; setup, hold and the
+                                        ports' budgets were met
    ECO views                            the views of the ECO database are those of
-                                        run 24; the ECO has not yet been signed off
-                                        on run 27's database
+                                        run 24; ``make handoff-eco`` has not been
+                                        run on run 30's database
    ==================================== ==============================================
