@@ -560,9 +560,21 @@ eco-grt: close eco-synth
 	  --frozen-reference $(RESULTS)/1_2_yosys.v --frozen-layout $(ECO_RESULTS)/5_3_frozen.v --work $(ECO_FLOW) \
 	  --liberty $(FLOW_SLOW_LIBS)
 
+# After the detailed route (eco-final), drivers of nets near the slew limit
+# on the ECO's own extraction go to their SLVT twins (coring_slew.tcl),
+# which changes no wire; the extraction runs in a session of its own, as in
+# the closing ECO. Then the finishing stage, GDS and picture.
 eco-layout: eco-grt
-	TNR_ECO_IN=5_4_coring_grt.odb TNR_ECO_OUT=5_route.odb TNR_ECO_REROUTE=all \
+	TNR_ECO_IN=5_4_coring_grt.odb TNR_ECO_OUT=5_5_coring_route.odb TNR_ECO_REROUTE=all \
 	  $(ECO_ORFS) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(abspath $(FLOW_LIB)/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_coring_route
+	$(MAKE) --no-print-directory eco-final
+
+.PHONY: eco-final
+eco-final:
+	TNR_ECO_IN=5_5_coring_route.odb TNR_ECO_SPEF=5_5_coring_route.spef \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(FLOW_LIB)/eco_extract.tcl) RUN_LOG_NAME_STEM=5_6_coring_extract
+	TNR_ECO_IN=5_5_coring_route.odb TNR_ECO_SPEF=5_5_coring_route.spef TNR_ECO_OUT=5_route.odb \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(FLOW_LIB)/coring_slew.tcl) RUN_LOG_NAME_STEM=5_6_coring_slew
 	$(ECO_ORFS) do-finish do-gds
 	QT_QPA_PLATFORM=offscreen klayout -zz -r $(FLOW_LIB)/picture.py \
 	  -rd def_file=$(ECO_RESULTS)/6_final.def -rd out_file=$(ECO_FLOW)/tnr_eco_final.png

@@ -788,6 +788,18 @@ away. The repairs of the new paths carry margins measured on run 23's ECO
 between the edit session's placement estimate and the extraction: setup
 40 ps, hold 18 ps and 35% of slew.
 
+After the detailed route, the routed ECO database is extracted in a session
+of its own, and the driver of each net with a pin over 190 ps of slew at SS
+(5% under the limit) goes to its SLVT twin (flow/lib/coring_slew.tcl).
+The twin has the footprint and pins of the cell it replaces, so no cell
+moves and no wire changes; a swap that leaves a path through the driver
+under 10 ps of hold, or makes its setup negative, is undone. On run 30's
+routed ECO the extraction read 11 pins over 200 ps (worst 214.1 ps), all
+on the nets of three fine-lane scan flops (write_data[0], [10] and [11],
+SDFHx1 in LVT) that also drive coring gates 30 um away in the reserved
+area; the swaps of those three flops and of one AOI21 near the limit left
+no pin over 200 ps in the same session's extraction.
+
 The flow's synthesis of the whole design, run on the frozen and the patched
 RTL with the same settings, gives the counts in the following table. The
 difference beyond the 70 flops is the coring logic, the capture and slot
@@ -817,7 +829,11 @@ the edit list (72 flops) and 150 for the buffers and hold cells that repair
 puts around the new logic. The estimate of 150 was low. The new cells sit
 in the reserved area and 284 of their nets to frozen logic run over 50 um,
 so the repair of slew and capacitance on the new nets alone added 695
-buffers on run 23's database, and the ECO adds 1,572 cells in all. The
+buffers on run 23's database, and the ECO added 1,572 cells in all there.
+With the slew margin of 35% (section 9.2) the repair added 1,402 buffers
+on run 27's database and the ECO 2,519 cells in all (run 30): the goal of
+1,000 is missed and listed as open. The frozen cells that the slew swaps
+change after the route keep their places. The
 repairs run with every net that has no new cell held dont-touch, so that
 no frozen cell is moved or resized. The testbench runs that leave SPARE at 0 must
 pass on the ECO design unchanged.
