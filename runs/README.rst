@@ -101,4 +101,9 @@ router's markers (the kit's deck found none).
                    clocks, rtl
                    pass; slew,
                    cells open
+   31    973a0d4   run 30 with    +18.3      0.0        +4.3      0        0     n/a        full6.rst
+                   slew swaps:
+                   SIGNOFF OPEN,
+                   28 passed,
+                   goals open
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================

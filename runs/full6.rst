@@ -275,3 +275,45 @@ to +4.3 ps, 30 to 11 slew pins (237.3 to 214.1 ps), clock-pin slew 132.5 to
 of items that passed; they were removed after the run, which was not
 repeated, so the ECO design's verdict with the current rows has not been
 produced by a run. The electrical and goals rows stay open.
+
+8 Run 31: slew swaps on run 30's routed ECO
+===========================================
+
+``make eco-final`` (flow/lib/coring_slew.tcl, 973a0d4) on run 30's routed
+ECO database: the extraction in a session of its own read the same 11 pins
+over 200 ps as the sign-off (worst 214.1 ps), all on the output nets of
+u_blend.u_fine.write_data[0], [10] and [11] (SDFHx1, LVT), which drive
+frozen scan and hold loads beside them and coring gates 30 um away in the
+reserved area. The stage log, as printed::
+
+  coring slew before: 11 pins over 200 ps, worst 214.1 ps; setup 18.3 ps, hold 4.3 ps
+  coring slew: u_blend.u_fine.write_data\[10\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L to SLVT, hold 39.9 ps, setup 483.3 ps
+  coring slew: u_blend.u_fine.write_data\[11\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L to SLVT, hold 42.5 ps, setup 472.9 ps
+  coring slew: u_blend.u_fine.write_data\[0\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L to SLVT, hold 96.5 ps, setup 365.0 ps
+  coring slew: place13867 (BUFx10_ASAP7_75t_SL) has no faster twin
+  coring slew: _088936_ AOI21x1_ASAP7_75t_R to SLVT, hold 10.4 ps, setup 403.4 ps
+  coring slew: 4 drivers to SLVT, 0 undone
+  coring slew after: 0 pins over 200 ps, worst none; setup 18.3 ps, hold 4.3 ps
+
+No cell moved and no wire changed, so the layout picture is that of run 30
+(full6_run30_eco.png). Then ``make -o eco-layout signoff-eco
+SIGNOFF_ARGS=--record`` with the pending rows of 973a0d4 less the
+electrical row: check-final-eco clean, scan shift 32 of 32 chains, and the
+sign-off run ended, as printed::
+
+  OPEN  goals        5 of 6 items passed, 0 s
+          fail cells_added: 2519 (at most 1000)
+  SIGNOFF OPEN tnr_eco (not signed off): 28 passed; open: goals; not
+    applicable: antenna, rebuilt, levels, faults, record
+
+electrical passed: worst slew 186.0 ps at SS (eco__124791_/A), 192.7 ps at
+FF (_096605_/B, frozen logic); capacitance 12.1 fF against 23.04. Setup
++18.3 ps at SS (u_blend.u_fine.stage_slot[1] to cored[10]), hold +11.7 /
++9.4 / +4.3 ps at SS / TT / FF, port skew 39.4 ps at SS, clock-pin slew 35.2 ps at TT,
+IR drop 2.53% (VDD) and 2.51% (VSS), rtl, equiv, frozen, drc and lvs
+passed. runs/signoff.csv holds this run's tnr_eco figures (power 130.166
+mW, the other 14 as run 30). The hand-off views of this database
+(``make handoff-eco``) built and passed their check for func/slow,
+func/typical and shift/fast. Open: cells_added, 2,519 against the goal of
+1,000 (section 7).
+

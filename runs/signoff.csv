@@ -24,7 +24,7 @@ tnr_eco,exceptions,18
 tnr_eco,hold_slack_ns,0.00425
 tnr_eco,max_delays_ns,13
 tnr_eco,period_ns,1
-tnr_eco,power_mw,130.165
+tnr_eco,power_mw,130.166
 tnr_eco,setup_slack_ns,0.018311
 tnr_eco,synth_cells,83088
 tnr_eco,timed_endpoints,73832

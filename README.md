@@ -71,6 +71,16 @@ of the slack, clocks and rtl items, which passed, were still in place
 (they were removed after the run; the run was not repeated).
 check-final-eco and the scan shift of 32 chains passed on it.
 
+After the detailed route, the ECO flow (`make eco-final`, 973a0d4) now
+extracts the routed ECO in a session of its own and moves the driver of
+each net near the slew limit to its SLVT twin, which moves no cell and
+changes no wire. On run 30's routed database it swapped three fine-lane
+scan flops and one AOI21, and the sign-off of the result (run 31, `make -o
+eco-layout signoff-eco SIGNOFF_ARGS=--record`) gave SIGNOFF OPEN, 28
+passed: electrical passed (worst slew 186.0 ps at SS), and only the goal
+cells_added (2,519 against 1,000) is open. check-final-eco, the scan shift
+of 32 chains and the hand-off views of that database passed.
+
 Each open item is listed in signoff/pending. The targets and measured
 results are given below. The frozen column comes from run 27 (flow inputs
 of fba0d35, sign-off in the same run); the ECO column from run 30 (the ECO
@@ -80,20 +90,20 @@ f4623df where the RTL is named.
 
 | Target | Limit | Frozen design | ECO design | State |
 |---|---|---|---|---|
-| Tile period (bench_tile_cycles) | 1088 cycles | 1027 (run 27) | 1028 (run 30 ECO) | met |
-| Tile latency (bench_latency_cycles) | 1200 cycles | 1190 (run 27) | 1193 (run 30 ECO) | met |
+| Tile period (bench_tile_cycles) | 1088 cycles | 1027 (run 27) | 1028 (runs 30 and 31 ECO) | met |
+| Tile latency (bench_latency_cycles) | 1200 cycles | 1190 (run 27) | 1193 (runs 30 and 31 ECO) | met |
 | Bench runs, RTL and both netlists | 12 of 12 pass | 16 of 16 items; gatesim 24 of 24 (run 27) | 16 of 16 items; gatesim 24 of 24 (run 23 ECO) | met |
 | Coverage | 90% lines and branches | 99.1% lines, 98.1% branches (run 27) | 99.1% lines, 98.1% branches (run 23 ECO) | met |
 | Mutants | 26 of 30, 14 of 20 control | 96.7%, control 90% (run 27) | 96.7%, control 90% (run 23 ECO) | met |
-| Setup at SS, TT, FF, extracted | 0 ps | +37.2 ps at SS, +127.0 at TT, +168.7 at FF (run 27) | +18.3 ps at SS, +127.7 at TT, +167.4 at FF (run 30 ECO) | met |
-| Hold at SS, TT, FF, extracted | 0 ps | +9.6 ps at SS, +6.8 at TT, +3.7 at FF (run 27) | +11.7 ps at SS, +9.4 at TT, +4.3 at FF (run 30 ECO) | met |
-| Slew | 200 ps | 0 pins over, worst 192.2 ps at SS (run 27) | 11 pins over at SS, worst 214.1 ps (run 30 ECO) | frozen met; ECO missed, listed |
-| Port-register skew | 50 ps | 29.1 ps at SS (run 27) | 39.4 ps (run 30 ECO) | met |
-| Clock-pin slew at TT | 60 ps | 35.1 ps (run 27) | 35.2 ps (run 30 ECO) | met |
-| Static IR drop, 7 x 7 M9 feed points | 3% per rail | 2.52% at 129.7 mW (run 27) | 2.53% at 130.2 mW (run 30 ECO) | met |
+| Setup at SS, TT, FF, extracted | 0 ps | +37.2 ps at SS, +127.0 at TT, +168.7 at FF (run 27) | +18.3 ps at SS, +127.7 at TT, +167.4 at FF (runs 30 and 31 ECO) | met |
+| Hold at SS, TT, FF, extracted | 0 ps | +9.6 ps at SS, +6.8 at TT, +3.7 at FF (run 27) | +11.7 ps at SS, +9.4 at TT, +4.3 at FF (runs 30 and 31 ECO) | met |
+| Slew | 200 ps | 0 pins over, worst 192.2 ps at SS (run 27) | 0 pins over, worst 186.0 ps at SS (run 31 ECO: run 30 with slew swaps; run 30 had 11 pins, 214.1 ps) | met |
+| Port-register skew | 50 ps | 29.1 ps at SS (run 27) | 39.4 ps (runs 30 and 31 ECO) | met |
+| Clock-pin slew at TT | 60 ps | 35.1 ps (run 27) | 35.2 ps (runs 30 and 31 ECO) | met |
+| Static IR drop, 7 x 7 M9 feed points | 3% per rail | 2.52% at 129.7 mW (run 27) | 2.53% at 130.2 mW (runs 30 and 31 ECO) | met |
 | Router markers, DRC deck, LVS | clean | 0 markers; deck passed on 180 of 900 windows; LVS passed (pins and wires traced, no device deck in ASAP7) (run 27) | 0 markers; deck passed; LVS passed (run 23 ECO) | met |
 | Equivalence, synthesis to layout | proved | 6 of 6 items (run 27) | 6 of 6 items; every register cone proved before routing (run 23 ECO) | met |
-| RTL to layout (rtl check) | proved | passed, 7 of 7 items; 380 of 44,100 points rest on random cycles, 298 registers behind [[retimed]] unmoved (run 27) | passed (run 30 ECO) | met |
+| RTL to layout (rtl check) | proved | passed, 7 of 7 items; 380 of 44,100 points rest on random cycles, 298 registers behind [[retimed]] unmoved (run 27) | passed (runs 30 and 31 ECO) | met |
 | Global route overflow | 0 | 0 (run 27) | 0 (incremental, run 23) | met |
 | Utilization at start | 52% | 52.0% on the fixed outline | same outline | met |
 | Outline (die_area_um2) | at most 89,500 um2 | 299.16 um square die (89,497 um2), fixed in flow/config.mk | kept, frozen check 0 changes (run 23 ECO) | met |
@@ -101,7 +111,7 @@ f4623df where the RTL is named.
 | ECO cells added | at most 1,000 (goal) | n/a | 2,519 (844 of the edit list, 1,675 of repair; run 30 ECO) | missed, listed |
 | Scan chains | 32 of at most 500 flops | 31 of 443 to 444, 1 of 366, all shift (run 27) | 29 of 443 to 444, chains 23 and 24 of 468 and 480, chain 31 of 377, all shift (run 23 ECO) | met |
 | Signal layers | M1 to M7 | none above M7 | same | met |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (run 27, fba0d35) | SIGNOFF FAIL, 24 passed: rtl, slack and clocks passed but failed on their stale pending rows (rows removed after the run); electrical and goals open (run 30 ECO) | frozen met; ECO open |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (run 27, fba0d35) | SIGNOFF OPEN, 28 passed; open: goals (cells_added) (run 31 ECO, 973a0d4) | frozen met; ECO open |
 
 ## Test
 
