@@ -377,21 +377,12 @@ estimates.
 =============
 
 The frozen design is signed off (run 27: SIGNOFF PASS for
-signoff/tnr.toml). The soft-coring ECO design is not: the table of targets
-and measured results in the Status section of the project's README gives
-its open items with their figures and runs. Those that reach across the
-block's boundary are given in the following table.
-
-.. table:: Open items at the boundary
-
-   ==================================== ==============================================
-   Item                                 Figure
-   ==================================== ==============================================
-   ECO slew                             run 30 (the ECO on run 27's database): 11
-                                        pins over 200 ps at SS inside the block,
-                                        worst 214.1 ps; setup, hold and the
-                                        ports' budgets were met
-   ECO views                            the views of the ECO database are those of
-                                        run 24; ``make handoff-eco`` has not been
-                                        run on run 30's database
-   ==================================== ==============================================
+signoff/tnr.toml). The soft-coring ECO design's verdict is SIGNOFF OPEN
+(run 31: 28 checks passed), with one open item inside the block: the ECO
+added 2,519 cells against the project's own goal of 1,000. Setup, hold,
+slew (worst 186.0 ps at SS), clock-pin slew, port skew, IR drop, the
+frozen ports, pins, pin order and outline, DRC and LVS passed on it. No
+open item reaches across the block's boundary. The hand-off views of run
+31's ECO database were built and passed their check (func at SS and TT,
+shift at FF). The table of targets and measured results in the Status
+section of the project's README gives the figures and runs.
