@@ -137,16 +137,18 @@ the content of its inputs changes. The closing ECO stage (threshold-voltage
 swaps on the extracted routed database) takes about 5 minutes. `make
 handoff` writes the integration views of the frozen database and, when it
 exists, of the ECO database (Integration Notes, section 8); the views of
-both run 23 databases and of run 27's frozen database passed their check
-(function mode at the slow and typical corners, shift mode at the fast
-one).
+both run 23 databases, of run 27's frozen database and of run 31's ECO
+database passed their check (function mode at the slow and typical
+corners, shift mode at the fast one).
 
 The soft-coring ECO: `make eco-apply` patches a copy of the RTL, model and
 bench under build/eco, `make eco-function` judges the copy, `make
 eco-synth` synthesizes it with the flow's synthesis stage, `make eco-grt`
 applies the change to the closed frozen database through an incremental
 global route and proves every register cone, and `make eco-layout` routes
-and finishes it. Its sign-off configuration is signoff/tnr_eco.toml.
+it and runs `make eco-final`: threshold-voltage swaps of the drivers of
+nets near the slew limit on the routed ECO's own extraction, then the
+finishing stage and GDS. Its sign-off configuration is signoff/tnr_eco.toml.
 
 ## Tools
 
