@@ -106,4 +106,9 @@ router's markers (the kit's deck found none).
                    SIGNOFF OPEN,
                    28 passed,
                    goals open
+   32    9adbe47   release 1.0:   +37.2      0.0        +3.7      0        0     10,347     release1.rst
+                   make signoff,
+                   clean clone;
+                   frozen PASS,
+                   ECO OPEN
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================

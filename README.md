@@ -18,6 +18,19 @@ models in [doc/models.rst](doc/models.rst) and the integration notes in
 
 ## Status
 
+Release 1.0 is commit 9adbe47. One `make signoff` on a clean clone of it,
+from an empty build folder (run 32, runs/release1.rst), built both levels
+in 3 h 32 min and gave SIGNOFF PASS for the frozen design (signoff/tnr.toml,
+29 checks passed, the record check among them) and SIGNOFF OPEN for the
+soft-coring ECO design (signoff/tnr_eco.toml, 29 passed, one open: the
+project's goal cells_added, 2,519 against 1,000). The project's own checks
+passed on both databases (check-final and check-final-eco, the scan shift
+of all 32 chains, the four-state simulation of the frozen design). Every
+figure of run 32 equals those of run 27 (frozen) and run 31 (ECO), which
+the table below cites. `signoff run --release` was not run, since the ECO
+design has an open item. Commits after 9adbe47 change documents and
+records only.
+
 The frozen design is signed off: `make signoff-frozen
 SIGNOFF_ARGS=--record` on a clone with the flow inputs of fba0d35, from an
 empty build folder (run 27, full6.rst in runs/), gave SIGNOFF PASS for
@@ -108,10 +121,10 @@ f4623df where the RTL is named.
 | Utilization at start | 52% | 52.0% on the fixed outline | same outline | met |
 | Outline (die_area_um2) | at most 89,500 um2 | 299.16 um square die (89,497 um2), fixed in flow/config.mk | kept, frozen check 0 changes (run 23 ECO) | met |
 | Cells against the requirements' estimate | about 50,000 (estimate) | 82,990 synthesized, 89,088 after layout (fill and taps aside, run 27); per-unit breakdown in the specification, section 6.1; TILE_WIDTH stays 32 | 89,652 placed; +1,572 cells, -541 (run 23 ECO) | above the estimate, listed |
-| ECO cells added | at most 1,000 (goal) | n/a | 2,519 (844 of the edit list, 1,675 of repair; run 30 ECO) | missed, listed |
+| ECO cells added | at most 1,000 (goal) | n/a | 2,519 (844 of the edit list, 1,675 of repair; runs 30 to 32) | missed, listed; no attempt has been aimed at the count (edit list and hold buffers alone are 1,106) |
 | Scan chains | 32 of at most 500 flops | 31 of 443 to 444, 1 of 366, all shift (run 27) | 29 of 443 to 444, chains 23 and 24 of 468 and 480, chain 31 of 377, all shift (run 23 ECO) | met |
 | Signal layers | M1 to M7 | none above M7 | same | met |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (run 27, fba0d35) | SIGNOFF OPEN, 28 passed; open: goals (cells_added) (run 31 ECO, 973a0d4) | frozen met; ECO open |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed (release 1.0, run 32 at 9adbe47; run 27: 28 passed) | SIGNOFF OPEN, 29 passed; open: goals (cells_added) (release 1.0, run 32 at 9adbe47; run 31: 28 passed) | frozen met; ECO open |
 
 ## Test
 
