@@ -111,4 +111,9 @@ router's markers (the kit's deck found none).
                    clean clone;
                    frozen PASS,
                    ECO OPEN
+   33    973a0d4   ECO edit       n/a        n/a        +10.1     n/a      n/a   n/a        full6.rst
+                   session at a
+                   20% slew
+                   margin: 1,965
+                   cells; trial
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================

@@ -317,3 +317,28 @@ mW, the other 14 as run 30). The hand-off views of this database
 func/typical and shift/fast. Open: cells_added, 2,519 against the goal of
 1,000 (section 7).
 
+9 Run 33: the edit session at a 20% slew margin (trial, not adopted)
+====================================================================
+
+An attempt aimed at the count of cells added: coring_eco.tcl with the
+slew margin of repair_design at 20% in place of 35% (edited in a scratch
+clone of 973a0d4's flow, not committed), since make eco-final now swaps
+the drivers of the nets that the extraction finds near the limit. ``make
+-o close eco-grt`` on run 27's database, 23:20 to 23:27 UTC. The session
+printed::
+
+  [INFO RSZ-0034] Found 319 slew violations.
+  [INFO RSZ-0038] Inserted 911 buffers in 316 nets.
+  coring eco: setup repair added 8 cells
+  coring eco: hold repair added 202 cells
+  coring eco routed: new paths setup 46.1 ps, hold 14.8 ps; block setup 38.5 ps, hold 10.1 ps
+  coring eco: 1965 cells added, 521 frozen cells removed, 0 frozen cells moved, 0 resized
+  cone_check: PASS
+
+1,965 cells against 2,519 at 35% (run 30's session: 1,402 buffers of
+repair_design, 262 hold buffers), still over the goal of 1,000. It was not
+routed, so whether its extraction stays under the slew limit after the
+swaps of make eco-final is not known: run 24's session at the same margin
+left 30 pins over the limit, worst 237.3 ps, which is beyond what a swap
+to SLVT recovered on run 30 (214.1 to 186.0 ps).
+

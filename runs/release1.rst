@@ -87,7 +87,9 @@ most 600.
   262 hold buffers). The runs that changed the ECO script (24: 1,572 cells
   at a 20% slew margin, which missed slew on 30 pins; 29: 2,404 on run
   23's database; 30 to 32: 2,519) were aimed at slack and slew, not at the
-  count; no attempt has been aimed at the count. The edit list and the hold
+  count. One attempt after the release was aimed at it: run 33, the edit
+  session at a 20% slew margin, gave 1,965 cells (full6.rst, section 9),
+  and was not routed. The edit list and the hold
   buffers alone come to 1,106, over the goal, and the new cells sit in the
   reserved area 20 to 40 um from the frozen lane they join, which the
   goal's estimate of 150 repair cells did not allow for.

@@ -121,7 +121,7 @@ f4623df where the RTL is named.
 | Utilization at start | 52% | 52.0% on the fixed outline | same outline | met |
 | Outline (die_area_um2) | at most 89,500 um2 | 299.16 um square die (89,497 um2), fixed in flow/config.mk | kept, frozen check 0 changes (run 23 ECO) | met |
 | Cells against the requirements' estimate | about 50,000 (estimate) | 82,990 synthesized, 89,088 after layout (fill and taps aside, run 27); per-unit breakdown in the specification, section 6.1; TILE_WIDTH stays 32 | 89,652 placed; +1,572 cells, -541 (run 23 ECO) | above the estimate, listed |
-| ECO cells added | at most 1,000 (goal) | n/a | 2,519 (844 of the edit list, 1,675 of repair; runs 30 to 32) | missed, listed; no attempt has been aimed at the count (edit list and hold buffers alone are 1,106) |
+| ECO cells added | at most 1,000 (goal) | n/a | 2,519 (844 of the edit list, 1,675 of repair; runs 30 to 32) | missed, listed; one attempt aimed at the count: run 33's edit session at a 20% slew margin, 1,965 cells, not routed (the edit list and hold buffers alone are over 1,000) |
 | Scan chains | 32 of at most 500 flops | 31 of 443 to 444, 1 of 366, all shift (run 27) | 29 of 443 to 444, chains 23 and 24 of 468 and 480, chain 31 of 377, all shift (run 23 ECO) | met |
 | Signal layers | M1 to M7 | none above M7 | same | met |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed (release 1.0, run 32 at 9adbe47; run 27: 28 passed) | SIGNOFF OPEN, 29 passed; open: goals (cells_added) (release 1.0, run 32 at 9adbe47; run 31: 28 passed) | frozen met; ECO open |
