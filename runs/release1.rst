@@ -13,7 +13,8 @@ status was 0 (1 when any step or verdict failed, and SIGNOFF OPEN
 exits 0).
 
 Commits after 9adbe47 change documents and records only (README, the
-integration notes and this record).
+integration notes, the runs' records and the wording of the ECO's pending
+row).
 
 1 Frozen design
 ===============

@@ -28,8 +28,8 @@ passed on both databases (check-final and check-final-eco, the scan shift
 of all 32 chains, the four-state simulation of the frozen design). Every
 figure of run 32 equals those of run 27 (frozen) and run 31 (ECO), which
 the table below cites. `signoff run --release` was not run, since the ECO
-design has an open item. Commits after 9adbe47 change documents and
-records only.
+design has an open item. Commits after 9adbe47 change documents, records
+and the wording of the ECO's pending row only.
 
 The frozen design is signed off: `make signoff-frozen
 SIGNOFF_ARGS=--record` on a clone with the flow inputs of fba0d35, from an
