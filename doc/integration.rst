@@ -376,9 +376,10 @@ estimates.
 10 Open items
 =============
 
-The frozen design is signed off (run 27: SIGNOFF PASS for
-signoff/tnr.toml). The soft-coring ECO design's verdict is SIGNOFF OPEN
-(run 31: 28 checks passed), with one open item inside the block: the ECO
+The frozen design is signed off (release 1.0, run 32: SIGNOFF PASS for
+signoff/tnr.toml, as in run 27). The soft-coring ECO design's verdict is
+SIGNOFF OPEN (release 1.0, run 32: 29 checks passed), with one open item
+inside the block: the ECO
 added 2,519 cells against the project's own goal of 1,000. Setup, hold,
 slew (worst 186.0 ps at SS), clock-pin slew, port skew, IR drop, the
 frozen ports, pins, pin order and outline, DRC and LVS passed on it. No
