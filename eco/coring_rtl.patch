@@ -47,15 +47,6 @@
    input  logic [1:0]   slot_use_ref,
  
    // Level 1 rows of the fine lane's own buffer
-@@ -53,7 +54,7 @@
-   localparam int SB     = 2 * LOG_N;
-   localparam int WORDS  = N * N / 4;
-   localparam int GROUPS = N / 4;
--  localparam int DEPTH  = 10;
-+  localparam int DEPTH  = 11;
- 
-   // ==========================================================================
-   // Sources
 @@ -173,13 +174,15 @@
    // The descriptor of each slot is read in place. The tile two later starts
    // only after the level 1 rows of the next tile have released this tile's
@@ -76,7 +67,14 @@
      end
    end
  
-@@ -204,8 +207,13 @@
+@@ -199,36 +202,51 @@
+   // Datapath
+   // ==========================================================================
+ 
++  logic               lead_valid;
++  logic               lead_slot;
+   logic [DEPTH:0]     stage_valid;
+   logic [DEPTH:0]     stage_slot;
    logic [9:0]         sample_1;
    logic signed [11:0] reference_1;
    logic signed [11:0] reference_2;
@@ -90,7 +88,29 @@
    logic signed [13:0] blended;
    logic signed [11:0] quantized;
    logic [3:0]         width;
-@@ -226,9 +234,10 @@
+ 
++  // The coring stage adds one cycle to the lane. It is taken up by a lead
++  // stage ahead of stage_valid and stage_slot, so that stage k of the
++  // blend keeps its frozen index: stage 0 holds the detail register's
++  // sample, stage 1 the cored one.
+   always_ff @(posedge clk) begin
+     if (reset) begin
++      lead_valid  <= 1'b0;
+       stage_valid <= '0;
+     end else begin
+-      stage_valid <= {stage_valid[DEPTH-1:0], go};
++      lead_valid  <= go;
++      stage_valid <= {stage_valid[DEPTH-1:0], lead_valid};
+     end
+   end
+ 
+   always_ff @(posedge clk) begin
+-    stage_slot <= {stage_slot[DEPTH-1:0], issue_seq[0]};
++    lead_slot  <= issue_seq[0];
++    stage_slot <= {stage_slot[DEPTH-1:0], lead_slot};
+   end
+ 
+   always_ff @(posedge clk) begin
      sample_1    <= g0_sample;
      reference_1 <= $signed(r0_data);
      reference_2 <= reference_1;
@@ -102,14 +122,14 @@
    assign difference = $signed({2'b00, sample_1, 3'b000}) - $signed({2'b00, expanded}) + 15'sd2;
  
    always_ff @(posedge clk) begin
-@@ -241,18 +250,35 @@
+@@ -241,10 +259,27 @@
      end
    end
  
 +  // Soft coring of L0, in a stage of its own because the blend's difference
 +  // stage after it has no room for a 13-bit add and select. Only the signs
 +  // are tested, because L0 - T = 0 already gives the cored-off value.
-+  assign threshold   = lane_threshold[stage_slot[1]];
++  assign threshold   = lane_threshold[stage_slot[0]];
 +  assign detail_less = 13'(detail) - $signed({2'b00, threshold});
 +  assign detail_more = 13'(detail) + $signed({2'b00, threshold});
 +
@@ -127,18 +147,8 @@
      .clk       (clk),
 -    .current   (14'(detail)),
 -    .reference (14'(reference_2)),
--    .weight    (lane_weight[stage_slot[1]]),
 +    .current   (14'(cored)),
 +    .reference (14'(reference_3)),
-+    .weight    (lane_weight[stage_slot[2]]),
+     .weight    (lane_weight[stage_slot[1]]),
      .blended   (blended)
-   );
- 
-   tnr_quantize u_quantize (
-     .clk       (clk),
-     .blended   (blended),
--    .bound     (lane_bound[stage_slot[5]]),
-+    .bound     (lane_bound[stage_slot[6]]),
-     .quantized (quantized),
-     .width     (width)
    );

@@ -292,29 +292,35 @@ proc tnr_unit_registers {reference} {
 # Placement of the new cells
 # ----------------------------------------------------------------------------
 
-# The new cells start in list order on a loose grid in the reserved area,
-# so that gates of one cone start side by side, and the legalizer moves
-# only them
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set width 0
-foreach name $created {
-  incr width [[[$block findInst $name] getMaster] getWidth]
-}
-set span [expr {[lindex $area 2] - [lindex $area 0] - 4 * $site_width}]
-set rows [expr {int(ceil(2.5 * $width / double($span)))}]
-set y [expr {max([lindex $area 1], $area_y - $rows * $row_height / 2)}]
-set x [lindex $area 0]
-foreach name $created {
-  set inst [$block findInst $name]
-  set step [expr {int(2.5 * [[$inst getMaster] getWidth])}]
-  if {$x + $step > [lindex $area 0] + $span} {
-    set x [lindex $area 0]
-    incr y $row_height
+# Each new cell starts at the centre of the cells that it connects to, found
+# over a few passes, and the legalizer then moves only new cells to free
+# sites nearby. The coring logic is held inside the reserved area, on the
+# side that faces the cells that it connects to. On run 34's edit session,
+# where the cells started on a grid in the middle of the area, the legs
+# from the detail registers to the area and back ran 110 um, and
+# repair_design buffered them with 4 to 7 cells each.
+#
+# Clock, scan and scan-enable pins do not place a cell, since those nets
+# are chosen after placement, and nor do nets of more than 16 pins.
+proc tnr_place_neighbours {inst} {
+  set neighbours {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+      continue
+    }
+    set pins [$net getITerms]
+    if {[llength $pins] > 16} {
+      continue
+    }
+    foreach other $pins {
+      set other_inst [$other getInst]
+      if {$other_inst ne $inst && [[$other getMTerm] getName] ni {CLK SE SI}} {
+        lappend neighbours $other_inst
+      }
+    }
   }
-  $inst setLocation [expr {$x + 2 * $site_width}] $y
-  $inst setPlacementStatus PLACED
-  incr x $step
+  return $neighbours
 }
 
 # A new flop whose unit has no register on its clock root within 60 um of
@@ -323,9 +329,7 @@ foreach name $created {
 # nearest the area, so that it hangs on a leaf of its own unit's tree. In
 # run 23's ECO, placed in the area, they were clocked from leaves 90 to
 # 120 um away (132.5 ps of clock-pin slew at TT), and a clock buffer beside
-# them moved their clock against their neighbours (runs 25 and 26). A new
-# gate whose new neighbours are only such flops starts at the centre of the
-# cells that it connects.
+# them moved their clock against their neighbours (runs 25 and 26).
 set far_limit [expr {60 * $um}]
 set far {}
 dict for {name reference} $clocks {
@@ -343,47 +347,108 @@ dict for {name reference} $clocks {
   if {$home ne {} && $home_distance > $far_limit} {
     set inst [tnr_inst $name]
     $inst setLocation {*}$home
+    $inst setPlacementStatus PLACED
     dict set far [$inst getName] 1
   }
 }
-set followers 0
+
+# Cells that stay outside the area: the gates whose new loads, through
+# other new gates, are only such flops (their enable and capture logic, on
+# run 34 placed in the area 130 um from their flops), and new flops that
+# connect only to frozen cells (reference_3, a delay of the reference
+# sample between two frozen registers of the fine lane). All others are
+# held inside the area.
+set free $far
 foreach name $created {
   if {[dict exists $far $name]} {
     continue
   }
   set inst [$block findInst $name]
-  set near_far 0
-  set inside 0
-  set xs {}
-  set ys {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
+  if {[[$inst getMaster] isSequential]} {
+    set only_frozen 1
+    foreach neighbour [tnr_place_neighbours $inst] {
+      if {![dict exists $frozen [$neighbour getName]]} {
+        set only_frozen 0
+      }
     }
-    foreach other [$net getITerms] {
-      set other_inst [$other getInst]
-      if {$other_inst eq $inst} {
+    if {$only_frozen} {
+      dict set free $name 1
+    }
+    continue
+  }
+  set loads {}
+  set seen [dict create $name 1]
+  set work [list $inst]
+  while {[llength $work]} {
+    set cell [lindex $work end]
+    set work [lrange $work 0 end-1]
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
         continue
       }
-      set other_name [$other_inst getName]
-      if {[dict exists $far $other_name]} {
-        set near_far 1
-      } elseif {![dict exists $frozen $other_name]} {
-        set inside 1
+      foreach load [[$iterm getNet] getITerms] {
+        set load_inst [$load getInst]
+        set load_name [$load_inst getName]
+        if {![$load isInputSignal] || [dict exists $frozen $load_name] || [dict exists $seen $load_name]} {
+          continue
+        }
+        dict set seen $load_name 1
+        if {[[$load_inst getMaster] isSequential]} {
+          lappend loads $load_name
+        } else {
+          lappend work $load_inst
+        }
       }
-      lassign [$other_inst getLocation] ox oy
-      lappend xs $ox
-      lappend ys $oy
     }
   }
-  if {$near_far && !$inside && [llength $xs]} {
-    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    incr followers
+  if {[llength $loads]} {
+    set all_far 1
+    foreach load $loads {
+      if {![dict exists $far $load]} {
+        set all_far 0
+      }
+    }
+    if {$all_far} {
+      dict set free $name 1
+    }
   }
 }
-puts "coring eco: [dict size $far] new flops start beside their unit, $followers gates beside them"
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set neighbours {}
+foreach name $created {
+  dict set neighbours $name [tnr_place_neighbours [$block findInst $name]]
+  if {![dict exists $far $name]} {
+    [$block findInst $name] setLocation $area_x $area_y
+    [$block findInst $name] setPlacementStatus PLACED
+  }
+}
+for {set pass 0} {$pass < 40} {incr pass} {
+  foreach name $created {
+    if {[dict exists $far $name] || ![llength [dict get $neighbours $name]]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set xs 0.0
+    set ys 0.0
+    foreach neighbour [dict get $neighbours $name] {
+      lassign [$neighbour getLocation] ox oy
+      set xs [expr {$xs + $ox}]
+      set ys [expr {$ys + $oy}]
+    }
+    set count [llength [dict get $neighbours $name]]
+    set x [expr {round($xs / $count)}]
+    set y [expr {round($ys / $count)}]
+    if {![dict exists $free $name]} {
+      set x [expr {min(max($x, [lindex $area 0] + 2 * $site_width), [lindex $area 2] - [[$inst getMaster] getWidth] - 2 * $site_width)}]
+      set y [expr {min(max($y, [lindex $area 1]), [lindex $area 3] - $row_height)}]
+    }
+    $inst setLocation $x $y
+  }
+}
+set held [expr {[llength $created] - [dict size $free]}]
+puts "coring eco: [dict size $far] new flops start beside their unit, [expr {[dict size $free] - [dict size $far]}] cells outside the area beside the cells that they connect, $held held in the area"
 
 # Frozen cells are locked while the legalizer runs, so that only new cells
 # move
@@ -809,6 +874,63 @@ if {$setup < $setup_margin} {
 
 tnr_repair "hold repair" repair_timing -hold \
   -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+
+# repair_timing -hold can leave a few endpoints under its margin
+# (RSZ-0064). On run 35's edit session one new scan link (lead_slot to
+# slot_threshold[1][3], 82 um, its capture clock 40 ps late) stayed at
+# 5.8 ps against the 30 ps asked, with no buffer added in 250 iterations.
+# Each input pin of a register on a net with a new cell that is still under
+# the margin gets a BUFx2 in front of it, at most three rounds, where its
+# setup has 60 ps beyond the setup margin to give.
+proc tnr_mend_hold {hold_margin setup_margin} {
+  set block [ord::get_db_block]
+  set mended 0
+  for {set round 0} {$round < 3} {incr round} {
+    set short {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] eq "CLK"} {
+          continue
+        }
+        set open 0
+        foreach other [$net getITerms] {
+          if {![dict exists $::frozen [[$other getInst] getName]]} {
+            set open 1
+          }
+        }
+        if {!$open} {
+          continue
+        }
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} {
+          continue
+        }
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold < $hold_margin && $setup > $setup_margin + 60} {
+          lappend short [list $pin $net $hold]
+        }
+      }
+    }
+    if {![llength $short]} {
+      break
+    }
+    foreach item $short {
+      lassign $item pin net hold
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] -load_pins $pin \
+        -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
+      puts [format "coring eco: hold mend %d on %s (%.1f ps)" $mended [get_full_name $pin] $hold]
+      incr mended
+    }
+    estimate_parasitics -$::parasitics
+  }
+  puts "coring eco: hold mend added $mended cells"
+}
+tnr_mend_hold $hold_margin $setup_margin
 
 # ----------------------------------------------------------------------------
 # Placement and routing of the repairs
