@@ -81,14 +81,14 @@ database, and its findings are listed in the following table.
    ==== === ============================================== ============================================== ==========================
    No.  Sev Failing case                                   Fix                                            Covered by
    ==== === ============================================== ============================================== ==========================
-   17   S   Coring in the difference stage adds 291 to     The coring gets its own stage (cored), with    setup estimate of the
-            472 ps in front of a 13-bit ripple that has    the reference, weight and bound one stage      Specification, section
-            218.9 ps of routed slack at SS.                later. Fine blend 13 cycles, latency 1,193.    9.2; bench workload run;
-                                                                                                          routed ECO timing is open
+   17   S   Coring in the difference stage adds 291 to     The coring gets its own stage (cored), the     setup estimate of the
+            472 ps in front of a 13-bit ripple that has    reference one stage later, and a lead stage    Specification, section
+            218.9 ps of routed slack at SS.                ahead of the stage chain (section 9.2). Fine   9.2; bench workload run;
+                                                           blend 13 cycles, latency 1,193.                routed ECO timing, run 35
    18   S   The frozen netlist has no SPARE hold or core   The ECO rebuilds hold_spare and cfg_spare      bench cases bounds and
             copy, so T is 0 in the ECO netlist, and the    (11 flops each) and their path. Whole-design   core_reset on RTL; ECO
             cell bound of 320 rests on the blend unit      synthesis grows by 435 cells, bound 650.       netlist equivalence and
-            alone.                                                                                        gate simulation are open
+            alone.                                                                                        gate simulation, run 35
    19   M   A tile accepted while a SPARE write is in      Interface section 8.1 gives old, new or        bench case bounds (a
             progress takes the new T, where the interface  either value by the moment sample 0 is         posted write with a tile
             said the old one.                              accepted against the APB access.               inside the access)
@@ -98,9 +98,9 @@ database, and its findings are listed in the following table.
    21   M   The plan quoted at least 300 ps on the         The routed frozen slack is quoted, and the     setup estimate of the
             difference stage, and 208 ps without wires     ECO figures are marked as estimates with       Specification, section
             or OCV.                                        their corrections.                             9.2
-   22   M   Scan of the new flops was not specified.       The 70 new flops are plain flops on no chain,  scan shift simulation on
-                                                           a stated limitation. The frozen chains keep    the ECO database (open)
-                                                           their lengths.
+   22   M   Scan of the new flops was not specified.       The 70 new flops are scan flops, each joined   scan shift simulation on
+                                                           to the chain link of its clock domain that it  the ECO database (runs 31
+                                                           lengthens least (section 9.2).                 and 35: 32 of 32 shift)
    23   M   The range of L_0 was given as -2048 to 2047,   The range -2,046 to 2,046 is stated, and the   document change only
             and the presetn rule omitted SPARE.            presetn rule includes SPARE.
    ==== === ============================================== ============================================== ==========================

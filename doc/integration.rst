@@ -377,13 +377,15 @@ estimates.
 =============
 
 The frozen design is signed off (release 1.0, run 32: SIGNOFF PASS for
-signoff/tnr.toml, as in run 27). The soft-coring ECO design's verdict is
-SIGNOFF OPEN (release 1.0, run 32: 29 checks passed), with one open item
-inside the block: the ECO
-added 2,519 cells against the project's own goal of 1,000. Setup, hold,
-slew (worst 186.0 ps at SS), clock-pin slew, port skew, IR drop, the
-frozen ports, pins, pin order and outline, DRC and LVS passed on it. No
-open item reaches across the block's boundary. The hand-off views of run
-31's ECO database were built and passed their check (func at SS and TT,
-shift at FF). The table of targets and measured results in the Status
+signoff/tnr.toml, as in run 27). The soft-coring ECO design of run 35
+(flow inputs of f3939ac, on run 27's database) is signed off too: SIGNOFF
+PASS for signoff/tnr_eco.toml, 29 checks passed, with 635 cells added
+against the project's own goal of 1,000; setup, hold, slew (worst 183.2 ps
+at SS), clock-pin slew, port skew, IR drop, the frozen ports, pins, pin
+order and outline, DRC and LVS passed on it. Release 1.0 (run 32) still
+carries the first form of the ECO, whose verdict was SIGNOFF OPEN for 2,519
+cells added; release 1.1 carries run 35's. No open item reaches across the
+block's boundary. The hand-off views of run 31's ECO database were built
+and passed their check (func at SS and TT, shift at FF); those of run 35's
+ECO database are recorded in runs/ once built. The table of targets and measured results in the Status
 section of the project's README gives the figures and runs.

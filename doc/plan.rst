@@ -721,16 +721,37 @@ unit. The change is given in the following table.
                         weight and bound (section 2.1)
    tnr_blend_fine       coring stage: L_0 - T and L_0 + T side by side in
                         13 bits from the detail register and the threshold
-                        of the slot (stage_slot[1]), selected by their
+                        of the slot (stage_slot[0]), selected by their
                         signs into cored[11:0]; reference_3 delays the
-                        reference sample one more cycle, the weight is
-                        taken with stage_slot[2] and the bound with
-                        stage_slot[6], and the lane depth grows by one
+                        reference sample one more cycle; a lead stage
+                        (lead_valid, lead_slot) ahead of stage_valid and
+                        stage_slot takes up the added cycle, so that stage
+                        k of the blend keeps its frozen index, and the
+                        lane depth grows by one
    ==================== ====================================================
 
 The unused SPARE bits 15:11 stay without hold or core copies. The names
 hold_spare and cfg_spare keep the crossing rule of the configuration
 transfer (section 5) valid for the new pclk to clk paths.
+
+The lead stage holds the sample that sample_1 holds, stage 0 now holds
+the detail register's sample and stage 1 the cored one, so the mix still
+takes its weight with stage_slot[1], the quantizer its bound with
+stage_slot[5], and out_valid is still stage_valid[10]. Every register after
+the coring stage therefore keeps the cone that it has in the frozen design,
+and the layout change leaves it alone. A first form of the patch
+renumbered the stages instead (DEPTH 11, weight with stage_slot[2], bound
+with stage_slot[6]): the lane was cycle for cycle the same, but the D cones
+of 193 frozen registers after the stage (write_data, collect, running_max,
+the quantizer, out_sample) changed by their index, and the edit list
+rebuilt them, 844 cells in all (section 9.3). The blend unit bench
+(tests/unit/blend, which make does not run) checks descriptor hazards on
+stage_valid and stage_slot only, so a sample in the lead stage is outside
+that check; it was not run on the ECO design. The fine lane's reason for
+reading the descriptor in place (the tile two later starts only after the
+level 1 rows of the next tile have released this tile's last rows, long
+after its last sample has left the lane) holds for the lead stage too; that
+is reasoned, not tested.
 
 The fine blend is 13 cycles deep in the ECO design, one more than in
 section 3.1. The lane still issues one sample per cycle, so the tile period
@@ -770,13 +791,26 @@ are estimates before placement.
    ====================================== ========= ========= ==========
 
 The ECO adds 70 flops to the synthesized netlist, and the edit list of
-the layout change creates 72 flops (the two extra are not traced). They are
+the layout change creates the same 70 (363 cells in all, run 35). They are
 made as scan flops. Each
 new flop joins the frozen chain link of its own clock domain that it
 lengthens least, and takes its scan enable from the nearest leaf of the
-enable tree. On run 23's routed database this grew chains 23, 24 and 31 to
-468, 480 and 377 flops, within the 500-flop limit. Chains that gain an odd
-number of flops change polarity, which the scan shift simulation traces.
+enable tree. On run 35's edit session this grew chains 14, 15, 16, 22, 23,
+24 and 31 to 446, 448, 448, 488, 446, 444 and 377 flops, within the
+500-flop limit. Chains that gain an odd number of flops change polarity,
+which the scan shift simulation traces.
+
+Each new cell starts at the centre of the cells that it connects to,
+found over 40 passes in which the new cells move and the frozen ones stay;
+clock, scan and scan-enable pins and nets of more than 16 pins are left
+out, since those are chosen after placement. The coring logic is held
+inside the reserved area, so it gathers on the side of the area that faces
+the detail and reference registers, and the legalizer then moves only new
+cells, to free sites nearby. On run 34's edit session the new cells started
+on a grid in the middle of the area: the legs from the detail registers
+(y = 25 to 36 um) to the cells (y = 84 to 89 um) and back ran about 110 um,
+and repair_design buffered the new nets with 583 cells. Started at the
+centre of their connections (run 35), the same edit list needed 140.
 
 The register-file flops of the change (the APB unit's SPARE capture and
 its copy in the core's register file, 22 flops) have no register of their
@@ -784,9 +818,20 @@ unit and clock within 60 um of the reserved area. Placed there, they hung
 on leaves 90 to 120 um away (132.5 ps of clock-pin slew at TT on run 23's
 ECO), so the edit script starts them on the register of their unit nearest
 the area, and they take a leaf of their own unit's tree a few micrometres
-away. The repairs of the new paths carry margins measured on run 23's ECO
+away. The gates whose new loads are only those flops (their capture
+multiplexers) start beside them, outside the area, and so do new flops
+that connect only to frozen cells (lead_slot); on run 34 the capture gates
+sat in the area, 130 um from their flops, with 5 to 7 buffers on each leg.
+The repairs of the new paths carry margins measured on run 23's ECO
 between the edit session's placement estimate and the extraction: setup
-40 ps, hold 18 ps and 35% of slew.
+40 ps, hold 18 ps and 35% of slew. repair_timing -hold can stop short of
+its margin (RSZ-0064): on run 35's edit session a new scan link from
+lead_slot to slot_threshold[1][3] (82 um, its capture clock 40 ps late)
+stayed at 5.8 ps with 250 iterations and no buffer. Every input pin of a
+register on a net with a new cell that is still under the margin then
+gets a BUFx2 in front of it, at most three rounds, where its setup has
+60 ps beyond the setup margin to give (on run 35, 27 cells in front of
+the scan inputs of 23 registers on new chain links).
 
 After the detailed route, the routed ECO database is extracted in a session
 of its own, and the driver of each net with a pin over 190 ps of slew at SS
@@ -798,11 +843,13 @@ routed ECO the extraction read 11 pins over 200 ps (worst 214.1 ps), all
 on the nets of three fine-lane scan flops (write_data[0], [10] and [11],
 SDFHx1 in LVT) that also drive coring gates 30 um away in the reserved
 area; the swaps of those three flops and of one AOI21 near the limit left
-no pin over 200 ps in the same session's extraction.
+no pin over 200 ps in the same session's extraction. On run 35's routed
+ECO the extraction read no pin over 200 ps; the AOI21 (_088936_) was again
+over 190 ps and went to SLVT, and sign-off read a worst slew of 183.2 ps.
 
 The flow's synthesis of the whole design, run on the frozen and the patched
-RTL with the same settings, gives the counts in the following table. The
-difference beyond the 70 flops is the coring logic, the capture and slot
+RTL with the same settings, gives the counts in the following table (Yosys's
+statistics). The difference beyond the 70 flops is the coring logic, the capture and slot
 muxes, and mapping noise of ABC elsewhere in the design.
 
 .. table:: Synthesized size
@@ -810,10 +857,14 @@ muxes, and mapping noise of ABC elsewhere in the design.
    ============ ========= ========= ========
    Design       Cells     Flops     Macros
    ============ ========= ========= ========
-   frozen       82,560    14,327    16
-   ECO          82,995    14,397    16
-   difference   435       70        0
+   frozen       83,006    14,327    16
+   ECO          83,657    14,397    16
+   difference   651       70        0
    ============ ========= ========= ========
+
+The frozen figure is that of runs 27 and 32, the ECO figure that of run 35's
+synthesis of the patch with the lead stage; the first form of the patch
+gave 83,104 (run 32).
 
 9.3 Sign-off
 ------------
@@ -823,16 +874,29 @@ limits of the frozen design. Its design file is build/eco/design.json, which
 names the patched copy. The final database must keep the frozen database's
 ports, pin shapes, pin order and outline, and move no frozen cell. The
 layout change rebuilds every register cone that the patch changes, so it
-removes the frozen gates of those cones (537 on the closed database of run
-20) and may remove at most 600. It may add at most 1,000 cells: the 850 of
-the edit list (72 flops) and 150 for the buffers and hold cells that repair
-puts around the new logic. The estimate of 150 was low. The new cells sit
-in the reserved area and 284 of their nets to frozen logic run over 50 um,
-so the repair of slew and capacitance on the new nets alone added 695
-buffers on run 23's database, and the ECO added 1,572 cells in all there.
-With the slew margin of 35% (section 9.2) the repair added 1,402 buffers
-on run 27's database and the ECO 2,519 cells in all (run 30): the goal of
-1,000 is missed and listed as open. The frozen cells that the slew swaps
+removes the frozen gates of those cones, and may remove at most 600. It may
+add at most 1,000 cells. Those bounds were set from the first form of the
+patch (section 9.2), whose edit list added 850 cells (72 flops) and removed
+537 on run 20's database, with 150 cells left for the buffers and hold
+cells that repair puts around the new logic.
+
+That estimate of 150 was low, and the first form of the ECO missed the
+goal: the new cells sat in the middle of the reserved area, 284 of their
+nets to frozen logic ran over 50 um, and repair_design buffered them. The
+ECO added 1,572 cells on run 23's database (run 24, 20% slew margin, which
+missed the slew limit on 30 pins), 2,519 on run 27's (runs 30 to 32, 35%
+margin: 844 of the edit list, 1,406 of repair_design, 7 of setup repair,
+262 hold buffers), and 1,965 in run 33's edit session at a 20% margin. Two
+causes were then taken out. The lead stage keeps the blend's stage
+indices, so the registers after the coring stage keep their frozen cones
+and the edit list fell to 363 cells (70 flops) with 35 frozen gates
+removed (run 34's edit session: 1,055 cells added, 583 of them by
+repair_design). Each new cell now starts at the centre of the cells that
+it connects to (section 9.2), which took repair_design from 583 buffers to
+140. Run 35, routed and signed off on run 27's database, added 635 cells
+(363 of the edit list, 140 of repair_design, 105 hold buffers, 27 of the
+hold mend), removed 35 and resized one (a slew swap after the route).
+The frozen cells that the slew swaps
 change after the route keep their places. The
 repairs run with every net that has no new cell held dont-touch, so that
 no frozen cell is moved or resized. The testbench runs that leave SPARE at 0 must

@@ -14,7 +14,8 @@ figures there mean little. Area is the synthesized standard-cell area
 without macros; for run 1 it is the figure of flow/lib/size.tcl, which counts
 every flop at the size of its scan flop. Run 1
 was made on the working tree before commit 1a529e0, which holds its fix
-(commit column "pre"). From run 12 on, the timing figures are the sign-off
+(commit column "pre"). Run 34 ran with the RTL patch of f3939ac before
+it was committed, on 973a0d4's edit script ("pre f3939ac"). From run 12 on, the timing figures are the sign-off
 run's, extracted, with hold the worst of SS, TT and FF, and DRC counts the
 router's markers (the kit's deck found none).
 
@@ -116,4 +117,13 @@ router's markers (the kit's deck found none).
                    20% slew
                    margin: 1,965
                    cells; trial
+   34    pre       ECO edit       n/a        n/a        +9.4      n/a      n/a   n/a        full7.rst
+         f3939ac   session, lead
+                   stage: 1,055
+                   cells; trial
+   35    f3939ac   coring ECO on  +34.1      0.0        +4.2      0        0     n/a        full7.rst
+                   run 27, cells
+                   by connection:
+                   SIGNOFF PASS,
+                   635 cells
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================

@@ -16,16 +16,16 @@ tnr,timed_endpoints,73472
 tnr,wire_length_um,502280
 tnr_eco,bench_latency_cycles,1193
 tnr_eco,bench_tile_cycles,1028
-tnr_eco,cell_area_um2,12918.1
+tnr_eco,cell_area_um2,12796.3
 tnr_eco,core_area_um2,86930.6
 tnr_eco,die_area_um2,89496.7
 tnr_eco,excepted_endpoints,1671
 tnr_eco,exceptions,18
-tnr_eco,hold_slack_ns,0.00425
+tnr_eco,hold_slack_ns,0.004211
 tnr_eco,max_delays_ns,13
 tnr_eco,period_ns,1
-tnr_eco,power_mw,130.166
-tnr_eco,setup_slack_ns,0.018311
-tnr_eco,synth_cells,83088
-tnr_eco,timed_endpoints,73832
-tnr_eco,wire_length_um,544593
+tnr_eco,power_mw,129.918
+tnr_eco,setup_slack_ns,0.03412
+tnr_eco,synth_cells,83641
+tnr_eco,timed_endpoints,73822
+tnr_eco,wire_length_um,510820

@@ -16,18 +16,19 @@ gds   = "build/eco/flow/results/asap7/tnr/base/6_final.gds"
 # ----------------------------------------------------------------------------
 
 # The ECO replaces the register cones that the coring changes. It moves no
-# frozen cell, but it removes the frozen gates of the replaced cones (537
-# on run 16's database), which the placement item counts as changes, so
+# frozen cell, but it removes the frozen gates of the replaced cones (35
+# on run 35's ECO), which the placement item counts as changes, so
 # placement is bounded by the goals below instead of kept.
 [frozen]
 start  = "build/flow/results/asap7/tnr/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the ECO removes the frozen gates of the register cones it replaces; cells_moved is held at 0 by a goal"
 
-# The edit list on run 16's database adds 850 cells (72 flops) and removes
-# 537: the extra stage shifts every operand of the fine lane, so ABC maps
-# those cones anew. The bound leaves 150 cells for the repair of the
-# touched paths.
+# The bounds were set from the first form of the patch, whose edit list on
+# run 16's database added 850 cells (72 flops) and removed 537, leaving 150
+# cells for the repair of the touched paths. With the lead stage
+# (specification, section 9.2) the edit list adds 363 cells and removes
+# 35; run 35 added 635 in all. The bounds are unchanged.
 [[goal]]
 figure = "cells_added"
 max    = 1000

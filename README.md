@@ -18,18 +18,25 @@ models in [doc/models.rst](doc/models.rst) and the integration notes in
 
 ## Status
 
+The soft-coring ECO now meets every target and goal: run 35 (flow inputs
+of f3939ac, the ECO on run 27's frozen database; runs/full7.rst) gave
+SIGNOFF PASS for signoff/tnr_eco.toml, 29 checks passed, with 635 cells
+added against the goal of 1,000, 35 frozen gates removed and no frozen cell
+moved. Two causes of the count were taken out: the RTL patch keeps the
+blend's stage indices with a lead stage, so the edit list no longer
+rebuilds 193 unchanged register cones (844 cells to 363), and each new cell
+starts at the centre of the cells that it connects to, which cut the
+repair buffers from 583 to 140 (specification, sections 9.2 and 9.3).
+check-final-eco and the scan shift of all 32 chains passed on it.
+
 Release 1.0 is commit 9adbe47. One `make signoff` on a clean clone of it,
 from an empty build folder (run 32, runs/release1.rst), built both levels
 in 3 h 32 min and gave SIGNOFF PASS for the frozen design (signoff/tnr.toml,
 29 checks passed, the record check among them) and SIGNOFF OPEN for the
-soft-coring ECO design (signoff/tnr_eco.toml, 29 passed, one open: the
-project's goal cells_added, 2,519 against 1,000). The project's own checks
-passed on both databases (check-final and check-final-eco, the scan shift
-of all 32 chains, the four-state simulation of the frozen design). Every
-figure of run 32 equals those of run 27 (frozen) and run 31 (ECO), which
-the table below cites. `signoff run --release` was not run, since the ECO
-design has an open item. Commits after 9adbe47 change documents, records
-and the wording of the ECO's pending row only.
+first form of the soft-coring ECO (signoff/tnr_eco.toml, 29 passed, one
+open: the project's goal cells_added, 2,519 against 1,000). Release 1.1 is
+the commit that brings run 35's ECO; its `make signoff` run is recorded in
+runs/ once it has ended.
 
 The frozen design is signed off: `make signoff-frozen
 SIGNOFF_ARGS=--record` on a clone with the flow inputs of fba0d35, from an
@@ -96,35 +103,33 @@ of 32 chains and the hand-off views of that database passed.
 
 Each open item is listed in signoff/pending. The targets and measured
 results are given below. The frozen column comes from run 27 (flow inputs
-of fba0d35, sign-off in the same run); the ECO column from run 30 (the ECO
-on run 27's database, script a00a79c) where it says so, else from run 24
-(the ECO on run 23, make signoff-eco at a8e8405), or the patched copy at
-f4623df where the RTL is named.
+of fba0d35, sign-off in the same run), the ECO column from run 35 (flow
+inputs of f3939ac, the ECO on run 27's database, sign-off in the same run).
 
 | Target | Limit | Frozen design | ECO design | State |
 |---|---|---|---|---|
-| Tile period (bench_tile_cycles) | 1088 cycles | 1027 (run 27) | 1028 (runs 30 and 31 ECO) | met |
-| Tile latency (bench_latency_cycles) | 1200 cycles | 1190 (run 27) | 1193 (runs 30 and 31 ECO) | met |
-| Bench runs, RTL and both netlists | 12 of 12 pass | 16 of 16 items; gatesim 24 of 24 (run 27) | 16 of 16 items; gatesim 24 of 24 (run 23 ECO) | met |
-| Coverage | 90% lines and branches | 99.1% lines, 98.1% branches (run 27) | 99.1% lines, 98.1% branches (run 23 ECO) | met |
-| Mutants | 26 of 30, 14 of 20 control | 96.7%, control 90% (run 27) | 96.7%, control 90% (run 23 ECO) | met |
-| Setup at SS, TT, FF, extracted | 0 ps | +37.2 ps at SS, +127.0 at TT, +168.7 at FF (run 27) | +18.3 ps at SS, +127.7 at TT, +167.4 at FF (runs 30 and 31 ECO) | met |
-| Hold at SS, TT, FF, extracted | 0 ps | +9.6 ps at SS, +6.8 at TT, +3.7 at FF (run 27) | +11.7 ps at SS, +9.4 at TT, +4.3 at FF (runs 30 and 31 ECO) | met |
-| Slew | 200 ps | 0 pins over, worst 192.2 ps at SS (run 27) | 0 pins over, worst 186.0 ps at SS (run 31 ECO: run 30 with slew swaps; run 30 had 11 pins, 214.1 ps) | met |
-| Port-register skew | 50 ps | 29.1 ps at SS (run 27) | 39.4 ps (runs 30 and 31 ECO) | met |
-| Clock-pin slew at TT | 60 ps | 35.1 ps (run 27) | 35.2 ps (runs 30 and 31 ECO) | met |
-| Static IR drop, 7 x 7 M9 feed points | 3% per rail | 2.52% at 129.7 mW (run 27) | 2.53% at 130.2 mW (runs 30 and 31 ECO) | met |
-| Router markers, DRC deck, LVS | clean | 0 markers; deck passed on 180 of 900 windows; LVS passed (pins and wires traced, no device deck in ASAP7) (run 27) | 0 markers; deck passed; LVS passed (run 23 ECO) | met |
-| Equivalence, synthesis to layout | proved | 6 of 6 items (run 27) | 6 of 6 items; every register cone proved before routing (run 23 ECO) | met |
-| RTL to layout (rtl check) | proved | passed, 7 of 7 items; 380 of 44,100 points rest on random cycles, 298 registers behind [[retimed]] unmoved (run 27) | passed (runs 30 and 31 ECO) | met |
-| Global route overflow | 0 | 0 (run 27) | 0 (incremental, run 23) | met |
+| Tile period (bench_tile_cycles) | 1088 cycles | 1027 (run 27) | 1028 (run 35 ECO) | met |
+| Tile latency (bench_latency_cycles) | 1200 cycles | 1190 (run 27) | 1193 (run 35 ECO) | met |
+| Bench runs, RTL and both netlists | 12 of 12 pass | 16 of 16 items; gatesim 24 of 24 (run 27) | 16 of 16 items; gatesim 24 of 24 (run 35 ECO) | met |
+| Coverage | 90% lines and branches | 99.1% lines, 98.1% branches (run 27) | 99.1% lines, 98.1% branches (run 35 ECO) | met |
+| Mutants | 26 of 30, 14 of 20 control | 96.7%, control 90% (run 27) | 96.7%, control 90% (run 35 ECO) | met |
+| Setup at SS, TT, FF, extracted | 0 ps | +37.2 ps at SS, +127.0 at TT, +168.7 at FF (run 27) | +34.1 ps at SS, +129.7 at TT, +169.7 at FF (run 35 ECO) | met |
+| Hold at SS, TT, FF, extracted | 0 ps | +9.6 ps at SS, +6.8 at TT, +3.7 at FF (run 27) | +10.4 ps at SS, +8.8 at TT, +4.2 at FF (run 35 ECO) | met |
+| Slew | 200 ps | 0 pins over, worst 192.2 ps at SS (run 27) | 0 pins over, worst 183.2 ps at SS (run 35 ECO, after one slew swap) | met |
+| Port-register skew | 50 ps | 29.1 ps at SS (run 27) | 31.5 ps (run 35 ECO) | met |
+| Clock-pin slew at TT | 60 ps | 35.1 ps (run 27) | 35.9 ps (run 35 ECO) | met |
+| Static IR drop, 7 x 7 M9 feed points | 3% per rail | 2.52% at 129.7 mW (run 27) | 2.52% at 129.9 mW (run 35 ECO) | met |
+| Router markers, DRC deck, LVS | clean | 0 markers; deck passed on 180 of 900 windows; LVS passed (pins and wires traced, no device deck in ASAP7) (run 27) | 0 markers; deck passed on 180 of 900 windows; LVS passed (run 35 ECO) | met |
+| Equivalence, synthesis to layout | proved | 6 of 6 items (run 27) | 6 of 6 items; every register cone proved before routing (run 35 ECO) | met |
+| RTL to layout (rtl check) | proved | passed, 7 of 7 items; 380 of 44,100 points rest on random cycles, 298 registers behind [[retimed]] unmoved (run 27) | passed, 7 of 7 items (run 35 ECO) | met |
+| Global route overflow | 0 | 0 (run 27) | 0 (incremental, run 35 ECO) | met |
 | Utilization at start | 52% | 52.0% on the fixed outline | same outline | met |
-| Outline (die_area_um2) | at most 89,500 um2 | 299.16 um square die (89,497 um2), fixed in flow/config.mk | kept, frozen check 0 changes (run 23 ECO) | met |
-| Cells against the requirements' estimate | about 50,000 (estimate) | 82,990 synthesized, 89,088 after layout (fill and taps aside, run 27); per-unit breakdown in the specification, section 6.1; TILE_WIDTH stays 32 | 89,652 placed; +1,572 cells, -541 (run 23 ECO) | above the estimate, listed |
-| ECO cells added | at most 1,000 (goal) | n/a | 2,519 (844 of the edit list, 1,675 of repair; runs 30 to 32) | missed, listed; one attempt aimed at the count: run 33's edit session at a 20% slew margin, 1,965 cells, not routed (the edit list and hold buffers alone are over 1,000) |
-| Scan chains | 32 of at most 500 flops | 31 of 443 to 444, 1 of 366, all shift (run 27) | 29 of 443 to 444, chains 23 and 24 of 468 and 480, chain 31 of 377, all shift (run 23 ECO) | met |
+| Outline (die_area_um2) | at most 89,500 um2 | 299.16 um square die (89,497 um2), fixed in flow/config.mk | kept, frozen check 0 changes (run 35 ECO) | met |
+| Cells against the requirements' estimate | about 50,000 (estimate) | 82,990 synthesized, 89,088 after layout (fill and taps aside, run 27); per-unit breakdown in the specification, section 6.1; TILE_WIDTH stays 32 | 89,688 placed; +635 cells, -35 (run 35 ECO) | above the estimate, listed |
+| ECO cells added | at most 1,000 (goal) | n/a | 635 (363 of the edit list, 140 of repair_design, 105 hold buffers, 27 of the hold mend; run 35); 2,519 in release 1.0 (runs 30 to 32) | met (run 35) |
+| Scan chains | 32 of at most 500 flops | 31 of 443 to 444, 1 of 366, all shift (run 27) | chains 14, 15, 16, 22, 23, 24 of 446 to 488, chain 31 of 377, the rest as frozen, all shift (run 35 ECO) | met |
 | Signal layers | M1 to M7 | none above M7 | same | met |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed (release 1.0, run 32 at 9adbe47; run 27: 28 passed) | SIGNOFF OPEN, 29 passed; open: goals (cells_added) (release 1.0, run 32 at 9adbe47; run 31: 28 passed) | frozen met; ECO open |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed (release 1.0, run 32 at 9adbe47; run 27: 28 passed) | SIGNOFF PASS, 29 passed (run 35); release 1.0 (run 32): SIGNOFF OPEN, cells_added | met |
 
 ## Test
 
