@@ -384,8 +384,10 @@ against the project's own goal of 1,000; setup, hold, slew (worst 183.2 ps
 at SS), clock-pin slew, port skew, IR drop, the frozen ports, pins, pin
 order and outline, DRC and LVS passed on it. Release 1.0 (run 32) still
 carries the first form of the ECO, whose verdict was SIGNOFF OPEN for 2,519
-cells added; release 1.1 carries run 35's. No open item reaches across the
-block's boundary. The hand-off views of run 31's ECO database were built
-and passed their check (func at SS and TT, shift at FF); those of run 35's
-ECO database are recorded in runs/ once built. The table of targets and measured results in the Status
+cells added; release 1.1 (commit c9a53c9, run 36) carries run 35's and gave
+SIGNOFF PASS for both designs. No open item reaches across the block's
+boundary. The hand-off views of run 27's frozen database and of run 35's
+ECO database were built and passed their check (func at SS and TT, shift
+at FF); they were not built from run 36's own databases, whose sign-off
+figures equal those runs'. The table of targets and measured results in the Status
 section of the project's README gives the figures and runs.

@@ -126,4 +126,9 @@ router's markers (the kit's deck found none).
                    by connection:
                    SIGNOFF PASS,
                    635 cells
+   36    c9a53c9   release 1.1:   +37.2      0.0        +3.7      0        0     10,347     release2.rst
+                   make signoff;
+                   frozen PASS,
+                   ECO PASS (ECO
+                   +34.1, +4.2)
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================

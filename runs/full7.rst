@@ -145,3 +145,16 @@ full7_run35_eco.png (make eco-final's picture of the ECO database).
 The record figures of the ECO moved beyond 2% against run 31 (wire length
 -6.2%, since run 31's new cells and buffers were 2,519), so runs/signoff.csv
 holds run 35's figures.
+
+4 Hand-off views of run 35's ECO
+================================
+
+``make handoff-eco`` on run 35's ECO database (the same checkout) built
+GDS, abstract LEF, the two netlists, Liberty and SPEF at SS, TT and FF
+(each corner in a session of its own) and the func and shift SDC, and its
+check passed for func at SS and TT and shift at FF::
+
+    func-slow: pix_out_data[0] rise from clk at the first load: slow 520.0 ps, typical 383.2 ps, fast 304.8 ps
+    func-slow: hand-off check func/slow PASS
+    func-typical: hand-off check func/typical PASS
+    shift-fast: hand-off check shift/fast PASS

@@ -18,25 +18,33 @@ models in [doc/models.rst](doc/models.rst) and the integration notes in
 
 ## Status
 
-The soft-coring ECO now meets every target and goal: run 35 (flow inputs
-of f3939ac, the ECO on run 27's frozen database; runs/full7.rst) gave
-SIGNOFF PASS for signoff/tnr_eco.toml, 29 checks passed, with 635 cells
-added against the goal of 1,000, 35 frozen gates removed and no frozen cell
-moved. Two causes of the count were taken out: the RTL patch keeps the
-blend's stage indices with a lead stage, so the edit list no longer
-rebuilds 193 unchanged register cones (844 cells to 363), and each new cell
-starts at the centre of the cells that it connects to, which cut the
-repair buffers from 583 to 140 (specification, sections 9.2 and 9.3).
-check-final-eco and the scan shift of all 32 chains passed on it.
+Release 1.1 is commit c9a53c9. `make signoff` at it (run 36,
+runs/release2.rst) gave SIGNOFF PASS for the frozen design
+(signoff/tnr.toml, 29 checks passed, the record check among them) and
+SIGNOFF PASS for the soft-coring ECO design (signoff/tnr_eco.toml, 30
+passed, record and goals among them: 635 cells added against the goal of
+1,000, 35 frozen gates removed, no frozen cell moved), and make's exit
+status was 0. The project's own checks passed on both databases
+(check-final and check-final-eco, the scan shift of all 32 chains, the
+four-state simulation of the frozen design). The frozen stages of that
+checkout were built at f3939ac, whose frozen flow inputs equal c9a53c9's,
+before make signoff ran at c9a53c9 (the record says how); release 1.0 was
+one make signoff from an empty build folder. Every figure of run 36 equals
+those of run 27 (frozen) and run 35 (ECO), which the table below cites.
+The release bars (`signoff run --release`) are recorded in
+runs/release2.rst, section 4.
+
+The ECO of release 1.1 (run 35, runs/full7.rst) takes out two causes of
+release 1.0's count of 2,519 cells: the RTL patch keeps the blend's stage
+indices with a lead stage, so the edit list no longer rebuilds 193
+unchanged register cones (844 cells to 363), and each new cell starts at
+the centre of the cells that it connects to, which cut the repair buffers
+from 583 to 140 (specification, sections 9.2 and 9.3).
 
 Release 1.0 is commit 9adbe47. One `make signoff` on a clean clone of it,
-from an empty build folder (run 32, runs/release1.rst), built both levels
-in 3 h 32 min and gave SIGNOFF PASS for the frozen design (signoff/tnr.toml,
-29 checks passed, the record check among them) and SIGNOFF OPEN for the
-first form of the soft-coring ECO (signoff/tnr_eco.toml, 29 passed, one
-open: the project's goal cells_added, 2,519 against 1,000). Release 1.1 is
-the commit that brings run 35's ECO; its `make signoff` run is recorded in
-runs/ once it has ended.
+from an empty build folder (run 32, runs/release1.rst), gave SIGNOFF PASS
+for the frozen design and SIGNOFF OPEN for the first form of the ECO (29
+passed, one open: the goal cells_added, 2,519 against 1,000).
 
 The frozen design is signed off: `make signoff-frozen
 SIGNOFF_ARGS=--record` on a clone with the flow inputs of fba0d35, from an
@@ -129,7 +137,7 @@ inputs of f3939ac, the ECO on run 27's database, sign-off in the same run).
 | ECO cells added | at most 1,000 (goal) | n/a | 635 (363 of the edit list, 140 of repair_design, 105 hold buffers, 27 of the hold mend; run 35); 2,519 in release 1.0 (runs 30 to 32) | met (run 35) |
 | Scan chains | 32 of at most 500 flops | 31 of 443 to 444, 1 of 366, all shift (run 27) | chains 14, 15, 16, 22, 23, 24 of 446 to 488, chain 31 of 377, the rest as frozen, all shift (run 35 ECO) | met |
 | Signal layers | M1 to M7 | none above M7 | same | met |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed (release 1.0, run 32 at 9adbe47; run 27: 28 passed) | SIGNOFF PASS, 29 passed (run 35); release 1.0 (run 32): SIGNOFF OPEN, cells_added | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed (release 1.1, run 36 at c9a53c9, and release 1.0, run 32 at 9adbe47; run 27: 28 passed) | SIGNOFF PASS, 30 passed (release 1.1, run 36 at c9a53c9; run 35: 29 passed); release 1.0 (run 32): SIGNOFF OPEN, cells_added | met |
 
 ## Test
 
