@@ -87,13 +87,25 @@ one of its router processes (10.6 GB) while both sign-off runs held memory
 on the 47 GB machine. Every other check of that run passed, record 17 of
 17. The run's verdict, SIGNOFF FAIL on that item, stands as a miss of this
 project's own scheduling, not of the design. Both release runs were then
-started one after the other, alone on the machine; their results follow
-in section 4.
+started again one after the other, alone on the machine; their results
+follow in section 4.
 
 4 Results of the release runs
 =============================
 
-Not yet ended when this record was written.
+Each run had its own --out folder and ran alone on the machine, the ECO
+from 05:38 and the frozen design from about 06:05 UTC, on the databases of
+run 36. As printed::
+
+  signoff run signoff/tnr_eco.toml --release --out build/signoff/tnr_eco_release
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS tnr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+  signoff run signoff/tnr.toml --release --out build/signoff/tnr_release2
+  SIGNOFF PASS tnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both designs pass the release bars.
 
 5 What stays open
 =================

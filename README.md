@@ -31,8 +31,10 @@ checkout were built at f3939ac, whose frozen flow inputs equal c9a53c9's,
 before make signoff ran at c9a53c9 (the record says how); release 1.0 was
 one make signoff from an empty build folder. Every figure of run 36 equals
 those of run 27 (frozen) and run 35 (ECO), which the table below cites.
-The release bars (`signoff run --release`) are recorded in
-runs/release2.rst, section 4.
+`signoff run --release` on run 36's databases, each run alone, gave
+SIGNOFF PASS for both designs (runs/release2.rst, section 4; a first
+frozen attempt beside the ECO sign-off lost a router process to the OOM
+killer and is recorded there).
 
 The ECO of release 1.1 (run 35, runs/full7.rst) takes out two causes of
 release 1.0's count of 2,519 cells: the RTL patch keeps the blend's stage
