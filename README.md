@@ -53,8 +53,9 @@ SIGNOFF_ARGS=--record` on a clone with the flow inputs of fba0d35, from an
 empty build folder (run 27, full6.rst in runs/), gave SIGNOFF PASS for
 signoff/tnr.toml, 28 checks passed, and wrote runs/signoff.csv. The
 project's own checks on the same database passed: check-final, the scan
-shift of all 32 chains and the four-state simulation. The soft-coring ECO
-design is not signed off (below).
+shift of all 32 chains and the four-state simulation. The history of the
+soft-coring ECO up to release 1.0 follows; its first form was not signed
+off, and the form of release 1.1 is (above).
 
 Run 27 differs from run 23 (flow at 649499a) only in synthesis. The rtl
 check of run 23 left 152 of 14,196 register next states unpaired: the flow
@@ -108,10 +109,12 @@ changes no wire. On run 30's routed database it swapped three fine-lane
 scan flops and one AOI21, and the sign-off of the result (run 31, `make -o
 eco-layout signoff-eco SIGNOFF_ARGS=--record`) gave SIGNOFF OPEN, 28
 passed: electrical passed (worst slew 186.0 ps at SS), and only the goal
-cells_added (2,519 against 1,000) is open. check-final-eco, the scan shift
-of 32 chains and the hand-off views of that database passed.
+cells_added (2,519 against 1,000) was open. check-final-eco, the scan shift
+of 32 chains and the hand-off views of that database passed. Runs 34 and
+35 then brought the count to 635 (above).
 
-Each open item is listed in signoff/pending. The targets and measured
+The one open item, planned_cells (the cell count against the requirements'
+estimate), is listed in signoff/pending. The targets and measured
 results are given below. The frozen column comes from run 27 (flow inputs
 of fba0d35, sign-off in the same run), the ECO column from run 35 (flow
 inputs of f3939ac, the ECO on run 27's database, sign-off in the same run).
