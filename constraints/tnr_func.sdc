@@ -107,19 +107,20 @@ set_output_delay {*}$apb_clock  -min 0    [get_ports {scan_out[31]}]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
 
 # ----------------------------------------------------------------------------
-# Asynchronous resets
+# Reset inputs
 # ----------------------------------------------------------------------------
 
-# rst_n is asserted asynchronously and released through the core reset
-# synchronizer, and it clears the ready outputs at once. One core period
-# bounds its spread, and it has no hold relation to any clock. The zero
-# input delay only names its clock, since the bound replaces the budget.
+# rst_n is an asynchronous input. The core reset synchronizer samples it, so
+# both of its edges reach the core three clk edges later, and the ready
+# outputs are low from the fourth edge. One core period bounds its spread,
+# and it has no hold relation to any clock. The zero input delay only names
+# its clock, since the bound replaces the budget.
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# presetn is asserted asynchronously and released through the APB reset
-# synchronizer. One APB period bounds its spread, with no hold relation.
+# presetn is sampled in the same way by the APB reset synchronizer. One APB
+# period bounds its spread, with no hold relation.
 set_input_delay {*}$apb_clock 0 [get_ports presetn]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]

@@ -93,11 +93,11 @@ set_output_delay {*}$apb_clock -max 4000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0    $apb_outputs
 
 # ----------------------------------------------------------------------------
-# Asynchronous resets
+# Reset inputs
 # ----------------------------------------------------------------------------
 
-# rst_n and presetn are asynchronous inputs released through the reset
-# synchronizers, and they stay inactive during shift. One period bounds
+# rst_n and presetn are asynchronous inputs sampled by the reset
+# synchronizers, whose outputs stay inactive during shift. One period bounds
 # their spread, and they have no hold relation to any clock.
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_input_delay {*}$apb_clock  0 [get_ports presetn]

@@ -123,12 +123,17 @@ module tnr #(
 
   // The pin register loads in every cycle, so pix_in_valid fans out to one
   // flop instead of to every data flop of the slice. A sample in it that the
-  // tag logic does not take at once moves into the skid buffer.
+  // tag logic does not take at once moves into the skid buffer. Each sample
+  // carries ENABLE, ERROR_BOUND and SPARE as they were when the pin accepted
+  // it, and a tile takes those of its sample 0.
   logic         land_valid;
   logic [9:0]   land_data;
   logic [1:0]   land_plane;
   logic [15:0]  land_tile;
   logic [39:0]  land_weight;
+  logic         land_enable;
+  logic [15:0]  land_bound;
+  logic [15:0]  land_spare;
   logic [1:0]   skid_count;
   logic         skid_head;
   logic         skid_tail;
@@ -136,6 +141,9 @@ module tnr #(
   logic [1:0]   skid_plane  [2];
   logic [15:0]  skid_tile   [2];
   logic [39:0]  skid_weight [2];
+  logic         skid_enable [2];
+  logic [15:0]  skid_bound  [2];
+  logic [15:0]  skid_spare  [2];
   logic         skid_push;
   logic         skid_pop;
   logic         slice_pop;
@@ -147,6 +155,9 @@ module tnr #(
     land_plane  <= pix_in_plane;
     land_tile   <= pix_in_tile;
     land_weight <= pix_in_weight;
+    land_enable <= cfg_enable;
+    land_bound  <= cfg_bound;
+    land_spare  <= cfg_spare;
   end
 
   assign land_valid_next = pix_in_valid & pix_in_ready;
@@ -159,6 +170,9 @@ module tnr #(
       skid_plane[skid_tail]  <= land_plane;
       skid_tile[skid_tail]   <= land_tile;
       skid_weight[skid_tail] <= land_weight;
+      skid_enable[skid_tail] <= land_enable;
+      skid_bound[skid_tail]  <= land_bound;
+      skid_spare[skid_tail]  <= land_spare;
     end
   end
 
@@ -174,8 +188,7 @@ module tnr #(
 
   // Pin-side sample count. It counts the samples that have passed the pin
   // register, and restarts where a tag change opens a tile, so that the port
-  // can hold off the sample 0 of a tile that the sequencer will not take
-  // (ENABLE low, or no committed frame set).
+  // can hold off the sample 0 of a tile until the sequencer can start it.
   logic [COUNT_BITS-1:0] pin_count;
   logic [COUNT_BITS-1:0] pin_count_stay;
   logic [COUNT_BITS-1:0] pin_count_next;
@@ -233,6 +246,9 @@ module tnr #(
   logic [1:0]            head_plane;
   logic [15:0]           head_tile;
   logic [39:0]           head_weight;
+  logic                  head_enable;
+  logic [15:0]           head_bound;
+  logic [15:0]           head_spare;
   logic [COUNT_BITS-1:0] sample_count;
   logic                  tile_open;
   logic                  padding;
@@ -251,6 +267,9 @@ module tnr #(
   assign head_plane  = (skid_count != 2'd0) ? skid_plane[skid_head]  : land_plane;
   assign head_tile   = (skid_count != 2'd0) ? skid_tile[skid_head]   : land_tile;
   assign head_weight = (skid_count != 2'd0) ? skid_weight[skid_head] : land_weight;
+  assign head_enable = (skid_count != 2'd0) ? skid_enable[skid_head] : land_enable;
+  assign head_bound  = (skid_count != 2'd0) ? skid_bound[skid_head]  : land_bound;
+  assign head_spare  = (skid_count != 2'd0) ? skid_spare[skid_head]  : land_spare;
 
   assign tag_change  = tile_open & head_valid & ~padding &
                        ((head_plane != open_plane) | (head_tile != open_tile));
@@ -591,6 +610,9 @@ module tnr #(
     .first_plane      (head_plane),
     .first_tile       (head_tile),
     .first_weight     (head_weight),
+    .first_enable     (head_enable),
+    .first_bound      (head_bound),
+    .first_spare      (head_spare),
     .first_accept     (first_accept),
     .first_ready      (first_ready),
     .tile_drop        (tile_drop),
@@ -606,8 +628,6 @@ module tnr #(
     .tile_wr_base     (tile_wr_base),
     .tile_frame       (tile_frame),
     .cfg_enable       (cfg_enable),
-    .cfg_bound        (cfg_bound),
-    .cfg_spare        (cfg_spare),
     .cfg_commit_valid (cfg_commit_valid),
     .cfg_ref_valid    (cfg_ref_valid),
     .cfg_rd_base      (cfg_rd_base),

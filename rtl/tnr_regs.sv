@@ -39,6 +39,7 @@ module tnr_regs (
   logic [15:0] hold_bound;
   logic [15:0] hold_spare;
   logic        hold_commit;
+  logic        hold_fresh;
   logic [1:0]  hold_sequence;
   logic        hold_ref_valid;
   logic [28:0] hold_rd_base;
@@ -76,6 +77,7 @@ module tnr_regs (
     .hold_bound           (hold_bound),
     .hold_spare           (hold_spare),
     .hold_commit          (hold_commit),
+    .hold_fresh           (hold_fresh),
     .hold_sequence        (hold_sequence),
     .hold_ref_valid       (hold_ref_valid),
     .hold_rd_base         (hold_rd_base),
@@ -105,6 +107,7 @@ module tnr_regs (
     .hold_bound           (hold_bound),
     .hold_spare           (hold_spare),
     .hold_commit          (hold_commit),
+    .hold_fresh           (hold_fresh),
     .hold_sequence        (hold_sequence),
     .hold_ref_valid       (hold_ref_valid),
     .hold_rd_base         (hold_rd_base),

@@ -21,6 +21,7 @@ module tnr_regs_apb (
   output logic [15:0] hold_bound,
   output logic [15:0] hold_spare,
   output logic        hold_commit,
+  output logic        hold_fresh,
   output logic [1:0]  hold_sequence,
   output logic        hold_ref_valid,
   output logic [28:0] hold_rd_base,
@@ -80,6 +81,7 @@ module tnr_regs_apb (
   state_t      state;
   logic        acknowledge_sync;
   logic        started;
+  logic        fresh;
   logic        send_pending;
   logic        send_commit;
   logic        have_commit;
@@ -121,7 +123,7 @@ module tnr_regs_apb (
   // must see is applied when the crossing is free, and completes once the
   // core has acknowledged the transfer that carries it.
   assign apply_plain    = access & apb_pwrite & pready_q;
-  assign apply_crossing = access & crossing & ~started & (state == IDLE);
+  assign apply_crossing = access & crossing & ~started & ~fresh & (state == IDLE);
   assign start          = (state == IDLE) & (apply_crossing | send_pending);
   assign commit_now     = apply_crossing & is_commit;
 
@@ -206,6 +208,7 @@ module tnr_regs_apb (
       started        <= 1'b0;
       send_pending   <= 1'b1;
       send_commit    <= 1'b0;
+      fresh          <= 1'b1;
     end else begin
       case (state)
         IDLE: begin
@@ -232,6 +235,7 @@ module tnr_regs_apb (
       if (start) begin
         send_pending <= 1'b0;
         send_commit  <= 1'b0;
+        fresh        <= 1'b0;
       end else begin
         send_pending <= send_pending | resend;
         send_commit  <= send_commit | resend_commit;
@@ -246,6 +250,7 @@ module tnr_regs_apb (
       hold_bound     <= bound_next;
       hold_spare     <= spare_next;
       hold_commit    <= commit_now | resend_commit | send_commit;
+      hold_fresh     <= fresh;
       hold_sequence  <= sequence_next;
       hold_ref_valid <= commit_now ? ctrl_ref_valid : committed_ref_valid;
       hold_rd_base   <= commit_now ? rd_base : committed_rd_base;

@@ -12,6 +12,7 @@ module tnr_regs_core (
   input  logic [15:0] hold_bound,
   input  logic [15:0] hold_spare,
   input  logic        hold_commit,
+  input  logic        hold_fresh,
   input  logic [1:0]  hold_sequence,
   input  logic        hold_ref_valid,
   input  logic [28:0] hold_rd_base,
@@ -50,6 +51,9 @@ module tnr_regs_core (
 
   logic       request_sync;
   logic       capture;
+  logic       renumber;
+  logic       settled;
+  logic [6:0] settle;
   logic [1:0] sequence_number;
   logic [1:0] sequence_taken;
 
@@ -60,16 +64,34 @@ module tnr_regs_core (
     .q     (request_sync)
   );
 
-  // The core takes no transfer while in reset, so an APB write waits for it
-  assign capture = request_sync & ~config_acknowledge & ~reset;
+  // Both synchronizers assert synchronously, so presetn that falls while
+  // rst_n is low can reach the APB registers up to four pclk edges after the
+  // core reset has ended. The core takes no transfer and sends no report
+  // for 64 cycles after its reset, until such an APB reset has cleared any
+  // request that was raised before it. An APB write waits for that.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      settle <= 7'd0;
+    end else if (!settle[6]) begin
+      settle <= settle + 7'd1;
+    end
+  end
+
+  assign settled = settle[6] & ~reset;
+  assign capture = request_sync & ~config_acknowledge & settled;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       config_acknowledge <= 1'b0;
     end else begin
-      config_acknowledge <= request_sync;
+      config_acknowledge <= request_sync & settled;
     end
   end
+
+  // The first transfer after an APB reset renumbers the sets kept through
+  // it, since the APB side counts COMMITs from 0 again. A kept set's take
+  // then matches no COMMIT made after the reset.
+  assign renumber = capture & hold_fresh;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -96,6 +118,8 @@ module tnr_regs_core (
         cfg_wr_base     <= hold_wr_base;
         cfg_tiles_y     <= hold_tiles_y;
         cfg_tiles_c     <= hold_tiles_c;
+      end
+      if ((capture & hold_commit) | renumber) begin
         sequence_number <= hold_sequence;
       end
     end
@@ -104,7 +128,7 @@ module tnr_regs_core (
   // The sequencer reports a take one cycle after it copied the set, so the
   // number of that set is the one of the cycle before.
   always_ff @(posedge clk) begin
-    sequence_taken <= sequence_number;
+    sequence_taken <= renumber ? hold_sequence : sequence_number;
   end
 
   // --------------------------------------------------------------------------
@@ -119,7 +143,6 @@ module tnr_regs_core (
   logic       taken_event;
   logic [1:0] taken_sequence;
   logic       resend_event;
-  logic [5:0] settle;
 
   tnr_sync u_acknowledge_sync (
     .clk   (clk),
@@ -129,17 +152,8 @@ module tnr_regs_core (
   );
 
   // A reset can cut a request that the APB side still takes up to two pclk
-  // cycles later, so the held report stays unchanged for 32 cycles after the
-  // reset until that acknowledge has had time to show.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      settle <= 6'd0;
-    end else if (!settle[5]) begin
-      settle <= settle + 6'd1;
-    end
-  end
-
-  assign send = settle[5] & ~reset & ~status_request & ~acknowledge_sync &
+  // cycles later, so the held report also stays unchanged until settled.
+  assign send = settled & ~status_request & ~acknowledge_sync &
                 (axi_event | framing_event | format_event | taken_event | resend_event);
 
   // The resend request is raised by the reset itself
@@ -166,7 +180,9 @@ module tnr_regs_core (
   end
 
   always_ff @(posedge clk) begin
-    if (st_commit_taken) begin
+    if (renumber) begin
+      taken_sequence <= hold_sequence;
+    end else if (st_commit_taken) begin
       taken_sequence <= sequence_taken;
     end
   end

@@ -10,6 +10,9 @@ module tnr_store_sequencer (
   input  logic [1:0]  first_plane,
   input  logic [15:0] first_tile,
   input  logic [39:0] first_weight,
+  input  logic        first_enable,
+  input  logic [15:0] first_bound,
+  input  logic [15:0] first_spare,
   output logic        first_accept,
   output logic        first_ready,
   input  logic        tile_drop,
@@ -26,8 +29,6 @@ module tnr_store_sequencer (
   output logic [1:0]  tile_frame,
 
   input  logic        cfg_enable,
-  input  logic [15:0] cfg_bound,
-  input  logic [15:0] cfg_spare,
   input  logic        cfg_commit_valid,
   input  logic        cfg_ref_valid,
   input  logic [28:0] cfg_rd_base,
@@ -229,13 +230,16 @@ module tnr_store_sequencer (
   end
 
   assign check = (state == WAIT) & resources_ready & first_seen & first_valid & ~tile_drop;
-  assign accept = (state == ARMED) & first_valid & cfg_enable;
+
+  // The pin takes a sample 0 only once the tile can start, so the tile's
+  // configuration, tag check and latency all count from that sample. A tile
+  // opened by a tag change got its first samples past the pin earlier, and
+  // it waits here until ENABLE is high, if it was low at its sample 0.
+  assign accept = (state == ARMED) & first_valid & (first_enable | cfg_enable);
 
   assign first_accept = accept;
-  assign first_ready  = cfg_enable & (state != NEED_SET);
+  assign first_ready  = cfg_enable & (state == WAIT) & resources_ready;
   assign tile_start   = accept;
-  assign tile_bound   = cfg_bound;
-  assign tile_spare   = cfg_spare;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -468,6 +472,8 @@ module tnr_store_sequencer (
   always_ff @(posedge clk) begin
     if (check) begin
       tile_weight     <= first_weight;
+      tile_bound      <= first_bound;
+      tile_spare      <= first_spare;
       accept_plane    <= first_plane;
       accept_tile     <= first_tile[13:0];
       accept_match    <= match;

@@ -141,7 +141,7 @@ reason = "the registers are word aligned, and no register has bits 31 and 30 (In
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
-reason = "both resets are asserted asynchronously and released through their own synchronizers (Interface, section 1.1)"
+reason = "both resets are asynchronous inputs, each sampled by a three-stage synchronizer in its own domain that asserts and releases it synchronously (Interface, section 1.1)"
 
 [[crossing]]
 scheme = "synchroniser"
