@@ -277,6 +277,22 @@ starts at the first tile of a frame with that set. A reset of either domain
 alone therefore leaves both sides consistent whatever the number of earlier
 writes.
 
+Both synchronizers assert synchronously, so a presetn that falls while rst_n
+is low clears the APB side's request at most four pclk edges after it fell,
+which can be after the core reset has ended. The core therefore takes no
+transfer, raises no acknowledge and sends no report for 64 clk cycles after
+its reset ends. A request raised before both resets is gone by then, and the
+core waits for a COMMIT made after them.
+
+Each COMMIT carries a 2-bit number, and the core reports a take with the
+number of the set taken. COMMIT_PENDING clears when that number is the one of
+the last COMMIT. The APB side counts from 0 again after presetn, and its
+first transfer after presetn is marked as such. The core then gives the set
+that it kept through the reset, and any take report not yet sent, the
+restarted count, so that the take of a kept set never clears COMMIT_PENDING
+for a COMMIT made after presetn. A write that must cross waits until that
+first transfer has been acknowledged.
+
 5 Tiles and frames
 ==================
 
