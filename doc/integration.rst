@@ -158,19 +158,22 @@ The paths from scan_en to the pclk flops of chain 31 are bounded to
 get 4,000 ps each way. The pixel and AXI ports then keep 650 ps and the APB
 ports 4,000 ps, so that no path is left unconstrained.
 
-Several outputs are constant and several inputs unread, as given in the
-following table. They follow from the burst and register formats of the
-Hanksite-TNR Interface Description, sections 2.3 and 3.
+Several outputs carry a fixed value and several inputs are unread, as given
+in the following table. They follow from the burst and register formats of
+the Hanksite-TNR Interface Description, sections 2.3 and 3.
 
-.. table:: Constant outputs and unread inputs
+.. table:: Fixed outputs and unread inputs
 
    ======================================================= ============================
    Ports                                                   State
    ======================================================= ============================
    axi_araddr[7:0], axi_awaddr[7:0], axi_arburst,          constant (INCR bursts of
    axi_awburst, axi_arsize, axi_awsize, axi_wstrb,         128-bit beats on a 256-byte
-   axi_arlen, axi_awlen[7:4]                               boundary, at most 16 beats)
-   apb_pslverr, apb_prdata[31:30]                          constant
+   axi_arlen                                               boundary, at most 16 beats)
+   axi_awlen[7:4]                                          0 whenever axi_awvalid is
+                                                           high
+   apb_pslverr                                             constant
+   apb_prdata[31:30]                                       0 in every read
    apb_paddr[1:0], apb_pwdata[31:30]                       unread
    ======================================================= ============================
 

@@ -90,6 +90,11 @@ alone and together, is given in the following table.
                         value.
    ==================== ===================================================
 
+Both applies when the two resets are low at the same time. Otherwise the
+outcomes of each reset alone follow one another. A set that reached the core
+before the APB reset acted, from a COMMIT that presetn cut or from the resend
+after rst_n, is kept as in section 5.8.
+
 The AXI port shares rst_n with the interconnect, as AXI requires, so no
 transaction is outstanding after a core reset. The testbench drives each
 reset at its minimum length from a random state, in mid-tile, in mid-burst
@@ -175,17 +180,21 @@ ARID are not implemented (a single ID). Write strobes are all ones. The block
 issues at most two read bursts and two write bursts at a time and accepts a
 read beat or a write response in any cycle (axi_rready and axi_bready are
 held high outside reset). A response other than OKAY sets STATUS.AXI_ERROR.
-Read data of a burst that ends in an error is not used as a reference.
+A slot read with any response other than OKAY is not used as a reference.
 
 3 Registers
 ===========
 
 The registers are 32 bits wide and word aligned. Reads of undefined
 addresses return 0 and writes to them are ignored. No access gives
-PSLVERR. Writes to CTRL, ERROR_BOUND, SPARE and COMMIT, and every write
-that takes effect, are carried to the core by the crossing of section 4.3;
-apb_pready stays low until the core has taken the write, which takes five
-pclk cycles with the crossing idle and up to seven behind another write. The registers are listed in the following table.
+PSLVERR. Writes to CTRL, ERROR_BOUND and SPARE, and writes of 1 to COMMIT,
+are carried to the core by the crossing of section 4.2. apb_pready stays low
+until the core has taken the write, which takes five pclk cycles with the
+crossing idle and up to seven behind another write. Every other access
+completes with no wait state, with apb_pready high in its first access
+cycle. Such an access whose setup cycle falls within the APB reset completes
+in the second pclk cycle after the reset ends. The registers are listed in
+the following table.
 
 .. table:: Register map
 
@@ -212,19 +221,22 @@ pclk cycles with the crossing idle and up to seven behind another write. The reg
 
 REF_VALID, REF_RD_BASE, REF_WR_BASE and TILE_COUNT form the frame set. Their
 values take effect only through a write of 1 to COMMIT, which copies the
-whole set at once and sets STATUS.COMMIT_PENDING. The core takes the
-committed set when it issues the prefetch of a frame's first tile, and
-COMMIT_PENDING then clears. The core issues no prefetch for the first tile of
-a frame and accepts no sample of it until a set has been committed since the
-previous frame's set was taken. A frame therefore never uses a set that
-software has not committed for it, and software reads COMMIT_PENDING to know
-when the set was taken. A COMMIT while COMMIT_PENDING is high replaces the
-pending set.
+whole set at once and sets STATUS.COMMIT_PENDING. The core takes a set at
+the moment given in section 5.8, and COMMIT_PENDING then clears. The set
+pending when the core takes a set is used. A later COMMIT waits for the next
+frame. The core issues no prefetch for the first tile of a frame and accepts
+no sample of it, apart from the two samples of a tag change (section 5.4),
+until a set has been committed since the previous frame's set was taken. A
+frame therefore never uses a set that software has not committed for it, and
+software reads COMMIT_PENDING to know when the set was taken. A COMMIT while
+COMMIT_PENDING is high replaces the pending set.
 
 ENABLE, ERROR_BOUND and SPARE take effect at the next tile boundary. A tile
 takes ENABLE, ERROR_BOUND and SPARE from the last values that reached the
-core before its sample 0 was accepted. With ENABLE low the block finishes the
-tiles it has accepted and accepts no new sample.
+core before its sample 0 was accepted, or, for a tile started by a tag
+change, before its start (section 5.4). With ENABLE low the block finishes
+the tiles it has accepted and accepts no new sample, apart from the two
+samples of a tag change.
 
 3.2 STATUS
 ----------
@@ -232,7 +244,9 @@ tiles it has accepted and accepts no new sample.
 AXI_ERROR, FRAMING_ERROR and FORMAT_ERROR are sticky. A write of 1 to a bit
 clears it, and an event in the same pclk cycle wins over the clear. The core
 sends its events over the status crossing of section 4.3. An event reaches
-STATUS within 12 pclk cycles.
+STATUS within 12 pclk cycles. A tile's FRAMING_ERROR and FORMAT_ERROR count
+from its sample 0, or, for a tile started by a tag change that must wait,
+from its start (section 5.4).
 
 4 Clock-domain crossings
 ========================
@@ -332,6 +346,13 @@ pix_in_ready is low, and it produces no output and no base-store or reference
 write. The new tile is then checked against the prediction as above. A
 change of pix_in_weight inside a tile is not checked.
 
+The changed sample and the one after it are accepted even while ENABLE is
+low or no set is committed, since pix_in_ready is registered. The rest of the
+tile waits until both allow it. The new tile starts when the core takes in
+its sample 0, which happens after the incomplete tile has been completed and
+once ENABLE and a committed set allow it. The tile takes ERROR_BOUND and
+SPARE from the last values that reached the core before its start.
+
 5.5 Tiles out of range
 ----------------------
 
@@ -339,6 +360,8 @@ A tile is in range when its plane is 0, 1 or 2, its tile number is below the
 count of its plane, and its linear number is below 12,288 (the base store's
 capacity). A tile out of range sets FRAMING_ERROR and is processed with no
 reference, and it makes no base-store or DRAM access. Its output is sent.
+NY + 2 NC must not exceed 12,288, because the last tile of a larger frame is
+out of range and the frame never ends.
 
 5.6 Reference after a core reset
 --------------------------------
@@ -380,9 +403,9 @@ outcome, are listed in the following table.
    Outgoing buffer hand-over         Buffer n mod 2 is packed for tile n+2 only
                                      after its drain for tile n has received every
                                      write response.
-   Commit during the frame's first   The set that was pending when the first tile's
-   prefetch                          prefetch was issued is used. A later COMMIT
-                                     waits for the next frame.
+   COMMIT while the core takes a     The set pending when the core takes a set
+   set                               (section 5.8) is used. A later COMMIT waits
+                                     for the next frame.
    Two APB writes in a row           The second write waits (apb_pready low) until
                                      the first has reached the core.
    ================================= ===============================================
@@ -414,7 +437,8 @@ testbench follow them.
 * presetn alone returns every register to its reset value, COMMIT_PENDING
   included, and the APB side forgets the last committed set. The core gets
   ENABLE = 0, bounds of 0 and a SPARE of 0, and keeps the set in use and
-  any pending set.
+  any pending set. A COMMIT after presetn replaces a kept set that the core
+  has not taken yet, as in section 3.1.
 * rst_n alone makes the last committed set pending again only if a set was
   committed since the last presetn. After both resets the core waits for a
   COMMIT.
@@ -478,7 +502,8 @@ of the group is 0 and takes no bits. A raw band holds each sample in raster
 order as a 12-bit two's complement number and has no widths. A band is stored
 raw when its packed length in bits would be at least its raw length. The
 block writes only the words in use, rounded up to whole beats, and reads the
-whole slot.
+whole slot. The second word of a last beat that holds one word in use has no
+defined value.
 
 6.3 Sizes
 ---------
@@ -563,6 +588,6 @@ T, by L_0 + T if it is below -T, and by 0 otherwise, before it is blended
 with the reference. This holds with and without a reference. The output
 samples and the stored slot follow the blended band, and bands 1 to 3 and
 the base are unchanged. With THRESHOLD = 0 the block's outputs, DRAM writes
-and base store are those of the frozen design bit for bit. Throughput and
-the timing of every port are unchanged. The tile latency grows by 3 cycles
-(Hanksite-TNR Specification, section 9.2).
+and base store are those of the frozen design bit for bit. The tile period
+and latency stay within the limits of the Hanksite-TNR Specification,
+sections 3 and 3.2.

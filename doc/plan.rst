@@ -756,8 +756,8 @@ is reasoned, not tested.
 The fine blend is 13 cycles deep in the ECO design, one more than in
 section 3.1. The lane still issues one sample per cycle, so the tile period
 stays within 1,088 cycles. The workload run of the testbench gives the
-figures in the following table. The latency grows by 3 cycles, not by the
-one cycle of the added stage, and stays within the limit of 1,200 cycles.
+figures in the following table. The latency stays within the limit of
+section 3.2.
 
 .. table:: Schedule of the ECO design
 
