@@ -176,9 +176,11 @@ is phrased for the specification.
    (section 1.3). The interface rule for the same DRAM slot read and written,
    which leaves the order to software, does not hold at three tiles a frame
    or with slow write responses.
-2. A tile's sample 0 is accepted only after its prefetch has been issued, or
-   decided to be without a read when REF_VALID is 0. pix_in_ready is low
-   while the prefetch is held.
+2. The core takes in a tile's sample 0 only after the first AR of its
+   prefetch has been presented on the bus, or when the tile needs no read. A
+   tile started by a tag change waits in the same way. Because pix_in_ready
+   is registered, sample 0 and the sample after it can pass the pins
+   earlier, and pix_in_ready is then low while the prefetch is held.
 3. A prefetch buffer of a tile processed with no reference is freed only
    after the last beat of its read, so the late data cannot land in the next
    tile's buffer.
@@ -189,10 +191,10 @@ is phrased for the specification.
 6. After an out-of-range tile the prediction is unchanged, so the next tile
    is expected to be the one that was predicted for it.
 7. The condition that a complete frame has been stored since rst_n is
-   evaluated at each tile's sample 0. It holds once the last tile of a frame
-   has finished its fine blend with every tile of the frame, from tile 0,
-   matched and not dropped. The writes of that frame may still be draining,
-   which the slot hold covers.
+   evaluated at each tile's sample 0. It holds once the last sample of a
+   frame's last tile has been accepted, with every tile of the frame, from
+   tile 0, matched and not dropped. The writes of that frame may still be
+   draining, which the slot hold covers.
 8. A slot that frame f did not write (mismatch, drop) holds an older frame's
    write when frame f+1 reads it. The header's 2-bit frame number rejects
    such a slot unless its last write is a multiple of four frames older than
