@@ -233,17 +233,16 @@ COMMIT_PENDING is high replaces the pending set.
 
 ENABLE, ERROR_BOUND and SPARE take effect at the next tile boundary. A tile
 takes ENABLE, ERROR_BOUND and SPARE from the last values that reached the
-core before its sample 0 was accepted, or, for a tile started by a tag
-change, before its start (section 5.4). With ENABLE low the block finishes
+core before its sample 0 was accepted. With ENABLE low the block finishes
 the tiles it has accepted and accepts no new sample, apart from the two
-samples of a tag change.
+samples of a tag change (section 5.4).
 
 3.2 STATUS
 ----------
 
 AXI_ERROR, FRAMING_ERROR and FORMAT_ERROR are sticky. A write of 1 to a bit
 clears it, and an event in the same pclk cycle wins over the clear. The core
-sends its events over the status crossing of section 4.3. An event reaches
+sends its events over the status crossing of section 4.1. An event reaches
 STATUS within 12 pclk cycles. A tile's FRAMING_ERROR and FORMAT_ERROR count
 from its sample 0, or, for a tile started by a tag change that must wait,
 from its start (section 5.4).
@@ -364,10 +363,10 @@ change of pix_in_weight inside a tile is not checked.
 
 The changed sample and the one after it are accepted even while ENABLE is
 low or no set is committed, since pix_in_ready is registered. The rest of the
-tile waits until both allow it. The new tile starts when the core takes in
-its sample 0, which happens after the incomplete tile has been completed and
-once ENABLE and a committed set allow it. The tile takes ERROR_BOUND and
-SPARE from the last values that reached the core before its start.
+tile waits until both allow it, and the tile takes ERROR_BOUND and SPARE as
+they were when its sample 0 was accepted. The tile starts once the
+incomplete tile has been padded out and ENABLE and a committed set allow
+it.
 
 5.5 Tiles out of range
 ----------------------

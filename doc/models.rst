@@ -176,11 +176,9 @@ is phrased for the specification.
    (section 1.3). The interface rule for the same DRAM slot read and written,
    which leaves the order to software, does not hold at three tiles a frame
    or with slow write responses.
-2. The core takes in a tile's sample 0 only after the first AR of its
-   prefetch has been presented on the bus, or when the tile needs no read. A
-   tile started by a tag change waits in the same way. Because pix_in_ready
-   is registered, sample 0 and the sample after it can pass the pins
-   earlier, and pix_in_ready is then low while the prefetch is held.
+2. A tile's sample 0 is accepted only after the first AR of its prefetch
+   has been presented, or when the tile needs no read, except for a tile
+   started by a tag change. pix_in_ready is low while the prefetch is held.
 3. A prefetch buffer of a tile processed with no reference is freed only
    after the last beat of its read, so the late data cannot land in the next
    tile's buffer.
