@@ -787,6 +787,14 @@ module tnr_blend #(
   // earlier, the level 1 row it starts must not overwrite a row that the
   // fine lane still reads, and a tile starts only after the coarse pack of
   // the tile two earlier has read its bands.
+  //
+  // A tile also starts only once the band 0 pack of the tile two earlier
+  // has read PACK_LEAD words. The pack sends 1,040 transfers a tile and
+  // falls behind the input in a long stream, and an input that followed it
+  // word by word would take the buffer port cycles that the pack, last in
+  // priority, needs.
+  localparam int PACK_LEAD = WORDS / 16;
+
   function automatic logic allow_next(input logic [SB-1:0] count,
                                       input logic [2:0]    seq,
                                       input logic [5:0]    committed);
@@ -799,7 +807,8 @@ module tnr_blend #(
     buffer      = seq[0];
     handover_ok = (collapse_used[buffer] > 9'(word)) & (pack_used[buffer] > 9'(word));
     rows_ok     = ~commits_row(count) | (6'(committed - fb_rows_released) <= 6'd3);
-    pack_ok     = (count != '0) | (3'(seq - pk_coarse_seq) <= 3'd1);
+    pack_ok     = (count != '0) |
+                  ((3'(seq - pk_coarse_seq) <= 3'd1) & (pack_used[buffer] >= 9'(PACK_LEAD)));
     allow_next  = handover_ok & rows_ok & pack_ok;
   endfunction
 
