@@ -188,7 +188,8 @@ module tnr #(
 
   // Pin-side sample count. It counts the samples that have passed the pin
   // register, and restarts where a tag change opens a tile, so that the port
-  // can hold off the sample 0 of a tile until the sequencer can start it.
+  // can hold off the sample 0 of a tile until the sequencer and the blend
+  // can start it.
   logic [COUNT_BITS-1:0] pin_count;
   logic [COUNT_BITS-1:0] pin_count_stay;
   logic [COUNT_BITS-1:0] pin_count_next;
@@ -196,6 +197,8 @@ module tnr #(
   logic                  tag_change;
   logic                  in_valid;
   logic                  first_ready;
+  logic                  start_allow;
+  logic                  start_ready;
   logic                  ready_if_taken;
   logic                  ready_if_idle;
 
@@ -207,12 +210,13 @@ module tnr #(
   end
 
   assign pin_count_next = pin_count_stay + COUNT_BITS'(land_valid);
+  assign start_ready    = first_ready & start_allow;
   assign pin_count_step = pin_count_next + 1'b1;
 
   // Both outcomes of the pin handshake are formed from registers, and
   // pix_in_valid only selects between them, to keep the pin path short.
-  assign ready_if_taken = (skid_count_next == 2'd0) & ~((pin_count_step == '0) & ~first_ready);
-  assign ready_if_idle  = (skid_count_next != 2'd2) & ~((pin_count_next == '0) & ~first_ready);
+  assign ready_if_taken = (skid_count_next == 2'd0) & ~((pin_count_step == '0) & ~start_ready);
+  assign ready_if_idle  = (skid_count_next != 2'd2) & ~((pin_count_next == '0) & ~start_ready);
 
   // Ready leaves room for the sample in the pin register and one more
   always_ff @(posedge clk) begin
@@ -425,6 +429,7 @@ module tnr #(
     .tile_drop         (tile_drop),
     .tile_drop_slot    (tile_drop_slot),
     .in_allow          (in_allow),
+    .start_allow       (start_allow),
     .in_valid          (in_valid),
     .g0_valid          (g0_valid),
     .g0_data           (g0_data),

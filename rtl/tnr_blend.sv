@@ -22,6 +22,7 @@ module tnr_blend #(
   input  logic         tile_drop_slot,
 
   output logic         in_allow,
+  output logic         start_allow,
   input  logic         in_valid,
 
   input  logic         g0_valid,
@@ -838,6 +839,20 @@ module tnr_blend #(
       in_allow <= 1'b0;
     end else begin
       in_allow <= in_valid ? allow_if_sent : allow_if_idle;
+    end
+  end
+
+  // Allowance of the next tile's sample 0, for the input port. It only
+  // rises until that sample is sent, so a cycle of delay is safe.
+  logic [2:0] start_seq;
+
+  assign start_seq = in_seq + 3'((in_count != '0) ? 1 : 0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_allow <= 1'b0;
+    end else begin
+      start_allow <= allow_next('0, start_seq, rows_committed);
     end
   end
 
