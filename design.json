@@ -99,7 +99,7 @@
       "+case=apb_reset",
       "+case=raw_zero",
       "+case=registers",
-      "+case=format_error",
+      "+case=format_error +power_up=1 +verilator+rand+reset+2 +verilator+seed+12",
       "+case=core_reset +in_gaps=1 +out_ready=50 +axi_delay=6 +seed=7"
     ]
   },

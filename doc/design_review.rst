@@ -62,7 +62,8 @@ is minor.
    15   S   Frame f+1 reads the slots that frame f wrote.  The prefetch of a slot waits for the last      ordering model of the
             With three tiles a frame the read of tile 0    write response of any tile in flight that      reference messages
             is issued before its write has left, and AXI   writes the same address.                       (PREFETCH_HOLD,
-            orders no read against a write.                                                               HOLD_UNTIL_B variants)
+            orders no read against a write.                                                               HOLD_UNTIL_B variants),
+                                                                                                          bench case long_latency
    16   M   A slot that frame f did not store (dropped     The header holds the frame number modulo 4,    bench cases stale_slot
             or out of range) is decoded in frame f+1       and the decoder accepts a slot only from the   and framing
             from an older write, whose header still        previous frame (limit in section 3).

@@ -661,6 +661,138 @@ runs in CI with the bench and the mutants check. The frame number in the slot
 header, which closes finding 16 of the Hanksite-TNR Design Review, was added
 after the freeze.
 
+8.2 Testbench
+-------------
+
+The top-level testbench (tb/tnr_tb.sv) runs one case of tests/cases in each
+run. The cases are written by tests/cases/generate.py, which runs every
+program line on the reference model and stores the program, the input
+samples, the expected output samples and the expected DRAM words. The
+testbench drives the program on the ports, compares each output sample as it
+leaves and the DRAM words written since the last core reset at the end, and
+checks the AXI, APB and pixel handshakes and the port state in each reset.
+Every check is made at the ports. The program commands are given in the
+following table. Their arguments are hexadecimal, and the model ignores the
+timing commands (I, A, O, F, L and D).
+
+.. table:: Program commands
+
+   ======================== ===================================================
+   Command                  Action
+   ======================== ===================================================
+   W address data [n]       APB write. With n the program goes on n clk cycles
+                            after the access has started, so that a reset can
+                            cut it.
+   R address mask value     APB read, compared under the mask
+   T plane tile weight n    n samples of a tile, sent back to back
+   H plane tile weight n    sample 0 offered for n cycles, which must not be
+                            accepted
+   I n                      n idle clk cycles
+   Q                        wait for every output and 2,048 cycles without
+                            AXI activity
+   C n, P n                 rst_n alone for n clk cycles, presetn alone for n
+                            pclk cycles
+   B n [m d]                both resets from one clk edge for n clk cycles, or
+                            presetn for m pclk cycles from d clk cycles after
+                            rst_n
+   S n                      the bench is in output segment n (one per core
+                            reset)
+   M address data           DRAM word written by the bench
+   X address, Y address     error response on the read or write burst that
+                            holds the address
+   A n                      the next command starts n clk cycles after the
+                            first sample of the last T was accepted, without
+                            waiting for the source
+   O n                      the next T is offered n clk cycles after the
+                            access of the APB write that follows it has started
+   F address                sample 0 of the next T must follow an AR of that
+                            address presented after the previous tile's
+                            sample 0
+   L n                      the first output sample of the last T's tile must
+                            leave within n cycles of its sample 0
+   D n                      read data follows its AR by n cycles from now on
+   ======================== ===================================================
+
+The runs are listed in the following table, with the plusargs that each one
+adds. Unless the plusargs say otherwise, the source is always valid, the sink
+always ready and the AXI memory ready in every cycle, read data comes 20
+cycles after its request and a write response one cycle after the last beat.
+In each row the sentences after the first describe tests appended to the
+program of that case.
+
+.. table:: Testbench runs
+
+   ============ ======================= ============================================
+   Case         Plusargs                What it checks
+   ============ ======================= ============================================
+   workload     +workload=1             Three frames of 48 Y, 8 Cb and 8 Cr tiles.
+                                        Each next set is committed while the first
+                                        tile of a frame is sent, so the source never
+                                        stops. Every tile period from the 32nd tile
+                                        of the run on, sample 0 to sample 0, must be
+                                        at most 1,088 cycles (figures tile_cycles,
+                                        the worst, and tile_mean_cycles), and every
+                                        latency at most 1,200 (figure
+                                        latency_cycles). The run gives the activity
+                                        for power.
+   ready_random +out_ready=60           Random pix_out_ready and AXI delays.
+                +axi_delay=4 +seed=3
+   long_latency +rd_latency=300         Reads of 300 cycles against the prefetch.
+                                        Then frames of two Y tiles with two buffers
+                                        and reads of one cycle, in which sample 0 of
+                                        each frame's Y0 must follow the AR of its
+                                        prefetch, which waits for the previous
+                                        frame's write of the same slot.
+   axi_error                            Read and write error responses. Then a frame
+                                        of one Y tile with no reference and a set of
+                                        two Y tiles with reference and reads of one
+                                        cycle. Y0 is offered as soon as the COMMIT
+                                        has ended, and its first output must leave
+                                        within 1,200 cycles of its sample 0.
+   bounds                               Bounds in the slot header, changed between
+                                        and inside frames. Then the frames of
+                                        axi_error, with ERROR_BOUND (0xFFFF) and
+                                        SPARE (0x400) written 20 cycles after sample
+                                        0 of Y0, which must keep the old values.
+   framing                              Tag mismatch, tag change, tiles out of
+                                        range. Then Y2 sent where Y1 is predicted,
+                                        with reads of 1,500 cycles. FRAMING_ERROR
+                                        must read 1 in STATUS 120 clk cycles after
+                                        Y2's sample 0.
+   stale_slot                           Slots that the last frame did not store,
+                                        before and after rst_n. Then a set with no
+                                        tile in either plane, after which no sample
+                                        may be accepted until rst_n.
+   apb_reset                            presetn alone after odd and even write
+                                        counts, both resets. Then a set kept pending
+                                        through presetn, and a COMMIT after presetn
+                                        that starts about two cycles before the core
+                                        takes the kept set. COMMIT_PENDING must read
+                                        1 until the new set is taken.
+   raw_zero                             Raw and all-zero bands. Then the frames of
+                                        axi_error with presetn alone 50 cycles after
+                                        sample 0 of Y0, which must be received whole
+                                        and sent.
+   registers                            Register read-back, STATUS, COMMIT and
+                                        ENABLE. Then the frames of axi_error with
+                                        ENABLE cleared 100 cycles after sample 0 of
+                                        Y0, which must be received whole and sent.
+   format_error +power_up=1             Corrupted slot headers, after a power-up
+                +verilator+rand+reset+2 from a random state with both resets at
+                +verilator+seed+12      their minimum lengths and presetn falling on
+                                        the first pclk edge after rst_n.
+   core_reset   +in_gaps=1              rst_n alone in mid-tile and in a write
+                +out_ready=50           drain. Then three COMMITs cut by rst_n and
+                +axi_delay=6 +seed=7    presetn at their minimum lengths, with
+                                        presetn falling 6, 10 and 14 clk cycles
+                                        after rst_n. After both resets no sample may
+                                        be accepted before a new COMMIT.
+   ============ ======================= ============================================
+
+A random start needs the bench to be built with ``--x-initial unique``, as
+the sign-off command builds it. +verilator+rand+reset+2 then fills every
+variable at time zero from the seed that follows it.
+
 9 Soft coring ECO
 =================
 

@@ -485,10 +485,8 @@ class FrameSet:
 class Prefetch:
     tags: tuple
     tile_linear: int
-    words: list
+    address: int
     error: bool
-    sequence: int
-    settled: int
 
 
 @dataclass
@@ -522,14 +520,12 @@ class Block:
         self.segment = 0
         self.dram = {}
         self.dram_written = set()
-        self.dram_writer = {}
         self.armed_read_errors = []
         self.armed_write_errors = []
         self.base = BaseStore()
         self.outputs = []
         self.records = []
         self.sequence = 0
-        self.settled = 0
         self.apb_reset()
         self.core_reset(count_segment=False)
 
@@ -638,22 +634,22 @@ class Block:
                 error = True
         if error:
             self.status |= AXI_ERROR
+        self.prefetch = Prefetch(self.prediction, tile_linear, address, error)
+
+    # The prefetch of a slot is held until every tile in flight that writes it
+    # has its last write response, so the read sees the latest write in tile
+    # order, which is the content when the tile starts.
+    def read_slot(self, address):
         beats = [self.dram.get(address + BEAT_BYTES * m, 0) for m in range(SLOT_BYTES // BEAT_BYTES)]
-        self.prefetch = Prefetch(self.prediction, tile_linear, beats_to_words(beats), error,
-                                 self.sequence, self.settled)
+        return beats_to_words(beats)
 
     def check_reference_source(self, prefetch, header):
-        address = self.slot_address(self.frame.rd_base, prefetch.tile_linear)
+        address = prefetch.address
         beats = (used_words(header) + 1) // 2
         for m in range(beats):
             beat_address = address + BEAT_BYTES * m
             if beat_address not in self.dram_written:
                 raise ModelError("tile %d would use DRAM word %x, not written since the last core reset"
-                                 % (prefetch.tile_linear, beat_address))
-            writer = self.dram_writer.get(beat_address)
-            # a Q before the read's issue has completed every earlier write
-            if writer is not None and writer >= max(prefetch.sequence - 3, prefetch.settled):
-                raise ModelError("tile %d reads DRAM word %x written by a tile still in flight"
                                  % (prefetch.tile_linear, beat_address))
         if prefetch.tile_linear not in self.base_written:
             raise ModelError("tile %d would use a base not stored since the last core reset"
@@ -686,7 +682,8 @@ class Block:
             prefetch = self.prefetch
             if frame.ref_valid and self.ref_ok and prefetch is not None and not prefetch.error:
                 # the slot must come from the frame just before this one
-                header, q = parse_slot(prefetch.words, tile_linear, self.frame_number - 1)
+                header, q = parse_slot(self.read_slot(prefetch.address), tile_linear,
+                                       self.frame_number - 1)
                 if q is None:
                     self.status |= FORMAT_ERROR
                 else:
@@ -775,7 +772,6 @@ class Block:
                 beat_address = address + BEAT_BYTES * m
                 self.dram[beat_address] = beats[m]
                 self.dram_written.add(beat_address)
-                self.dram_writer[beat_address] = record.sequence
 
     # ------------------------------------------------------------------
     # Program commands
@@ -820,9 +816,8 @@ class Block:
             if args[0] != self.segment:
                 raise ModelError("segment marker %d where the model is in segment %d"
                                  % (args[0], self.segment))
-        elif op == "Q":
-            self.settled = self.sequence - (1 if self.current is not None else 0)
-        elif op == "I":
+        elif op in ("Q", "I", "A", "F", "L", "D", "O"):
+            # timing and port checks of the testbench
             pass
         else:
             raise ModelError("unknown command %r" % op)

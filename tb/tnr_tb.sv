@@ -194,11 +194,17 @@ module tnr_tb;
   int           reads_outstanding;
   int           writes_outstanding;
 
+  logic         read_latency_valid;
+  int           read_latency_value;
+
   logic         final_check;
   logic         outputs_pending;
   int           outputs_missing;
   int           segment;
   int           current_tile_samples;
+  logic         latency_valid;
+  int           latency_sample;
+  int           latency_limit;
 
   tnr_tb_pixel_source u_source (
     .program_line  (command_number),
@@ -245,6 +251,9 @@ module tnr_tb;
     .pix_out_data         (pix_out_data),
     .pix_out_last         (pix_out_last),
     .final_check          (final_check),
+    .latency_valid        (latency_valid),
+    .latency_sample       (latency_sample),
+    .latency_limit        (latency_limit),
     .outputs_pending      (outputs_pending),
     .outputs_missing      (outputs_missing),
     .segment              (segment),
@@ -287,6 +296,8 @@ module tnr_tb;
     .read_error_valid   (read_error_valid),
     .write_error_valid  (write_error_valid),
     .error_address      (error_address),
+    .read_latency_valid (read_latency_valid),
+    .read_latency_value (read_latency_value),
     .idle               (memory_idle),
     .reads_outstanding  (reads_outstanding),
     .writes_outstanding (writes_outstanding),
@@ -384,6 +395,73 @@ module tnr_tb;
   endfunction
 
   // ==========================================================================
+  // Tile starts and prefetch order
+  // ==========================================================================
+
+  // Samples are numbered over the whole run, as samples.hex holds them. The
+  // first sample of every T command is a tile start, whose acceptance cycle
+  // times the A command.
+  int              samples_queued;
+  int              samples_accepted;
+  int              tile_first;
+  bit              tile_starts [int];
+  longint unsigned start_cycles [int];
+  longint unsigned previous_start;
+  logic [39:0]     fetch_expected [int];
+  longint unsigned read_presented [logic [39:0]];
+  logic            fetch_late;
+  logic [39:0]     fetch_late_address;
+  longint unsigned fetch_late_cycle;
+  string           fetch_late_tile;
+
+  initial begin
+    samples_queued   = 0;
+    samples_accepted = 0;
+    tile_first       = 0;
+    previous_start   = 0;
+    fetch_late       = 1'b0;
+  end
+
+  // A sample 0 that needs a read must follow the first AR of its prefetch,
+  // presented after the previous tile's sample 0. A late AR is waited for,
+  // so that the failure can say how late it was.
+  always @(posedge clk) begin
+    if (axi_arvalid && rst_n && !read_presented.exists(axi_araddr))
+      read_presented[axi_araddr] = cycle;
+    else if (axi_arvalid && rst_n && read_presented[axi_araddr] < previous_start)
+      read_presented[axi_araddr] = cycle;
+
+    if (fetch_late && axi_arvalid && axi_araddr == fetch_late_address)
+      fail($sformatf("sample 0 of tile %0s was accepted %0d cycles before the AR of its prefetch at %010h",
+                     fetch_late_tile, cycle - fetch_late_cycle, fetch_late_address));
+
+    if (pix_in_valid && pix_in_ready) begin
+      if (tile_starts.exists(samples_accepted)) begin
+        start_cycles[samples_accepted] = cycle;
+        if (fetch_expected.exists(samples_accepted)) begin
+          logic [39:0] address;
+          address = fetch_expected[samples_accepted];
+          if (read_presented.exists(address) && read_presented[address] == cycle)
+            fail($sformatf("sample 0 of tile %0d/%0d was accepted in the cycle of the AR of its prefetch at %010h",
+                           pix_in_plane, pix_in_tile, address));
+          if (!read_presented.exists(address) || read_presented[address] < previous_start) begin
+            fetch_late         = 1'b1;
+            fetch_late_address = address;
+            fetch_late_cycle   = cycle;
+            fetch_late_tile    = $sformatf("%0d/%0d", pix_in_plane, pix_in_tile);
+          end
+        end
+        previous_start = cycle;
+      end
+      samples_accepted <= samples_accepted + 1;
+    end
+
+    if (fetch_late && cycle - fetch_late_cycle > 20000)
+      fail($sformatf("sample 0 of tile %0s was accepted, and no AR of its prefetch at %010h followed",
+                     fetch_late_tile, fetch_late_address));
+  end
+
+  // ==========================================================================
   // Program
   // ==========================================================================
 
@@ -401,6 +479,11 @@ module tnr_tb;
   int       seed;
   int       core_resets;
   int       early_line;
+  logic     timed;
+  logic     offer_after_access;
+  logic     offered_waiting;
+  int       offer_cycles;
+  command_t offered_tile;
   command_t command;
 
   // $sscanf of Verilator returns -1 when the line ends before the format, so
@@ -438,6 +521,11 @@ module tnr_tb;
   endtask
 
   task automatic issue_source(input command_t order);
+    if (order.name == "T" && order.argument3 > 0) begin
+      tile_first = samples_queued;
+      tile_starts[samples_queued] = 1'b1;
+      samples_queued = samples_queued + int'(order.argument3);
+    end
     source_hold    <= order.name == "H";
     source_plane   <= order.argument0[1:0];
     source_tile    <= order.argument1[15:0];
@@ -452,6 +540,13 @@ module tnr_tb;
       @(posedge clk);
   endtask
 
+  // A write that the program left in progress must end, or be cut by
+  // presetn, before the next access is handed over.
+  task automatic wait_apb_free();
+    while (apb_done != apb_request)
+      @(posedge clk);
+  endtask
+
   task automatic wait_source_taken();
     @(posedge clk);
     while (source_acknowledge != source_request)
@@ -461,6 +556,17 @@ module tnr_tb;
   // Every command but T, H and S starts once the source has sent everything.
   task automatic wait_source();
     while (!source_idle)
+      @(posedge clk);
+  endtask
+
+  // A command after A starts a given number of clk cycles after the first
+  // sample of the last T command was accepted, at the earliest in the next
+  // cycle, and does not wait for the source.
+  task automatic wait_accepted(input int cycles);
+    @(posedge clk);
+    while (!start_cycles.exists(tile_first))
+      @(posedge clk);
+    while (cycle < start_cycles[tile_first] + longint'(cycles))
       @(posedge clk);
   endtask
 
@@ -553,6 +659,22 @@ module tnr_tb;
     join
   endtask
 
+  // presetn falls a number of clk cycles after rst_n, off the pclk grid, and
+  // each reset has its own length.
+  task automatic both_reset_apart(input int core_cycles, input int apb_cycles, input int offset,
+                                  input int early_core, input int early_apb);
+    @(negedge clk);
+    rst_n = 1'b0;
+    fork
+      hold_core_reset(core_cycles, early_core);
+      begin
+        repeat (offset) @(negedge clk);
+        presetn = 1'b0;
+        hold_apb_reset(apb_cycles, early_apb);
+      end
+    join
+  endtask
+
   task automatic memory_pulse(input logic poke, input logic read_error, input logic write_error,
                               input logic [39:0] address, input logic [127:0] data);
     @(negedge clk);
@@ -597,11 +719,20 @@ module tnr_tb;
     write_error_valid = 1'b0;
     error_address     = 40'h0;
     dram_check        = 1'b0;
+    read_latency_valid = 1'b0;
+    read_latency_value = 0;
     final_check       = 1'b0;
+    latency_valid     = 1'b0;
+    latency_sample    = 0;
+    latency_limit     = 0;
     command_number    = 0;
     command_line      = "";
     core_resets       = 0;
     early_line        = -1;
+    timed             = 1'b0;
+    offer_after_access = 1'b0;
+    offered_waiting   = 1'b0;
+    offer_cycles      = 0;
 
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
@@ -618,11 +749,27 @@ module tnr_tb;
     end
     $fclose(program_file);
 
-    // Power-on reset, longer than either minimum
-    fork
-      hold_core_reset(40, -1);
-      hold_apb_reset(6, -1);
-    join
+    // Power-on reset, longer than either minimum. With +power_up=1 both
+    // resets have their minimum lengths, and presetn falls on the first pclk
+    // edge after rst_n, so that the core leaves its reset before the APB
+    // side enters its own.
+    if ($test$plusargs("power_up=1")) begin
+      presetn = 1'b1;
+      fork
+        hold_core_reset(16, -1);
+        begin
+          @(negedge pclk);
+          presetn = 1'b0;
+          hold_apb_reset(4, -1);
+        end
+      join
+    end
+    else begin
+      fork
+        hold_core_reset(40, -1);
+        hold_apb_reset(6, -1);
+      join
+    end
 
     foreach (lines[index]) begin
       command_number = index + 1;
@@ -630,21 +777,44 @@ module tnr_tb;
       command        = parse(command_line);
       if (command.fields == 0)
         fail("empty program line");
-      if (command.name != "T" && command.name != "H" && command.name != "S")
+      if (command.name != "T" && command.name != "H" && command.name != "S" && command.name != "A"
+          && command.name != "F" && command.name != "L" && command.name != "O" && !timed)
         wait_source();
+      timed = 1'b0;
 
       case (command.name)
         "W": begin
-          expect_fields(2);
+          if (command.fields != 3 && command.fields != 4)
+            fail("command W takes 2 or 3 arguments");
           if (index != early_line) begin
+            wait_apb_free();
             @(negedge clk);
             issue_apb(command);
           end
-          wait_apb();
+          if (offered_waiting || command.fields == 4) begin
+            @(posedge clk);
+            while (!apb_psel)
+              @(posedge clk);
+          end
+          if (offered_waiting) begin
+            repeat (offer_cycles) @(posedge clk);
+            @(negedge clk);
+            issue_source(offered_tile);
+            wait_source_taken();
+            offered_waiting = 1'b0;
+          end
+
+          // A third field lets the program go on while the write is still in
+          // progress, so that a reset can cut it.
+          if (command.fields == 4)
+            repeat (int'(command.argument2)) @(posedge clk);
+          else
+            wait_apb();
         end
         "R": begin
           expect_fields(3);
           if (index != early_line) begin
+            wait_apb_free();
             @(negedge clk);
             issue_apb(command);
           end
@@ -652,11 +822,23 @@ module tnr_tb;
         end
         "T", "H": begin
           expect_fields(4);
-          if (index != early_line) begin
-            @(negedge clk);
-            issue_source(command);
+          if (offer_after_access) begin
+            offer_after_access = 1'b0;
+            offered_tile       = command;
+            offered_waiting    = 1'b1;
           end
-          wait_source_taken();
+          else begin
+            if (index != early_line) begin
+              @(negedge clk);
+              issue_source(command);
+            end
+            wait_source_taken();
+          end
+        end
+        "O": begin
+          expect_fields(1);
+          offer_after_access = 1'b1;
+          offer_cycles       = int'(command.argument0);
         end
         "I": begin
           expect_fields(1);
@@ -676,10 +858,42 @@ module tnr_tb;
           apb_reset(int'(command.argument0), next_access(index, 1'b0, 1'b1));
         end
         "B": begin
-          expect_fields(1);
+          if (command.fields != 2 && command.fields != 4)
+            fail("command B takes 1 or 3 arguments");
           core_resets++;
-          both_reset(int'(command.argument0), next_access(index, 1'b1, 1'b0),
-                     next_access(index, 1'b0, 1'b1));
+          if (command.fields == 2)
+            both_reset(int'(command.argument0), next_access(index, 1'b1, 1'b0),
+                       next_access(index, 1'b0, 1'b1));
+          else
+            both_reset_apart(int'(command.argument0), int'(command.argument1),
+                             int'(command.argument2), next_access(index, 1'b1, 1'b0),
+                             next_access(index, 1'b0, 1'b1));
+        end
+        "A": begin
+          expect_fields(1);
+          wait_accepted(int'(command.argument0));
+          timed = 1'b1;
+        end
+        "F": begin
+          expect_fields(1);
+          fetch_expected[samples_queued] = command.argument0[39:0];
+        end
+        "L": begin
+          expect_fields(1);
+          @(negedge clk);
+          latency_sample <= tile_first;
+          latency_limit  <= int'(command.argument0);
+          latency_valid  <= 1'b1;
+          @(negedge clk);
+          latency_valid  <= 1'b0;
+        end
+        "D": begin
+          expect_fields(1);
+          @(negedge clk);
+          read_latency_value <= int'(command.argument0);
+          read_latency_valid <= 1'b1;
+          @(negedge clk);
+          read_latency_valid <= 1'b0;
         end
         "M": begin
           expect_fields(2);

@@ -91,11 +91,13 @@ module tnr_tb_apb_master (
     end
 
     // A transfer may start in the last cycle of presetn, so that it is on the
-    // port in the first cycle after the release. One in progress is dropped.
+    // port in the first cycle after the release. One in progress is dropped
+    // and counts as done.
     if (!presetn && state != IDLE) begin
       state = IDLE;
       apb_psel    <= 1'b0;
       apb_penable <= 1'b0;
+      done        <= taken;
     end
     else begin
       case (state)

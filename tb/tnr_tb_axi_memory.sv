@@ -41,6 +41,8 @@ module tnr_tb_axi_memory (
   input  logic            read_error_valid,
   input  logic            write_error_valid,
   input  logic [39:0]     error_address,
+  input  logic            read_latency_valid,
+  input  int              read_latency_value,
 
   output logic            idle,
   output int              reads_outstanding,
@@ -269,6 +271,8 @@ module tnr_tb_axi_memory (
       read_errors.push_back(error_address);
     if (write_error_valid)
       write_errors.push_back(error_address);
+    if (read_latency_valid)
+      read_latency = read_latency_value < 1 ? 1 : read_latency_value;
 
     // The interconnect shares rst_n, so nothing stays outstanding.
     if (!rst_n) begin

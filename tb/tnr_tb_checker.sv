@@ -19,6 +19,9 @@ module tnr_tb_checker (
   input  logic            pix_out_last,
 
   input  logic            final_check,
+  input  logic            latency_valid,
+  input  int              latency_sample,
+  input  int              latency_limit,
   output logic            outputs_pending,
   output int              outputs_missing,
   output int              segment,
@@ -76,6 +79,7 @@ module tnr_tb_checker (
     logic [1:0]      plane;
     logic [15:0]     tile;
     longint unsigned start;
+    int              first;
   } tile_record_t;
 
   tile_record_t tiles [$];
@@ -93,20 +97,30 @@ module tnr_tb_checker (
   int           dropped;
   logic         reset_seen;
 
-  // Figures, bounded by the tile period and latency of the schedule
+  // Figures, bounded by the tile period and latency of the schedule. Periods
+  // count from the 32nd tile of the run on, once the tile buffers, the
+  // packers and the write drain have reached their steady state.
   localparam longint TILE_CYCLES_MAX    = 1088;
   localparam longint LATENCY_CYCLES_MAX = 1200;
+  localparam int     STEADY_TILES       = 32;
 
   int              frame_starts;
+  int              stream_tiles;
+  int              accepted;
   logic            interval_open;
   logic            interval_clean;
-  logic            interval_steady;
+  string           interval_name;
   longint unsigned interval_start;
   longint unsigned interval_sum;
   int              interval_count;
+  int              interval_skipped;
+  longint unsigned period;
+  longint unsigned period_worst;
+  int              periods_over;
+  string           first_over;
   longint unsigned latency_max;
   int              latency_count;
-  longint unsigned tile_cycles;
+  int              latency_limits [int];
 
   initial begin
     tile_open       = 1'b0;
@@ -122,16 +136,22 @@ module tnr_tb_checker (
     dropped         = 0;
     reset_seen      = 1'b0;
     segment         = 0;
-    frame_starts    = 0;
-    interval_open   = 1'b0;
-    interval_clean  = 1'b0;
-    interval_steady = 1'b0;
-    interval_start  = 0;
-    interval_sum    = 0;
-    interval_count  = 0;
-    latency_max     = 0;
-    latency_count   = 0;
-    output_tile     = '{plane: 2'd0, tile: 16'd0, start: 0};
+    frame_starts     = 0;
+    stream_tiles     = 0;
+    accepted         = 0;
+    interval_open    = 1'b0;
+    interval_clean   = 1'b0;
+    interval_name    = "";
+    interval_start   = 0;
+    interval_sum     = 0;
+    interval_count   = 0;
+    interval_skipped = 0;
+    period_worst     = 0;
+    periods_over     = 0;
+    first_over       = "";
+    latency_max      = 0;
+    latency_count    = 0;
+    output_tile      = '{plane: 2'd0, tile: 16'd0, start: 0, first: 0};
   end
 
   assign outputs_pending      = received < 1024 * complete_tiles;
@@ -189,19 +209,37 @@ module tnr_tb_checker (
         if (!tile_open || tile_samples == 1024) begin
           if (pix_in_plane == 2'd0 && pix_in_tile == 16'd0)
             frame_starts++;
-          if (interval_open && interval_clean && interval_steady) begin
-            interval_sum   = interval_sum + (cycle - interval_start);
-            interval_count = interval_count + 1;
+
+          // Period of the previous tile, sample 0 to sample 0
+          if (interval_open && stream_tiles >= STEADY_TILES) begin
+            if (!interval_clean)
+              interval_skipped++;
+            else begin
+              period         = cycle - interval_start;
+              interval_sum   = interval_sum + period;
+              interval_count = interval_count + 1;
+              if (period > period_worst)
+                period_worst = period;
+              if (period > TILE_CYCLES_MAX) begin
+                if (periods_over == 0)
+                  first_over = $sformatf("%0s took %0d cycles from its sample 0 to the next",
+                                         interval_name, period);
+                periods_over++;
+              end
+            end
           end
-          interval_open   = 1'b1;
-          interval_clean  = 1'b1;
-          interval_steady = frame_starts >= 2;
-          interval_start  = cycle;
+          stream_tiles++;
+          interval_open  = 1'b1;
+          interval_clean = 1'b1;
+          interval_start = cycle;
+          interval_name  = $sformatf("tile %0d/%0d of frame %0d (tile %0d of the run)",
+                                     pix_in_plane, pix_in_tile, frame_starts - 1, stream_tiles);
+
           tile_open    = 1'b1;
           tile_samples = 0;
           tile_plane   = pix_in_plane;
           tile_tag     = pix_in_tile;
-          tiles.push_back('{plane: pix_in_plane, tile: pix_in_tile, start: cycle});
+          tiles.push_back('{plane: pix_in_plane, tile: pix_in_tile, start: cycle, first: accepted});
         end
         tile_samples++;
         if (tile_samples == 1024)
@@ -218,6 +256,13 @@ module tnr_tb_checker (
           if (cycle - output_tile.start > latency_max)
             latency_max = cycle - output_tile.start;
           latency_count++;
+          if (latency_limits.exists(output_tile.first)) begin
+            if (cycle - output_tile.start > longint'(latency_limits[output_tile.first]))
+              fail($sformatf("first output sample of tile %0d/%0d left %0d cycles after its sample 0, over %0d",
+                             output_tile.plane, output_tile.tile, cycle - output_tile.start,
+                             latency_limits[output_tile.first]));
+            latency_limits.delete(output_tile.first);
+          end
         end
         if (expected_index >= expected_segment.size()
             || expected_segment[expected_index] != segment)
@@ -240,6 +285,12 @@ module tnr_tb_checker (
       end
     end
 
+    // Samples of the run, counted as samples.hex holds them
+    if (pix_in_valid && pix_in_ready)
+      accepted++;
+    if (latency_valid)
+      latency_limits[latency_sample] = latency_limit;
+
     // End of run
     if (final_check) begin
       if (expected_index < expected_segment.size())
@@ -251,19 +302,20 @@ module tnr_tb_checker (
         $display("output: %0d samples compared in %0d segments, %0d input tiles dropped",
                  compared, segment + 1, dropped);
       if (workload && expected_index >= expected_segment.size()) begin
-        $display("workload: %0d tile periods measured, %0d tile latencies", interval_count,
-                 latency_count);
+        $display("workload: %0d tile periods measured from tile %0d of the run on, %0d with input gaps left out, %0d tile latencies",
+                 interval_count, STEADY_TILES, interval_skipped, latency_count);
         if (interval_count == 0)
-          fail("workload: no tile after the first frame arrived with the source valid throughout");
+          fail($sformatf("workload: no tile from tile %0d of the run on arrived with the source valid throughout",
+                         STEADY_TILES));
         else if (latency_count == 0)
           fail("workload: no output tile to measure latency on");
         else begin
-          tile_cycles = (interval_sum + longint'(interval_count) - 1) / longint'(interval_count);
-          $display("FIGURE tile_cycles %0d", tile_cycles);
+          $display("FIGURE tile_cycles %0d", period_worst);
+          $display("FIGURE tile_mean_cycles %0.1f", real'(interval_sum) / real'(interval_count));
           $display("FIGURE latency_cycles %0d", latency_max);
-          if (tile_cycles > TILE_CYCLES_MAX)
-            fail($sformatf("workload: %0d cycles a tile, over %0d", tile_cycles,
-                           TILE_CYCLES_MAX));
+          if (periods_over > 0)
+            fail($sformatf("workload: %0s, over %0d (%0d of %0d periods over)", first_over,
+                           TILE_CYCLES_MAX, periods_over, interval_count));
           if (latency_max > LATENCY_CYCLES_MAX)
             fail($sformatf("workload: first output %0d cycles after sample 0, over %0d",
                            latency_max, LATENCY_CYCLES_MAX));

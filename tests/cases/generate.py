@@ -26,6 +26,13 @@ BUFFER_A = 0x01A2B00
 BUFFER_B = 0x0C0FF00
 BUFFER_C = 0x0000400
 
+LATENCY_CYCLES_MAX = 0x4B0
+
+# Three frames of 64 tiles, so that the tile period is measured well past the
+# 32 tiles in which the buffers fill
+WORKLOAD_Y_TILES      = 48
+WORKLOAD_CHROMA_TILES = 8
+
 # ----------------------------------------------------------------------------
 # Program builder
 # ----------------------------------------------------------------------------
@@ -50,8 +57,11 @@ class Case:
             raise model.ModelError("%s, line %d (%s): %s"
                                    % (self.name, len(self.lines), " ".join(words), error))
 
-    def write(self, address, data):
-        self.emit(["W", "%03x" % address, "%08x" % data])
+    def write(self, address, data, proceed=None):
+        words = ["W", "%03x" % address, "%08x" % data]
+        if proceed is not None:
+            words.append("%x" % proceed)
+        self.emit(words)
         self.writes += 1
 
     writes = 0
@@ -64,12 +74,15 @@ class Case:
         value = self.block.read(address) & mask
         self.emit(["R", "%03x" % address, "%08x" % mask, "%08x" % value])
 
-    def frame_set(self, ref_valid, rd_base, wr_base, y_tiles, chroma_tiles, enable=1):
-        self.write(CTRL, enable | ref_valid << 1)
-        self.write(REF_RD_BASE, rd_base)
-        self.write(REF_WR_BASE, wr_base)
-        self.write(TILE_COUNT, y_tiles | chroma_tiles << 16)
-        self.write(COMMIT, 1)
+    def frame_set(self, ref_valid, rd_base, wr_base, y_tiles, chroma_tiles, enable=1,
+                  streaming=False):
+        for address, data in ((CTRL, enable | ref_valid << 1), (REF_RD_BASE, rd_base),
+                              (REF_WR_BASE, wr_base), (TILE_COUNT, y_tiles | chroma_tiles << 16),
+                              (COMMIT, 1)):
+            # while the source goes on with the tile
+            if streaming:
+                self.after(1)
+            self.write(address, data)
 
     def tile(self, plane, tile, weight, samples, count=None):
         if count is None:
@@ -94,10 +107,31 @@ class Case:
         self.emit(["P", "%x" % cycles])
         self.writes = 0
 
-    def both_reset(self, cycles=BOTH_RESET_CYCLES):
-        self.emit(["B", "%x" % cycles])
+    def both_reset(self, cycles=BOTH_RESET_CYCLES, apb_cycles=None, offset=None):
+        words = ["B", "%x" % cycles]
+        if apb_cycles is not None:
+            words += ["%x" % apb_cycles, "%x" % offset]
+        self.emit(words)
         self.emit(["S", "%x" % self.block.segment])
         self.writes = 0
+
+    def after(self, cycles):
+        self.emit(["A", "%x" % cycles])
+
+    def expect_fetch(self):
+        prefetch = self.block.prefetch
+        if prefetch is None:
+            raise model.ModelError("%s: the next tile has no prefetch" % self.name)
+        self.emit(["F", "%010x" % prefetch.address])
+
+    def offer_after_access(self, cycles):
+        self.emit(["O", "%x" % cycles])
+
+    def latency(self, cycles):
+        self.emit(["L", "%x" % cycles])
+
+    def read_latency(self, cycles):
+        self.emit(["D", "%x" % cycles])
 
     def poke(self, address, data):
         self.emit(["M", "%010x" % address, "%032x" % data])
@@ -207,9 +241,11 @@ def frame_order(y_tiles, chroma_tiles):
 # Cases
 # ----------------------------------------------------------------------------
 
-def stream_frames(case, scene, frames, y_tiles, chroma_tiles, rng, bounds):
+def stream_frames(case, scene, frames, y_tiles, chroma_tiles, rng, bounds, streaming=False):
     """Frames back to back, alternating two buffers. The next frame's set is
-    committed after the first tile of each frame so that no stall waits for it."""
+    committed after the first tile of each frame so that no stall waits for it.
+    A streaming commit is written while that tile is still being sent, so the
+    source never stops."""
     buffers = (BUFFER_A, BUFFER_B)
     case.write(ERROR_BOUND, bound_word(bounds))
     case.frame_set(0, 0, buffers[0], y_tiles, chroma_tiles)
@@ -218,7 +254,7 @@ def stream_frames(case, scene, frames, y_tiles, chroma_tiles, rng, bounds):
             case.tile(plane, tile, natural_weights(rng), scene.tile(frame, plane, tile, tiles))
             if index == 0 and frame + 1 < frames:
                 case.frame_set(1, buffers[frame % 2], buffers[(frame + 1) % 2],
-                               y_tiles, chroma_tiles)
+                               y_tiles, chroma_tiles, streaming=streaming)
     case.quiet()
     case.read(STATUS)
 
@@ -226,7 +262,8 @@ def stream_frames(case, scene, frames, y_tiles, chroma_tiles, rng, bounds):
 def case_workload():
     case = Case("workload", "sustained throughput, latency and activity for power")
     rng = random.Random(101)
-    stream_frames(case, Scene(11), 3, 4, 2, rng, (2, 1, 1, 0))
+    stream_frames(case, Scene(11), 3, WORKLOAD_Y_TILES, WORKLOAD_CHROMA_TILES, rng, (2, 1, 1, 0),
+                  streaming=True)
     return case
 
 
@@ -241,6 +278,7 @@ def case_long_latency():
     case = Case("long_latency", "read latency of 300 cycles against the prefetch")
     rng = random.Random(303)
     stream_frames(case, Scene(33), 2, 4, 2, rng, (3, 2, 2, 1))
+    slot_hold(case)
     return case
 
 
@@ -273,6 +311,7 @@ def case_axi_error():
     case.write(STATUS, 0x1)
     case.read(STATUS)
     expect_reference(case, [False] * 4 + [True, True, False, True])
+    first_tile_latency(case)
     return case
 
 
@@ -301,6 +340,7 @@ def case_bounds():
                 case.read(ERROR_BOUND)
     case.quiet()
     case.read(STATUS)
+    late_bounds(case)
     return case
 
 
@@ -347,6 +387,7 @@ def case_framing():
     expect_reference(case, [False] * 6 + [True] * 6
                      + [True, False, True, False, False, False, True]
                      + [True, False, True, False, True, True])
+    early_mismatch(case)
     return case
 
 
@@ -413,6 +454,7 @@ def case_core_reset():
     expect_reference(case, [False] * 4 + [True] + [False] * 4 + [True] * 4
                      + [False] * 4 + [True] * 4
                      + [False] * 3 + [False] * 4 + [True] * 4)
+    commit_cut_by_resets(case)
     return case
 
 
@@ -468,6 +510,7 @@ def case_apb_reset():
     case.quiet()
     case.read(STATUS)
     expect_reference(case, [False] * 4 + [True] * 4 + [True] + [False] * 4 + [True] * 4)
+    pending_after_apb_reset(case)
     return case
 
 
@@ -524,6 +567,7 @@ def case_raw_zero():
     case.quiet()
     case.read(STATUS)
     expect_reference(case, [False] * 4 + [True] * 4)
+    apb_reset_in_tile(case)
     return case
 
 
@@ -601,6 +645,7 @@ def case_registers():
     case.write(STATUS, FRAMING)
     case.read(STATUS)
     expect_reference(case, [False] * 4 + [True] * 4 + [True, False, True])
+    enable_cleared(case)
     return case
 
 
@@ -694,7 +739,211 @@ def case_stale_slot():
     expect_reference(case, [False] * 4 + [True] * 4 + [True] * 3 + [True, False, False, False]
                      + [True, False, True] + [True] * 4
                      + [False] * 4 + [True] * 3 + [True, True, False, True])
+    zero_counts(case)
     return case
+
+
+# ----------------------------------------------------------------------------
+# Tile starts, resets and commits, appended to the cases above
+# ----------------------------------------------------------------------------
+
+def reference_start(case, scene, weight):
+    """A frame of one Y tile with no reference, drained, then a set of two Y
+    tiles with reference. The first of them is offered as soon as the COMMIT
+    has ended. Read data follows its request by one cycle."""
+    case.read_latency(1)
+    case.frame_set(0, 0, BUFFER_A, 1, 0)
+    case.tile(0, 0, weight, scene.tile(0, 0, 0, 2))
+    case.quiet()
+    case.frame_set(1, BUFFER_A, BUFFER_B, 2, 0)
+    case.tile(0, 0, weight, scene.tile(1, 0, 0, 2))
+    if not case.block.records[-1].use_ref:
+        raise model.ModelError("%s: the first tile with reference does not use it" % case.name)
+
+
+def first_tile_latency(case):
+    """Tile latency of a tile whose slot is read right before it."""
+    scene = Scene(45)
+    weight = weight_word((120, 140, 160, 180, 200))
+    reference_start(case, scene, weight)
+    case.latency(LATENCY_CYCLES_MAX)
+    case.tile(0, 1, weight, scene.tile(1, 0, 1, 2))
+    case.quiet()
+    case.read(STATUS)
+
+
+def late_bounds(case):
+    """ERROR_BOUND and SPARE written after sample 0 of a tile. The tile keeps
+    the values it started with, and the next tile takes the new ones."""
+    scene = Scene(56)
+    weight = weight_word((40, 128, 0, 255, 0))
+    case.write(ERROR_BOUND, bound_word((2, 1, 3, 0)))
+    case.write(SPARE, 0)
+    reference_start(case, scene, weight)
+    case.after(0x14)
+    case.write(ERROR_BOUND, 0xFFFF)
+    case.after(0x14)
+    case.write(SPARE, 0x400)
+    case.tile(0, 1, weight, scene.tile(1, 0, 1, 2))
+    case.quiet()
+    case.read(STATUS)
+
+    first, second = case.block.records[-2:]
+    if (first.bound_word, second.bound_word) != (bound_word((2, 1, 3, 0)), 0xFFFF):
+        raise model.ModelError("%s: late bounds taken as %04x and %04x"
+                               % (case.name, first.bound_word, second.bound_word))
+    reference = (first.reference, case.block.base.read_tile(first.tile_linear))
+    if model.process_tile(first.samples, first.weight, 0xFFFF, reference).out == first.result.out:
+        raise model.ModelError("%s: the late bounds would not change the tile" % case.name)
+
+
+def enable_cleared(case):
+    """ENABLE cleared after sample 0. The tile is received whole and sent."""
+    scene = Scene(67)
+    weight = weight_word((90, 100, 110, 120, 130))
+    reference_start(case, scene, weight)
+    case.after(0x64)
+    case.write(CTRL, 2)
+    case.quiet()
+    case.write(CTRL, 3)
+    case.tile(0, 1, weight, scene.tile(1, 0, 1, 2))
+    case.quiet()
+    case.read(STATUS)
+
+
+def apb_reset_in_tile(case):
+    """presetn alone 50 cycles after sample 0, which sends ENABLE = 0 to the
+    core. The tile is received whole and sent."""
+    scene = Scene(78)
+    weight = weight_word((70, 80, 90, 100, 110))
+    reference_start(case, scene, weight)
+    case.after(0x32)
+    case.apb_reset()
+    case.quiet()
+    case.write(CTRL, 3)
+    case.tile(0, 1, weight, scene.tile(1, 0, 1, 2))
+    case.quiet()
+    case.read(STATUS)
+
+
+def early_mismatch(case):
+    """Y1 is predicted and Y2 is sent, while the read of Y0 and Y1 takes 1,500
+    cycles. FRAMING_ERROR must reach STATUS within 12 pclk cycles of Y2's
+    sample 0, so STATUS is read 120 clk cycles after it."""
+    scene = Scene(89)
+    rng = random.Random(1616)
+    case.write(STATUS, 0x7)
+    case.read_latency(0x5DC)
+    case.frame_set(0, 0, BUFFER_A, 3, 0)
+    for tile in range(3):
+        case.tile(0, tile, natural_weights(rng), scene.tile(0, 0, tile, 3))
+        if tile == 0:
+            case.frame_set(1, BUFFER_A, BUFFER_B, 3, 0)
+    case.tile(0, 0, natural_weights(rng), scene.tile(1, 0, 0, 3))
+    case.tile(0, 2, natural_weights(rng), scene.tile(1, 0, 2, 3))
+    case.after(0x78)
+    case.read(STATUS, FRAMING)
+    case.quiet()
+    case.read(STATUS)
+    case.write(STATUS, FRAMING)
+    case.read(STATUS)
+
+
+def zero_counts(case):
+    """A set with no tile in either plane stalls the block until a reset, and
+    no sample of the tile offered to it is accepted."""
+    scene = Scene(90)
+    rng = random.Random(1717)
+    case.frame_set(0, 0, BUFFER_A, 0, 0)
+    case.hold(0, 0, natural_weights(rng), 0x800)
+    case.frame_set(0, 0, BUFFER_A, 2, 1)
+    case.read(STATUS)
+    case.core_reset()
+    for plane, tile, tiles in frame_order(2, 1):
+        case.tile(plane, tile, natural_weights(rng), scene.tile(0, plane, tile, tiles))
+    case.quiet()
+    case.read(STATUS)
+
+
+def slot_hold(case):
+    """Frames of two Y tiles, so that the read of frame f+1's Y0 meets the
+    write of frame f's Y0. Sample 0 of each Y0 must follow the AR of its
+    prefetch, which waits for that write's last response."""
+    scene = Scene(91)
+    rng = random.Random(1818)
+    buffers = (BUFFER_A, BUFFER_B)
+    frames = 4
+    case.read_latency(1)
+    case.frame_set(0, 0, buffers[0], 2, 0)
+    for frame in range(frames):
+        if frame > 0:
+            case.expect_fetch()
+        case.tile(0, 0, natural_weights(rng), scene.tile(frame, 0, 0, 2))
+        if frame + 1 < frames:
+            case.frame_set(1, buffers[frame % 2], buffers[(frame + 1) % 2], 2, 0, streaming=True)
+        case.tile(0, 1, natural_weights(rng), scene.tile(frame, 0, 1, 2))
+    case.quiet()
+    case.read(STATUS)
+    if [record.use_ref for record in case.block.records[-2 * frames:]] != [False] * 2 + [True] * 6:
+        raise model.ModelError("%s: the slot hold frames use their reference wrongly" % case.name)
+
+
+def pending_after_apb_reset(case):
+    """Set E stays pending through presetn, and set F, the first COMMIT after
+    it, starts about two cycles before sample 0 of the last tile of the frame
+    in progress. The core takes E at that sample 0 and F later, so
+    COMMIT_PENDING reads 1 until F is taken. E is the fifth COMMIT after the
+    previous presetn, so both carry the same count modulo 4."""
+    scene = Scene(92)
+    weight = weight_word((60, 120, 180, 240, 200))
+    case.apb_reset()
+    case.write(ERROR_BOUND, bound_word((1, 0, 2, 1)))
+    case.frame_set(0, 0, BUFFER_A, 3, 0)
+    case.tile(0, 0, weight, scene.tile(0, 0, 0, 3))
+    for _ in range(3):
+        case.write(COMMIT, 1)
+    case.frame_set(1, BUFFER_A, BUFFER_B, 1, 0)
+    case.read(STATUS)
+    case.tile(0, 1, weight, scene.tile(0, 0, 1, 3))
+    case.apb_reset()
+    case.write(CTRL, 3)
+    case.write(ERROR_BOUND, bound_word((1, 0, 2, 1)))
+    case.write(REF_RD_BASE, BUFFER_B)
+    case.write(REF_WR_BASE, BUFFER_C)
+    case.write(TILE_COUNT, 1)
+    case.offer_after_access(0)
+    case.tile(0, 2, weight, scene.tile(0, 0, 2, 3))
+    case.write(COMMIT, 1)
+    case.read(STATUS)
+    case.tile(0, 0, weight, scene.tile(1, 0, 0, 1))
+    case.read(STATUS)
+    case.tile(0, 0, weight, scene.tile(2, 0, 0, 1))
+    case.quiet()
+    case.read(STATUS)
+    if [record.use_ref for record in case.block.records[-5:]] != [False] * 3 + [True] * 2:
+        raise model.ModelError("%s: sets E and F are used wrongly" % case.name)
+
+
+def commit_cut_by_resets(case):
+    """A COMMIT whose access is cut by rst_n and then presetn, at their
+    minimum lengths. After both resets the core waits for a new COMMIT."""
+    scene = Scene(93)
+    rng = random.Random(1919)
+    for offset in (0x6, 0xA, 0xE):
+        case.write(CTRL, 3)
+        case.write(REF_RD_BASE, BUFFER_B)
+        case.write(REF_WR_BASE, BUFFER_C)
+        case.write(TILE_COUNT, 2 | 1 << 16)
+        case.write(COMMIT, 1, proceed=0x8)
+        case.both_reset(CORE_RESET_CYCLES, APB_RESET_CYCLES, offset)
+        case.write(CTRL, 1)
+        case.hold(0, 0, natural_weights(rng), 0x400)
+    case.write(ERROR_BOUND, bound_word((1, 2, 0, 1)))
+    case.frame_set(0, 0, BUFFER_A, 2, 1)
+    for plane, tile, tiles in frame_order(2, 1):
+        case.tile(plane, tile, natural_weights(rng), scene.tile(0, plane, tile, tiles))
+    case.quiet()
+    case.read(STATUS)
 
 
 AXI     = model.AXI_ERROR
