@@ -553,7 +553,8 @@ module tnr_tb;
       @(posedge clk);
   endtask
 
-  // Every command but T, H and S starts once the source has sent everything.
+  // Every command but T, H, S, A, F, L and O, and the command after A, starts
+  // once the source has sent everything.
   task automatic wait_source();
     while (!source_idle)
       @(posedge clk);
