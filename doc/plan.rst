@@ -728,13 +728,14 @@ program of that case.
    workload     +workload=1             Three frames of 48 Y, 8 Cb and 8 Cr tiles.
                                         Each next set is committed while the first
                                         tile of a frame is sent, so the source never
-                                        stops. Every tile period from the 32nd tile
-                                        of the run on, sample 0 to sample 0, must be
-                                        at most 1,088 cycles (figures tile_cycles,
-                                        the worst, and tile_mean_cycles), and every
-                                        latency at most 1,200 (figure
-                                        latency_cycles). The run gives the activity
-                                        for power.
+                                        stops. Every tile period, sample 0 to sample
+                                        0, must be at most 1,088 cycles (figure
+                                        tile_cycles, the worst), and every latency
+                                        at most 1,200 (figure latency_cycles). The
+                                        figure tile_mean_cycles is the mean period
+                                        from the 32nd tile of the run on, once the
+                                        buffers have filled. The run gives the
+                                        activity for power.
    ready_random +out_ready=60           Random pix_out_ready and AXI delays.
                 +axi_delay=4 +seed=3
    long_latency +rd_latency=300         Reads of 300 cycles against the prefetch.

@@ -97,9 +97,10 @@ module tnr_tb_checker (
   int           dropped;
   logic         reset_seen;
 
-  // Figures, bounded by the tile period and latency of the schedule. Periods
-  // count from the 32nd tile of the run on, once the tile buffers, the
-  // packers and the write drain have reached their steady state.
+  // Figures, bounded by the tile period and latency of the schedule. Every
+  // period with the source valid throughout is bounded, and the mean counts
+  // from the 32nd tile of the run on, once the tile buffers, the packers and
+  // the write drain have reached their steady state.
   localparam longint TILE_CYCLES_MAX    = 1088;
   localparam longint LATENCY_CYCLES_MAX = 1200;
   localparam int     STEADY_TILES       = 32;
@@ -111,9 +112,10 @@ module tnr_tb_checker (
   logic            interval_clean;
   string           interval_name;
   longint unsigned interval_start;
-  longint unsigned interval_sum;
   int              interval_count;
   int              interval_skipped;
+  longint unsigned steady_sum;
+  int              steady_count;
   longint unsigned period;
   longint unsigned period_worst;
   int              periods_over;
@@ -143,9 +145,10 @@ module tnr_tb_checker (
     interval_clean   = 1'b0;
     interval_name    = "";
     interval_start   = 0;
-    interval_sum     = 0;
     interval_count   = 0;
     interval_skipped = 0;
+    steady_sum       = 0;
+    steady_count     = 0;
     period_worst     = 0;
     periods_over     = 0;
     first_over       = "";
@@ -211,13 +214,16 @@ module tnr_tb_checker (
             frame_starts++;
 
           // Period of the previous tile, sample 0 to sample 0
-          if (interval_open && stream_tiles >= STEADY_TILES) begin
+          if (interval_open) begin
             if (!interval_clean)
               interval_skipped++;
             else begin
               period         = cycle - interval_start;
-              interval_sum   = interval_sum + period;
               interval_count = interval_count + 1;
+              if (stream_tiles >= STEADY_TILES) begin
+                steady_sum   = steady_sum + period;
+                steady_count = steady_count + 1;
+              end
               if (period > period_worst)
                 period_worst = period;
               if (period > TILE_CYCLES_MAX) begin
@@ -302,16 +308,16 @@ module tnr_tb_checker (
         $display("output: %0d samples compared in %0d segments, %0d input tiles dropped",
                  compared, segment + 1, dropped);
       if (workload && expected_index >= expected_segment.size()) begin
-        $display("workload: %0d tile periods measured from tile %0d of the run on, %0d with input gaps left out, %0d tile latencies",
-                 interval_count, STEADY_TILES, interval_skipped, latency_count);
-        if (interval_count == 0)
+        $display("workload: %0d tile periods measured, %0d of them from tile %0d of the run on, %0d with input gaps left out, %0d tile latencies",
+                 interval_count, steady_count, STEADY_TILES, interval_skipped, latency_count);
+        if (steady_count == 0)
           fail($sformatf("workload: no tile from tile %0d of the run on arrived with the source valid throughout",
                          STEADY_TILES));
         else if (latency_count == 0)
           fail("workload: no output tile to measure latency on");
         else begin
           $display("FIGURE tile_cycles %0d", period_worst);
-          $display("FIGURE tile_mean_cycles %0.1f", real'(interval_sum) / real'(interval_count));
+          $display("FIGURE tile_mean_cycles %0.1f", real'(steady_sum) / real'(steady_count));
           $display("FIGURE latency_cycles %0d", latency_max);
           if (periods_over > 0)
             fail($sformatf("workload: %0s, over %0d (%0d of %0d periods over)", first_over,
