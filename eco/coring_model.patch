@@ -203,7 +203,7 @@ diff -ruN base/model/tnr_model.py new/model/tnr_model.py
  
  
  # ----------------------------------------------------------------------------
-@@ -744,7 +758,8 @@
+@@ -741,7 +755,8 @@
          reference = None
          if record.use_ref:
              reference = (record.reference, self.base.read_tile(record.tile_linear))
@@ -213,7 +213,7 @@ diff -ruN base/model/tnr_model.py new/model/tnr_model.py
          record.index = len(self.records)
          self.records.append(record)
          for i, v in enumerate(record.result.out):
-@@ -787,7 +802,7 @@
+@@ -783,7 +798,7 @@
      def command(self, words, samples):
          op = words[0]
          args = [int(x, 16) for x in words[1:]]
@@ -222,7 +222,7 @@ diff -ruN base/model/tnr_model.py new/model/tnr_model.py
              self.write(args[0], args[1])
          elif op == "R":
              value = self.read(args[0]) & args[1]
-@@ -881,8 +896,9 @@
+@@ -876,8 +891,9 @@
                % (record.in_range, record.matched, record.use_ref, record.store, record.frame_number,
                   record.frame_last))
      out.write("weight %010x w %s\n" % (record.weight, " ".join("%d" % w for w in result.weights)))
@@ -234,7 +234,7 @@ diff -ruN base/model/tnr_model.py new/model/tnr_model.py
      header = record.reference_header
      if header is not None:
          out.write("reference header tile %d frame %d e %s raw %x lengths %s\n"
-@@ -893,7 +909,9 @@
+@@ -888,7 +904,9 @@
                        for y in range(TILE_WIDTH)], out)
      for k in range(LEVELS + 1):
          dump_matrix("G%d" % k, result.g[k], out)
