@@ -437,9 +437,17 @@ module tnr_decompress #(
     // A buffer is filled, decoded and then read by its tile, one phase after
     // the other. The coarse reader can therefore wait only for a decoder
     // write, the fine reader only for an rc read, and the ports that cannot
-    // wait never meet.
+    // wait never meet. From a random power-up state the checks wait until
+    // the reset has acted once.
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
     always @(posedge clk) begin
-      if (!reset) begin
+      if (reset) begin
+        reset_seen <= 1'b1;
+      end
+      if (reset_seen && !reset) begin
         assert (!(fill && (decode_write || rc_read)) && !(decode_write && rc_read))
         else $error("prefetch buffer %0d: fill, decoder write and rc meet", s);
         assert (!(coarse_read && (fill || rc_read)))
