@@ -268,6 +268,20 @@ Every per-sample job has a fine lane for level 0 (1024 samples) and a coarse
 lane shared by levels 1 to 4 (340 samples). The schedule of tile n, counted
 from its sample 0, is given in the following table.
 
+The input port takes a tile's sample 0 only when the tile can start: ENABLE
+is high, the sequencer has a set and the tile's resources (prefetch read and
+decoded, prefetch buffer, base store, write drain), and the blend allows the
+tile. Each tile's schedule, and its latency, therefore count from a sample 0
+that is processed at once.
+
+In a sustained stream the band 0 packer sets the pace. Its stream of 1,040
+transfers takes about 1,060 cycles, so after about 20 tiles it is the
+slowest job of a tile. The blend starts tile n+2, which writes the same fine
+tile buffer, only once the band 0 packer of tile n has read 16 words, so
+that the input does not follow the packer word by word and take the buffer
+port cycles that the packer, last in priority, needs. The period then
+settles at 1,065 cycles, within the 1088 above (workload run, section 8.2).
+
 .. table:: Tile schedule
 
    ================ ============================================================
@@ -894,13 +908,14 @@ section 3.2.
 
 .. table:: Schedule of the ECO design
 
-   ========================== ========== ==========
-   Figure                     Frozen     ECO
-   ========================== ========== ==========
-   fine blend depth (cycles)  12         13
-   tile period (cycles)       1,027      1,028
-   latency (cycles)           1,190      1,193
-   ========================== ========== ==========
+   ============================== ========== ==========
+   Figure                         Frozen     ECO
+   ============================== ========== ==========
+   fine blend depth (cycles)      12         13
+   tile period, worst (cycles)    1,065      1,064
+   tile period, mean (cycles)     1,064.5    1,063.4
+   latency (cycles)               1,190      1,190
+   ============================== ========== ==========
 
 The setup of the two stages around the coring was estimated with OpenSTA on
 the flow's own synthesis of the whole ECO design (Yosys, ABC at 1,000 ps, SS
