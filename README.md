@@ -18,6 +18,18 @@ models in [doc/models.rst](doc/models.rst) and the integration notes in
 
 ## Status
 
+The RTL, bench and documents changed after release 1.1 (commits 5b23b24
+to 8b70fbd): a tile's sample 0 now passes the input port only when the tile
+can start, the core takes no configuration transfer for 64 clk cycles after
+its reset, the first transfer after presetn renumbers the sets that the
+core kept, and a tile waits for the band 0 packer of the tile two earlier
+to lead by 16 words. The workload run now streams three frames of 64 tiles
+and fails on any tile period over 1,088 cycles. On the RTL the bench passes
+all 12 runs (tile period worst 1,065 and mean 1,064.5 cycles, latency
+1,190; soft-coring design 1,064, 1,063.4 and 1,190). The layout and
+sign-off below are those of release 1.1's RTL until the new layout run is
+recorded here.
+
 Release 1.1 is commit c9a53c9. `make signoff` at it (run 36,
 runs/release2.rst) gave SIGNOFF PASS for the frozen design
 (signoff/tnr.toml, 29 checks passed, the record check among them) and
