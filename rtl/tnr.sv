@@ -116,6 +116,9 @@ module tnr #(
   logic [1:0]   tile_frame;
   logic         tile_drop;
   logic         tile_drop_slot;
+  logic         cfg_enable;
+  logic [15:0]  cfg_bound;
+  logic [15:0]  cfg_spare;
 
   // --------------------------------------------------------------------------
   // Input port: pin register and two-entry skid buffer
@@ -591,9 +594,6 @@ module tnr #(
     .dr_release_slot  (dr_release_slot)
   );
 
-  logic         cfg_enable;
-  logic [15:0]  cfg_bound;
-  logic [15:0]  cfg_spare;
   logic         cfg_commit_valid;
   logic         cfg_ref_valid;
   logic [28:0]  cfg_rd_base;
