@@ -352,6 +352,59 @@ dict for {name reference} $clocks {
   }
 }
 
+# New flops outside the blend belong to unchanged RTL that the frozen
+# synthesis removed as unused, such as the SPARE copy that each input
+# sample carries from the pin register to the sequencer. Each starts at
+# the centre of the frozen registers that share its name up to the last
+# underscore (land_*, skid_*, tile_* of its own module). Held in the area,
+# run 37's were 40 to 120 um from the port and sequencer logic they join,
+# and repair_design added 366 cells.
+set siblings_of {}
+foreach name $created {
+  set inst [$block findInst $name]
+  if {[dict exists $far $name] || [string match u_blend.* $name] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set stem [lindex [split $name {[$}] 0]
+  set cut [string last _ $stem]
+  if {$cut < 1} {
+    continue
+  }
+  dict set siblings_of $name "[string range $stem 0 $cut]*"
+}
+set sibling_count 0
+if {[dict size $siblings_of]} {
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $frozen [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend registers $inst
+    }
+  }
+  dict for {name pattern} $siblings_of {
+    set xs 0.0
+    set ys 0.0
+    set count 0
+    foreach register $registers {
+      set register_name [$register getName]
+      if {[string match $pattern $register_name] &&
+          [string first . [string range $register_name [expr {[string length $pattern] - 1}] end]] < 0} {
+        lassign [$register getLocation] rx ry
+        set xs [expr {$xs + $rx}]
+        set ys [expr {$ys + $ry}]
+        incr count
+      }
+    }
+    if {$count} {
+      set inst [$block findInst $name]
+      $inst setLocation [expr {round($xs / $count)}] [expr {round($ys / $count)}]
+      $inst setPlacementStatus PLACED
+      dict set far $name 1
+      incr sibling_count
+    }
+  }
+}
+puts "coring eco: $sibling_count new flops outside the blend start beside their namesakes"
+
 # Cells that stay outside the area: the gates whose new loads, through
 # other new gates, are only such flops (their enable and capture logic, on
 # run 34 placed in the area 130 um from their flops), and new flops that
