@@ -354,56 +354,19 @@ dict for {name reference} $clocks {
 
 # New flops outside the blend belong to unchanged RTL that the frozen
 # synthesis removed as unused, such as the SPARE copy that each input
-# sample carries from the pin register to the sequencer. Each starts at
-# the centre of the frozen registers that share its name up to the last
-# underscore (land_*, skid_*, tile_* of its own module). Held in the area,
-# run 37's were 40 to 120 um from the port and sequencer logic they join,
-# and repair_design added 366 cells.
-set siblings_of {}
+# sample carries from the register file through the pin register and skid
+# buffer to the sequencer. They are placed like the logic that they join,
+# at the centre of what they connect to, and not held in the area. Held
+# there, run 37's were 40 to 120 um from that logic, and repair_design
+# added 366 cells.
+set outside_blend {}
 foreach name $created {
-  set inst [$block findInst $name]
-  if {[dict exists $far $name] || [string match u_blend.* $name] || ![[$inst getMaster] isSequential]} {
-    continue
-  }
-  set stem [lindex [split $name {[$}] 0]
-  set cut [string last _ $stem]
-  if {$cut < 1} {
-    continue
-  }
-  dict set siblings_of $name "[string range $stem 0 $cut]*"
-}
-set sibling_count 0
-if {[dict size $siblings_of]} {
-  set registers {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $frozen [$inst getName]] && [[$inst getMaster] isSequential]} {
-      lappend registers $inst
-    }
-  }
-  dict for {name pattern} $siblings_of {
-    set xs 0.0
-    set ys 0.0
-    set count 0
-    foreach register $registers {
-      set register_name [$register getName]
-      if {[string match $pattern $register_name] &&
-          [string first . [string range $register_name [expr {[string length $pattern] - 1}] end]] < 0} {
-        lassign [$register getLocation] rx ry
-        set xs [expr {$xs + $rx}]
-        set ys [expr {$ys + $ry}]
-        incr count
-      }
-    }
-    if {$count} {
-      set inst [$block findInst $name]
-      $inst setLocation [expr {round($xs / $count)}] [expr {round($ys / $count)}]
-      $inst setPlacementStatus PLACED
-      dict set far $name 1
-      incr sibling_count
-    }
+  if {![dict exists $far $name] && ![string match u_blend.* $name] &&
+      [[[$block findInst $name] getMaster] isSequential]} {
+    dict set outside_blend $name 1
   }
 }
-puts "coring eco: $sibling_count new flops outside the blend start beside their namesakes"
+puts "coring eco: [dict size $outside_blend] new flops outside the blend are placed by their connections"
 
 # Cells that stay outside the area: the gates whose new loads, through
 # other new gates, are only such flops (their enable and capture logic, on
@@ -411,9 +374,9 @@ puts "coring eco: $sibling_count new flops outside the blend start beside their 
 # connect only to frozen cells (reference_3, a delay of the reference
 # sample between two frozen registers of the fine lane). All others are
 # held inside the area.
-set free $far
+set free [dict merge $far $outside_blend]
 foreach name $created {
-  if {[dict exists $far $name]} {
+  if {[dict exists $free $name]} {
     continue
   }
   set inst [$block findInst $name]
@@ -457,7 +420,7 @@ foreach name $created {
   if {[llength $loads]} {
     set all_far 1
     foreach load $loads {
-      if {![dict exists $far $load]} {
+      if {![dict exists $far $load] && ![dict exists $outside_blend $load]} {
         set all_far 0
       }
     }
