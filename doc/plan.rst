@@ -938,15 +938,18 @@ are estimates before placement.
    cored and reference_3 to difference    653.4 ps  300.6 ps  180 ps
    ====================================== ========= ========= ==========
 
-The ECO adds 70 flops to the synthesized netlist, and the edit list of
-the layout change creates the same 70 (363 cells in all, run 35). They are
+The edit list of the layout change creates 114 flops (534 cells in all,
+run 40): the 70 of the coring logic and of the register-file copies of
+SPARE, and 44 that carry SPARE[10:0] with each input sample from the pin
+register through the skid buffer to the sequencer (section 3). The frozen
+synthesis removes those 44, since nothing reads SPARE there. They are
 made as scan flops. Each
 new flop joins the frozen chain link of its own clock domain that it
 lengthens least, and takes its scan enable from the nearest leaf of the
-enable tree. On run 35's edit session this grew chains 14, 15, 16, 22, 23,
-24 and 31 to 446, 448, 448, 488, 446, 444 and 377 flops, within the
-500-flop limit. Chains that gain an odd number of flops change polarity,
-which the scan shift simulation traces.
+enable tree. On run 40's edit session this grew chains 19, 20, 22, 23, 24
+and 31 to 467, 458, 467, 482, 447 and 379 flops, within the 500-flop
+limit. Chains that gain an odd number of flops change polarity, which the
+scan shift simulation traces.
 
 Each new cell starts at the centre of the cells that it connects to,
 found over 40 passes in which the new cells move and the frozen ones stay;
@@ -970,6 +973,11 @@ away. The gates whose new loads are only those flops (their capture
 multiplexers) start beside them, outside the area, and so do new flops
 that connect only to frozen cells (lead_slot); on run 34 the capture gates
 sat in the area, 130 um from their flops, with 5 to 7 buffers on each leg.
+The new flops outside the blend (the SPARE copies of the input port and
+the sequencer) and the gates that load only them are placed like the logic
+they join, at the centre of their connections and outside the area. Held
+in the area, run 37's edit session buffered them with 366 cells of
+repair_design, and 179 placed by their connections (run 40).
 The repairs of the new paths carry margins measured on run 23's ECO
 between the edit session's placement estimate and the extraction: setup
 40 ps, hold 18 ps and 35% of slew. repair_timing -hold can stop short of
@@ -1010,9 +1018,9 @@ muxes, and mapping noise of ABC elsewhere in the design.
    difference   651       70        0
    ============ ========= ========= ========
 
-The frozen figure is that of runs 27 and 32, the ECO figure that of run 35's
-synthesis of the patch with the lead stage; the first form of the patch
-gave 83,104 (run 32).
+The figures are those of release 1.1's RTL, before the input port carried
+SPARE with each sample (runs 27 and 35); they were not taken again for run
+40.
 
 9.3 Sign-off
 ------------
@@ -1043,7 +1051,12 @@ repair_design). Each new cell now starts at the centre of the cells that
 it connects to (section 9.2), which took repair_design from 583 buffers to
 140. Run 35, routed and signed off on run 27's database, added 635 cells
 (363 of the edit list, 140 of repair_design, 105 hold buffers, 27 of the
-hold mend), removed 35 and resized one (a slew swap after the route).
+hold mend), removed 35 and resized one (a slew swap after the route). The
+RTL of run 37 carries SPARE with each input sample, and the 44 flops of
+that copy enter with the ECO (section 9.2). Run 40, on run 37's database,
+adds 959 cells in its edit session (534 of the edit list, 179 of
+repair_design, 8 of setup repair, 191 hold buffers, 47 of the hold mend)
+and removes 44 frozen gates.
 The frozen cells that the slew swaps
 change after the route keep their places. The
 repairs run with every net that has no new cell held dont-touch, so that

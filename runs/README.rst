@@ -131,4 +131,20 @@ router's markers (the kit's deck found none).
                    frozen PASS,
                    ECO PASS (ECO
                    +34.1, +4.2)
+   37    e2ea4a2   make signoff,  +23.8      0.0        +2.3      0        0     10,423     full8.rst
+                   clean clone:
+                   frozen PASS;
+                   ECO edit
+                   1,140 cells,
+                   stopped
+   38    03384e8   ECO edit       n/a        n/a        +9.4      n/a      n/a   n/a        full8.rst
+                   session, flops
+                   by namesakes:
+                   1,005 cells;
+                   trial
+   39    afb81d2   ECO edit       n/a        n/a        +9.4      n/a      n/a   n/a        full8.rst
+                   session, flops
+                   by connection:
+                   959 cells;
+                   trial
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================

@@ -1,19 +1,20 @@
 name,figure,value
 tnr,bench_latency_cycles,1190
-tnr,bench_tile_cycles,1027
-tnr,cell_area_um2,12721.4
+tnr,bench_tile_cycles,1065
+tnr,bench_tile_mean_cycles,1064.5
+tnr,cell_area_um2,12739.8
 tnr,core_area_um2,86930.6
 tnr,die_area_um2,89496.7
-tnr,excepted_endpoints,1594
+tnr,excepted_endpoints,1616
 tnr,exceptions,18
-tnr,hold_slack_ns,0.003673
+tnr,hold_slack_ns,0.002336
 tnr,max_delays_ns,13
 tnr,period_ns,1
-tnr,power_mw,129.712
-tnr,setup_slack_ns,0.037245
-tnr,synth_cells,82990
-tnr,timed_endpoints,73472
-tnr,wire_length_um,502280
+tnr,power_mw,129.905
+tnr,setup_slack_ns,0.02382
+tnr,synth_cells,83561
+tnr,timed_endpoints,73827
+tnr,wire_length_um,503404
 tnr_eco,bench_latency_cycles,1193
 tnr_eco,bench_tile_cycles,1028
 tnr_eco,cell_area_um2,12796.3
