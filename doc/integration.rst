@@ -379,18 +379,13 @@ estimates.
 10 Open items
 =============
 
-The frozen design is signed off (release 1.0, run 32: SIGNOFF PASS for
-signoff/tnr.toml, as in run 27). The soft-coring ECO design of run 35
-(flow inputs of f3939ac, on run 27's database) is signed off too: SIGNOFF
-PASS for signoff/tnr_eco.toml, 29 checks passed, with 635 cells added
-against the project's own goal of 1,000; setup, hold, slew (worst 183.2 ps
-at SS), clock-pin slew, port skew, IR drop, the frozen ports, pins, pin
-order and outline, DRC and LVS passed on it. Release 1.0 (run 32) still
-carries the first form of the ECO, whose verdict was SIGNOFF OPEN for 2,519
-cells added; release 1.1 (commit c9a53c9, run 36) carries run 35's and gave
-SIGNOFF PASS for both designs. No open item reaches across the block's
-boundary. The hand-off views of run 27's frozen database and of run 35's
-ECO database were built and passed their check (func at SS and TT, shift
-at FF); they were not built from run 36's own databases, whose sign-off
-figures equal those runs'. The table of targets and measured results in the Status
+The frozen design of run 37 (``make signoff`` on a clean clone of e2ea4a2)
+is signed off: SIGNOFF PASS for signoff/tnr.toml. The soft-coring ECO
+design of run 40 (on run 37's database, edit script of afb81d2) gave
+SIGNOFF PASS for signoff/tnr_eco.toml, 29 checks passed, with 959 cells added against the goal of 1,000, 44 frozen gates removed and no frozen cell moved, and check-final-eco and the scan shift of all 32 chains passed for signoff/tnr_eco.toml. No open item reaches across the
+block's boundary. The hand-off views of run 37's frozen database were
+built and passed their check (func at SS and TT, shift at FF), and so were those of run 40's ECO database.
+``signoff run --release`` was not run on these databases. Releases 1.0
+and 1.1 carry the RTL from before the input port and reset changes of
+e2ea4a2, and their views should not be used with it. The table of targets and measured results in the Status
 section of the project's README gives the figures and runs.

@@ -147,4 +147,8 @@ router's markers (the kit's deck found none).
                    by connection:
                    959 cells;
                    trial
+   40    afb81d2   coring ECO on  +27.6      0.0        +2.3      0        0     n/a        full8.rst
+                   run 37:
+                   SIGNOFF PASS,
+                   959 cells
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================

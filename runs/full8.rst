@@ -1,6 +1,6 @@
-=====================================================
-Run 37: Input Port, Resets and Period, Laid Out Again
-=====================================================
+============================================================
+Runs 37 to 40: Input Port, Resets and Period, Laid Out Again
+============================================================
 
 Release 1.1's RTL took a tile's sample 0 at the pin before the block could
 start the tile, let the core take a configuration transfer from before
@@ -102,21 +102,21 @@ The sign-off run (``signoff run signoff/tnr.toml --record``) ended::
 
 .. table:: Frozen design, run 27 (release 1.1) and run 37
 
-   ============================== ====================== ======================
-   Figure                         Run 27                 Run 37
-   ============================== ====================== ======================
-   setup SS / TT / FF (ps)        +37.2 / +127.0 / +168.7 +23.8 / +131.2 / +166.9
-   hold SS / TT / FF (ps)         +9.6 / +6.8 / +3.7     +20.1 / +13.3 / +2.3
-   worst slew at SS (ps)          192.2                  188.4
-   port-register skew at SS (ps)  29.1                   45.5
-   clock-pin slew at TT (ps)      35.1                   39.6
-   IR drop, power                 2.52%, 129.7 mW        2.52%, 129.9 mW
-   cells synthesized / placed     82,990 / 89,088        83,561 / 89,170
-   wire length (um)               502,280                503,404
-   tile period worst / mean       1,027 / n/a            1,065 / 1,064.5
-   latency (cycles)               1,190                  1,190
-   coverage lines / branches      99.1% / 98.1%          99.3% / 98.6%
-   ============================== ====================== ======================
+   ============================== ======================== ========================
+   Figure                         Run 27                   Run 37
+   ============================== ======================== ========================
+   setup SS / TT / FF (ps)        +37.2 / +127.0 / +168.7  +23.8 / +131.2 / +166.9
+   hold SS / TT / FF (ps)         +9.6 / +6.8 / +3.7       +20.1 / +13.3 / +2.3
+   worst slew at SS (ps)          192.2                    188.4
+   port-register skew at SS (ps)  29.1                     45.5
+   clock-pin slew at TT (ps)      35.1                     39.6
+   IR drop, power                 2.52%, 129.7 mW          2.52%, 129.9 mW
+   cells synthesized / placed     82,990 / 89,088          83,561 / 89,170
+   wire length (um)               502,280                  503,404
+   tile period worst / mean       1,027 / n/a              1,065 / 1,064.5
+   latency (cycles)               1,190                    1,190
+   coverage lines / branches      99.1% / 98.1%            99.3% / 98.6%
+   ============================== ======================== ========================
 
 The power figure comes from the new workload (210 us, three frames of 64
 tiles); the macros' fixed power (97.2 mW) dominates it, so it hardly
@@ -167,3 +167,42 @@ with block setup +36.9 ps and hold +9.4 ps. Run 39's cone check passed.
 The flops sit between the register file, the pin register, the skid
 buffer and the sequencer, so the centre of their connections is shorter
 than any one namesake group. afb81d2 keeps run 39's rule.
+
+5 Run 40: the ECO routed and signed off
+=======================================
+
+Run 40 was ``make signoff-eco SIGNOFF_ARGS=--record`` in run 37's
+checkout after ``git pull`` to afb81d2, whose flow inputs differ from
+e2ea4a2's only in flow/lib/coring_eco.tcl, so the frozen stages were not
+rebuilt. The edit session printed the figures of run 39 (959 cells added,
+44 frozen gates removed, 0 moved, 0 resized) and the cone check passed. The
+detailed route dropped every wire and routed on the ECO's guides in 38
+minutes, ending with ``eco route: 0 markers, 0 nets without wires``. The
+slew step swapped one driver (u_store.u_axi_read.rd_beat_data[32], to
+SLVT). The project's checks::
+
+  check_floorplan: clean
+  scan shift PASS: 32 of 32 chains shift, 260 s
+
+The sign-off run ended::
+
+  PASS  goals        6 of 6 items passed, 0 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS tnr_eco: 29 passed; not applicable: antenna, rebuilt, levels,
+    faults, record
+
+Goals: cells_added 959 (at most 1,000), cells_removed 44 (at most 600),
+cells_moved 0, tile period 1,064, latency 1,190, die area 89,497 um2; the
+frozen check found 0 changes to ports, pins, pin order and outline. Setup
++27.6 / +129.1 / +169.6 ps and hold +20.0 / +13.4 / +2.3 ps at SS / TT /
+FF, worst slew 180.7 ps, port skew 45.8 ps, clock-pin slew 39.7 ps, IR
+drop 2.52% at 130.2 mW, 90,085 cells placed.
+
+``make handoff-frozen`` on run 37's database and ``make handoff-eco`` on run
+40's built every view, and the hand-off check passed on both (func at slow
+and typical, shift at fast).
+
+Not done: ``signoff run --release`` on these databases; one ``make
+signoff`` of both levels at one commit (the frozen half ran at e2ea4a2 and
+the ECO half at afb81d2, in the same checkout). The rise of port skew from
+29.1 to 45.5 ps (limit 50) was not traced.

@@ -15,18 +15,19 @@ tnr,setup_slack_ns,0.02382
 tnr,synth_cells,83561
 tnr,timed_endpoints,73827
 tnr,wire_length_um,503404
-tnr_eco,bench_latency_cycles,1193
-tnr_eco,bench_tile_cycles,1028
-tnr_eco,cell_area_um2,12796.3
+tnr_eco,bench_latency_cycles,1190
+tnr_eco,bench_tile_cycles,1064
+tnr_eco,bench_tile_mean_cycles,1063.4
+tnr_eco,cell_area_um2,12856.9
 tnr_eco,core_area_um2,86930.6
 tnr_eco,die_area_um2,89496.7
-tnr_eco,excepted_endpoints,1671
+tnr_eco,excepted_endpoints,1693
 tnr_eco,exceptions,18
-tnr_eco,hold_slack_ns,0.004211
+tnr_eco,hold_slack_ns,0.002317
 tnr_eco,max_delays_ns,13
 tnr_eco,period_ns,1
-tnr_eco,power_mw,129.918
-tnr_eco,setup_slack_ns,0.03412
-tnr_eco,synth_cells,83641
-tnr_eco,timed_endpoints,73822
-tnr_eco,wire_length_um,510820
+tnr_eco,power_mw,130.215
+tnr_eco,setup_slack_ns,0.027585
+tnr_eco,synth_cells,83263
+tnr_eco,timed_endpoints,74397
+tnr_eco,wire_length_um,514934
