@@ -28,8 +28,10 @@ runs/signoff.csv. Its soft-coring ECO added 1,140 cells in the edit
 session, over the project's goal of 1,000, and was stopped. The edit
 script now places the 44 new flops outside the blend by their connections
 (afb81d2), and run 40 was `make signoff-eco SIGNOFF_ARGS=--record` at
-afb81d2 in run 37's checkout, on run 37's frozen database: SIGNOFF PASS for signoff/tnr_eco.toml, 29 checks passed, with 959 cells added against the goal of 1,000, 44 frozen gates removed and no frozen cell moved, and check-final-eco and the scan shift of all 32 chains passed.
-The records are runs/full8.rst and the runs table in runs/.
+afb81d2 in run 37's checkout, on run 37's frozen database: SIGNOFF PASS
+for signoff/tnr_eco.toml, 29 checks passed, with 959 cells added against
+the goal of 1,000, 44 frozen gates removed and no frozen cell moved, and
+check-final-eco and the scan shift of all 32 chains passed. The records are runs/full8.rst and the runs table in runs/.
 
 The RTL of e2ea4a2 differs from release 1.1's in the input port, the
 register file's reset and COMMIT handling, and the blend's start of a
@@ -44,8 +46,8 @@ frames of 64 tiles and fails on any tile period over 1,088 cycles.
 
 `signoff run --release` was not run on runs 37 and 40. The hand-off views
 of run 37's frozen database were built and passed their check (func at
-slow and typical, shift at fast), and so were those of run 40's ECO database. The one open item,
-planned_cells (the cell count against the requirements' estimate), is
+slow and typical, shift at fast), and so were those of run 40's ECO
+database. The one open item, planned_cells (the cell count against the requirements' estimate), is
 listed in signoff/pending.
 
 Release 1.1 (commit c9a53c9, run 36, runs/release2.rst) and release 1.0
