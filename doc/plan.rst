@@ -272,7 +272,10 @@ The input port takes a tile's sample 0 only when the tile can start: ENABLE
 is high, the sequencer has a set and the tile's resources (prefetch read and
 decoded, prefetch buffer, base store, write drain), and the blend allows the
 tile. Each tile's schedule, and its latency, therefore count from a sample 0
-that is processed at once.
+that is processed at once. The port's ready is a register, formed in the
+cycle before the sample that it lets in, so the register block gives the
+port a copy of ENABLE one cycle ahead of the ENABLE that the samples carry.
+A sample 0 that passes the pin therefore always carries ENABLE high.
 
 In a sustained stream the band 0 packer sets the pace. Its stream of 1,040
 transfers takes about 1,060 cycles, so after about 20 tiles it is the

@@ -117,6 +117,7 @@ module tnr #(
   logic         tile_drop;
   logic         tile_drop_slot;
   logic         cfg_enable;
+  logic         cfg_enable_lead;
   logic [15:0]  cfg_bound;
   logic [15:0]  cfg_spare;
 
@@ -633,6 +634,7 @@ module tnr #(
     .tile_wr_base     (tile_wr_base),
     .tile_frame       (tile_frame),
     .cfg_enable       (cfg_enable),
+    .cfg_enable_lead  (cfg_enable_lead),
     .cfg_commit_valid (cfg_commit_valid),
     .cfg_ref_valid    (cfg_ref_valid),
     .cfg_rd_base      (cfg_rd_base),
@@ -716,6 +718,7 @@ module tnr #(
     .apb_pready       (apb_pready),
     .apb_pslverr      (apb_pslverr),
     .cfg_enable       (cfg_enable),
+    .cfg_enable_lead  (cfg_enable_lead),
     .cfg_bound        (cfg_bound),
     .cfg_spare        (cfg_spare),
     .cfg_commit_valid (cfg_commit_valid),

@@ -18,6 +18,7 @@ module tnr_regs (
   output logic        apb_pslverr,
 
   output logic        cfg_enable,
+  output logic        cfg_enable_lead,
   output logic [15:0] cfg_bound,
   output logic [15:0] cfg_spare,
   output logic        cfg_commit_valid,
@@ -123,6 +124,7 @@ module tnr_regs (
     .report_sequence      (report_sequence),
     .report_resend        (report_resend),
     .cfg_enable           (cfg_enable),
+    .cfg_enable_lead      (cfg_enable_lead),
     .cfg_bound            (cfg_bound),
     .cfg_spare            (cfg_spare),
     .cfg_commit_valid     (cfg_commit_valid),

@@ -30,6 +30,7 @@ module tnr_regs_core (
   output logic        report_resend,
 
   output logic        cfg_enable,
+  output logic        cfg_enable_lead,
   output logic [15:0] cfg_bound,
   output logic [15:0] cfg_spare,
   output logic        cfg_commit_valid,
@@ -93,8 +94,13 @@ module tnr_regs_core (
   // then matches no COMMIT made after the reset.
   assign renumber = capture & hold_fresh;
 
+  // The input port forms its registered ready a cycle before the sample it
+  // takes, from cfg_enable_lead, and the sample carries cfg_enable. ENABLE
+  // therefore reaches the port's ready one cycle ahead of the samples, so
+  // that a sample 0 is taken only when the ENABLE it carries is high.
   always_ff @(posedge clk) begin
     if (reset) begin
+      cfg_enable_lead  <= 1'b0;
       cfg_enable       <= 1'b0;
       cfg_bound        <= 16'd0;
       cfg_spare        <= 16'd0;
@@ -107,10 +113,11 @@ module tnr_regs_core (
       sequence_number  <= 2'd0;
     end else begin
       cfg_commit_valid <= capture & hold_commit;
+      cfg_enable       <= cfg_enable_lead;
       if (capture) begin
-        cfg_enable <= hold_enable;
-        cfg_bound  <= hold_bound;
-        cfg_spare  <= hold_spare;
+        cfg_enable_lead <= hold_enable;
+        cfg_bound       <= hold_bound;
+        cfg_spare       <= hold_spare;
       end
       if (capture & hold_commit) begin
         cfg_ref_valid   <= hold_ref_valid;

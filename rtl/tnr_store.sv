@@ -33,6 +33,7 @@ module tnr_store #(
   output logic [1:0]   tile_frame,
 
   input  logic         cfg_enable,
+  input  logic         cfg_enable_lead,
   input  logic         cfg_commit_valid,
   input  logic         cfg_ref_valid,
   input  logic [28:0]  cfg_rd_base,
@@ -147,6 +148,7 @@ module tnr_store #(
     .tile_wr_base      (tile_wr_base),
     .tile_frame        (tile_frame),
     .cfg_enable        (cfg_enable),
+    .cfg_enable_lead   (cfg_enable_lead),
     .cfg_commit_valid  (cfg_commit_valid),
     .cfg_ref_valid     (cfg_ref_valid),
     .cfg_rd_base       (cfg_rd_base),

@@ -29,6 +29,7 @@ module tnr_store_sequencer (
   output logic [1:0]  tile_frame,
 
   input  logic        cfg_enable,
+  input  logic        cfg_enable_lead,
   input  logic        cfg_commit_valid,
   input  logic        cfg_ref_valid,
   input  logic [28:0] cfg_rd_base,
@@ -238,7 +239,7 @@ module tnr_store_sequencer (
   assign accept = (state == ARMED) & first_valid & (first_enable | cfg_enable);
 
   assign first_accept = accept;
-  assign first_ready  = cfg_enable & (state == WAIT) & resources_ready;
+  assign first_ready  = cfg_enable_lead & (state == WAIT) & resources_ready;
   assign tile_start   = accept;
 
   always_ff @(posedge clk) begin
