@@ -690,7 +690,7 @@ leaves and the DRAM words written since the last core reset at the end, and
 checks the AXI, APB and pixel handshakes and the port state in each reset.
 Every check is made at the ports. The program commands are given in the
 following table. Their arguments are hexadecimal, and the model ignores the
-timing commands (I, A, O, F, L and D).
+timing commands (I, A, O, F, L, G and D).
 
 .. table:: Program commands
 
@@ -727,6 +727,9 @@ timing commands (I, A, O, F, L and D).
                             sample 0
    L n                      the first output sample of the last T's tile must
                             leave within n cycles of its sample 0
+   G n                      the next command starts n clk cycles from now,
+                            without waiting for the source, and no tile may
+                            then be partly accepted
    D n                      read data follows its AR by n cycles from now on
    ======================== ===================================================
 
@@ -795,6 +798,10 @@ program of that case.
                                         ENABLE. Then the frames of axi_error with
                                         ENABLE cleared 100 cycles after sample 0 of
                                         Y0, which must be received whole and sent.
+                                        Then frames of two Y tiles, each tile
+                                        offered one clk cycle later than the last
+                                        against a write that clears ENABLE, which
+                                        must be refused or received whole.
    format_error +power_up=1             Corrupted slot headers, after a power-up
                 +verilator+rand+reset+2 from a random state with both resets at
                 +verilator+seed+12      their minimum lengths and presetn falling on

@@ -816,7 +816,7 @@ class Block:
             if args[0] != self.segment:
                 raise ModelError("segment marker %d where the model is in segment %d"
                                  % (args[0], self.segment))
-        elif op in ("Q", "I", "A", "F", "L", "D", "O"):
+        elif op in ("Q", "I", "A", "F", "L", "D", "O", "G"):
             # timing and port checks of the testbench
             pass
         else:

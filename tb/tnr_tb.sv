@@ -553,8 +553,8 @@ module tnr_tb;
       @(posedge clk);
   endtask
 
-  // Every command but T, H, S, A, F, L and O, and the command after A, starts
-  // once the source has sent everything.
+  // Every command but T, H, S, A, F, L, O and G, and the command after A or
+  // G, starts once the source has sent everything.
   task automatic wait_source();
     while (!source_idle)
       @(posedge clk);
@@ -779,7 +779,8 @@ module tnr_tb;
       if (command.fields == 0)
         fail("empty program line");
       if (command.name != "T" && command.name != "H" && command.name != "S" && command.name != "A"
-          && command.name != "F" && command.name != "L" && command.name != "O" && !timed)
+          && command.name != "F" && command.name != "L" && command.name != "O" && command.name != "G"
+          && !timed)
         wait_source();
       timed = 1'b0;
 
@@ -844,6 +845,18 @@ module tnr_tb;
         "I": begin
           expect_fields(1);
           repeat (int'(command.argument0)) @(posedge clk);
+        end
+        "G": begin
+          expect_fields(1);
+          repeat (int'(command.argument0)) @(posedge clk);
+          @(negedge clk);
+          if (!tile_starts.exists(samples_accepted) && samples_accepted != samples_queued)
+            fail($sformatf("tile %0d/%0d is held after %0d of its samples", pix_in_plane,
+                           pix_in_tile, current_tile_samples));
+
+          // A refused tile keeps the source busy, so the next command does
+          // not wait for it.
+          timed = 1'b1;
         end
         "Q": begin
           expect_fields(0);

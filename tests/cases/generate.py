@@ -28,6 +28,16 @@ BUFFER_C = 0x0000400
 
 LATENCY_CYCLES_MAX = 0x4B0
 
+# A CTRL write through an idle crossing reaches the core about 23 clk cycles
+# after apb_psel rises, one more or less with the phase of pclk, and the
+# offers sweep six cycles on each side of it. Each offer follows an idle
+# time, because the first tile of a frame waits about 500 cycles for its
+# prefetch and must find the block ready.
+ENABLE_OFFSET_FIRST = 0x0E
+ENABLE_OFFSET_LAST  = 0x1B
+ENABLE_IDLE_CYCLES  = 0x400
+ENABLE_WAIT_CYCLES  = 0x500
+
 # Three frames of 64 tiles, so that the tile period is measured well past the
 # 32 tiles in which the buffers fill
 WORKLOAD_Y_TILES      = 48
@@ -129,6 +139,9 @@ class Case:
 
     def latency(self, cycles):
         self.emit(["L", "%x" % cycles])
+
+    def tile_boundary(self, cycles):
+        self.emit(["G", "%x" % cycles])
 
     def read_latency(self, cycles):
         self.emit(["D", "%x" % cycles])
@@ -646,6 +659,7 @@ def case_registers():
     case.read(STATUS)
     expect_reference(case, [False] * 4 + [True] * 4 + [True, False, True])
     enable_cleared(case)
+    enable_at_first_sample(case)
     return case
 
 
@@ -809,6 +823,33 @@ def enable_cleared(case):
     case.tile(0, 1, weight, scene.tile(1, 0, 1, 2))
     case.quiet()
     case.read(STATUS)
+
+
+def enable_at_first_sample(case):
+    """Frames of two Y tiles, each offered to an idle block while a write
+    clears ENABLE, one clk cycle later against the write at each step. The
+    tile must be refused or received whole, so after the wait no tile may be
+    partly accepted."""
+    scene = Scene(68)
+    rng = random.Random(1020)
+    buffers = (BUFFER_B, BUFFER_A)
+    case.write(STATUS, 0x7)
+    start = len(case.block.records)
+    offsets = list(range(ENABLE_OFFSET_FIRST, ENABLE_OFFSET_LAST + 1))
+    for frame in range(len(offsets) // 2):
+        case.frame_set(1, buffers[frame % 2], buffers[(frame + 1) % 2], 2, 0)
+        for tile in range(2):
+            case.idle(ENABLE_IDLE_CYCLES)
+            case.offer_after_access(offsets[2 * frame + tile])
+            case.tile(0, tile, natural_weights(rng), scene.tile(frame, 0, tile, 2))
+            case.write(CTRL, 2)
+            case.latency(LATENCY_CYCLES_MAX)
+            case.tile_boundary(ENABLE_WAIT_CYCLES)
+            case.write(CTRL, 3)
+    case.quiet()
+    case.read(STATUS)
+    if not all(record.use_ref for record in case.block.records[start:]):
+        raise model.ModelError("%s: a tile of the ENABLE steps has no reference" % case.name)
 
 
 def apb_reset_in_tile(case):
