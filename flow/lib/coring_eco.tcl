@@ -866,11 +866,14 @@ proc tnr_route_repairs {} {
 # Repair margins of the new paths
 # The edit session sees the new nets only on placement estimates. On run
 # 23's ECO the extraction read 40 ps less setup than the estimate on the
-# coring's carry chain, up to 237 ps of slew on pins that the 20% margin
-# had kept under 160 ps, and 17 ps less hold at FF on a new scan link, so
-# the margins here carry those gaps.
+# coring's carry chain and up to 237 ps of slew on pins that the 20% margin
+# had kept under 160 ps, so the margins here carry those gaps. Hold on the
+# new scan links, where almost every hold buffer goes, read at most 10.4 ps
+# less at FF on run 40's extraction than on this estimate (median 0.8 ps
+# more, 153 links), now that new flops hang on leaves beside them. Run 23's
+# gap of 17 ps came from flops clocked from leaves 90 to 120 um away.
 set setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 40}]
-set hold_margin  [expr {$::env(HOLD_SLACK_MARGIN) + 18}]
+set hold_margin  [expr {$::env(HOLD_SLACK_MARGIN) + 11}]
 set slew_margin  35
 
 tnr_repair "repair_design" repair_design -slew_margin $slew_margin -cap_margin $::env(CAP_MARGIN) -verbose
