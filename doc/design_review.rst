@@ -85,11 +85,11 @@ database, and its findings are listed in the following table.
    17   S   Coring in the difference stage adds 291 to     The coring gets its own stage (cored), the     setup estimate of the
             472 ps in front of a 13-bit ripple that has    reference one stage later, and a lead stage    Specification, section
             218.9 ps of routed slack at SS.                ahead of the stage chain (section 9.2). Fine   9.2; bench workload run;
-                                                           blend 13 cycles, latency 1,190.                routed ECO timing, run 40
+                                                           blend 13 cycles, latency 1,190.                routed ECO timing, run 43
    18   S   The frozen netlist has no SPARE hold or core   The ECO rebuilds hold_spare and cfg_spare      bench cases bounds and
             copy, so T is 0 in the ECO netlist, and the    (11 flops each) and their path. Whole-design   core_reset on RTL; ECO
             cell bound of 320 rests on the blend unit      synthesis grows by 435 cells, bound 650.       netlist equivalence and
-            alone.                                                                                        gate simulation, run 40
+            alone.                                                                                        gate simulation, run 43
    19   M   A tile accepted while a SPARE write is in      Interface section 8.1 gives old, new or        bench case bounds (a
             progress takes the new T, where the interface  either value by the moment sample 0 is         posted write with a tile
             said the old one.                              accepted against the APB access.               inside the access)

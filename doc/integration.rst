@@ -379,15 +379,15 @@ estimates.
 10 Open items
 =============
 
-The frozen design of run 37 (``make signoff`` on a clean clone of e2ea4a2)
-is signed off: SIGNOFF PASS for signoff/tnr.toml. The soft-coring ECO
-design of run 40 (on run 37's database, edit script of afb81d2) is signed
-off too: SIGNOFF PASS for signoff/tnr_eco.toml, with 959 cells added
-against the goal of 1,000, 44 frozen gates removed and no frozen cell
+The frozen design and the soft-coring ECO design of run 43 (one ``make
+signoff`` on a clean clone of 163f0df) are signed off: SIGNOFF PASS for
+signoff/tnr.toml and for signoff/tnr_eco.toml, with 946 cells added by the
+ECO against the goal of 1,000, 35 frozen gates removed and no frozen cell
 moved. No open item reaches across the block's boundary. The hand-off
 views of both databases were built and passed their check (func at SS
 and TT, shift at FF). ``signoff run --release`` was not run on them.
 Releases 1.0 and 1.1 carry the RTL from before the input port and reset
-changes of e2ea4a2, and their views do not describe it. The table of
+changes of e2ea4a2 and the input port change of 6b160b7, and their views
+do not describe them. The table of
 targets and measured results in the Status section of the project's
 README gives the figures and runs.

@@ -948,17 +948,17 @@ are estimates before placement.
    cored and reference_3 to difference    653.4 ps  300.6 ps  180 ps
    ====================================== ========= ========= ==========
 
-The edit list of the layout change creates 114 flops (534 cells in all,
-run 40): the 70 of the coring logic and of the register-file copies of
+The edit list of the layout change creates 114 flops (583 cells in all,
+run 43): the 70 of the coring logic and of the register-file copies of
 SPARE, and 44 that carry SPARE[10:0] with each input sample from the pin
 register through the skid buffer to the sequencer (section 3). The frozen
 synthesis removes those 44, since nothing reads SPARE there. They are
 made as scan flops. Each
 new flop joins the frozen chain link of its own clock domain that it
 lengthens least, and takes its scan enable from the nearest leaf of the
-enable tree. On run 40's edit session this grew chains 19, 20, 22, 23, 24
-and 31 to 467, 458, 467, 482, 447 and 379 flops, within the 500-flop
-limit. Chains that gain an odd number of flops change polarity, which the
+enable tree. On run 43's edit session this grew chains 10, 11, 12, 13,
+17, 18, 22, 23 and 31 to 454, 458, 466, 449, 452, 451, 475, 465 and 379
+flops, within the 500-flop limit. Chains that gain an odd number of flops change polarity, which the
 scan shift simulation traces.
 
 Each new cell starts at the centre of the cells that it connects to,
@@ -975,7 +975,8 @@ centre of their connections (run 35), the same edit list needed 140.
 
 The register-file flops of the change (the APB unit's SPARE capture and
 its copy in the core's register file, 22 flops) have no register of their
-unit and clock within 60 um of the reserved area. Placed there, they hung
+unit and clock within 60 um of the reserved area. On run 43's frozen
+database 11 more of the new flops met that rule (33 in all). Placed there, they hung
 on leaves 90 to 120 um away (132.5 ps of clock-pin slew at TT on run 23's
 ECO), so the edit script starts them on the register of their unit nearest
 the area, and they take a leaf of their own unit's tree a few micrometres
@@ -987,10 +988,16 @@ The new flops outside the blend (the SPARE copies of the input port and
 the sequencer) and the gates that load only them are placed like the logic
 they join, at the centre of their connections and outside the area. Held
 in the area, run 37's edit session buffered them with 366 cells of
-repair_design, and 179 placed by their connections (run 40).
-The repairs of the new paths carry margins measured on run 23's ECO
-between the edit session's placement estimate and the extraction: setup
-40 ps, hold 18 ps and 35% of slew. repair_timing -hold can stop short of
+repair_design, and 179 placed by their connections (run 40); run 43's
+edit session added 191 cells of repair_design in all.
+The repairs of the new paths carry margins measured between the edit
+session's placement estimate and the extraction: setup 40 ps and 35% of
+slew on run 23's ECO, and hold 11 ps on run 40's. Nearly every hold buffer
+of the ECO goes on a new scan chain link, and on run 40's extraction the
+153 new links read at most 10.4 ps less hold at FF than on the estimate
+(median 0.8 ps more). Run 23's gap of 17 ps came from new flops clocked
+from leaves 90 to 120 um away, which the leaf choice above has removed.
+repair_timing -hold can stop short of
 its margin (RSZ-0064): on run 35's edit session a new scan link from
 lead_slot to slot_threshold[1][3] (82 um, its capture clock 40 ps late)
 stayed at 5.8 ps with 250 iterations and no buffer. Every input pin of a
@@ -1029,8 +1036,9 @@ muxes, and mapping noise of ABC elsewhere in the design.
    ============ ========= ========= ========
 
 The figures are those of release 1.1's RTL, before the input port carried
-SPARE with each sample (runs 27 and 35); they were not taken again for run
-40.
+SPARE with each sample (runs 27 and 35); they were not taken again for
+runs 37 to 43. Run 43's syntheses gave 83,399 cells (frozen) and 83,510
+(ECO) by the sign-off command's count.
 
 9.3 Sign-off
 ------------
@@ -1064,9 +1072,15 @@ it connects to (section 9.2), which took repair_design from 583 buffers to
 hold mend), removed 35 and resized one (a slew swap after the route). The
 RTL of run 37 carries SPARE with each input sample, and the 44 flops of
 that copy enter with the ECO (section 9.2). Run 40, on run 37's database,
-adds 959 cells in its edit session (534 of the edit list, 179 of
+added 959 cells in its edit session (534 of the edit list, 179 of
 repair_design, 8 of setup repair, 191 hold buffers, 47 of the hold mend)
-and removes 44 frozen gates.
+and removed 44 frozen gates. On run 41's frozen database the same edit
+session added 1,025: ABC mapped the edit list into 583 cells, and 250 hold
+cells went mostly on new scan links under a hold margin that run 40's
+extraction showed to be 7 ps more than needed (section 9.2). With that
+margin, run 43 adds 946 cells (583 of the edit list, 191 of
+repair_design, 1 of setup repair, 158 hold buffers, 13 of the hold mend)
+and removes 35 frozen gates.
 The frozen cells that the slew swaps
 change after the route keep their places. The
 repairs run with every net that has no new cell held dont-touch, so that

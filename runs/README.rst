@@ -151,4 +151,20 @@ router's markers (the kit's deck found none).
                    run 37:
                    SIGNOFF PASS,
                    959 cells
+   41    72b4cf6   make signoff,  +41.4      0.0        +3.2      0        0     10,409     full9.rst
+                   clean clone:
+                   frozen PASS;
+                   ECO edit
+                   1,025 cells,
+                   stopped
+   42    163f0df   ECO edit       n/a        n/a        +10.3     n/a      n/a   n/a        full9.rst
+                   session, hold
+                   margin 11 ps:
+                   946 cells;
+                   trial
+   43    163f0df   make signoff,  +41.4      0.0        +3.2      0        0     10,409     full9.rst
+                   clean clone:
+                   frozen PASS,
+                   ECO PASS (ECO
+                   +42.8, +3.2)
    ===== ========= ============== ========== ========== ========= ======== ===== ========== ====================================

@@ -7,7 +7,7 @@ reference, collapsed into the output tile, and stored again as compressed
 bands over a 128-bit AXI4 master. It is a flat ASAP7 block with 16 SRAMs,
 built for 1.0 GHz at the SS corner (0.63 V, 100 C).
 
-![Final layout of run 37](runs/full8_run37.png)
+![Final layout of run 43](runs/full9_run43.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review findings with their
@@ -18,73 +18,57 @@ models in [doc/models.rst](doc/models.rst) and the integration notes in
 
 ## Status
 
-The design is signed off at both levels on the RTL of e2ea4a2. Run 37 was
-one `make signoff SIGNOFF_ARGS=--record` on a clean clone of e2ea4a2, from
-an empty build folder. It built the frozen design to GDS, and its project
+The design is signed off at both levels at commit 163f0df. Run 43 was one
+`make signoff SIGNOFF_ARGS=--record` on a clean clone of 163f0df, from an
+empty build folder. It built the frozen design to GDS, and its project
 checks (check-final, the scan shift of all 32 chains, the four-state
 simulation) and `signoff run signoff/tnr.toml` passed: SIGNOFF PASS, 28
-checks passed, with the record check not applicable because the run wrote
-runs/signoff.csv. Its soft-coring ECO added 1,140 cells in the edit
-session, over the project's goal of 1,000, and was stopped. The edit
-script now places the 44 new flops outside the blend by their connections
-(afb81d2), and run 40 was `make signoff-eco SIGNOFF_ARGS=--record` at
-afb81d2 in run 37's checkout, on run 37's frozen database: SIGNOFF PASS
-for signoff/tnr_eco.toml, 29 checks passed, with 959 cells added against
-the goal of 1,000, 44 frozen gates removed and no frozen cell moved, and
-check-final-eco and the scan shift of all 32 chains passed. The records are runs/full8.rst and the runs table in runs/.
+checks passed. It then built the soft-coring ECO on that database, whose
+checks (check-final-eco, the scan shift of all 32 chains) and `signoff run
+signoff/tnr_eco.toml` passed: SIGNOFF PASS, 29 checks passed, with 946
+cells added against the goal of 1,000, 35 frozen gates removed and no
+frozen cell moved. In both sign-off runs the record check was not
+applicable, because the run wrote runs/signoff.csv. The record of the run
+is runs/full9.rst.
 
-The RTL of e2ea4a2 differs from release 1.1's in the input port, the
-register file's reset and COMMIT handling, and the blend's start of a
-tile. A tile's sample 0 passes the pin only when the tile can start, and
-each sample carries ENABLE, ERROR_BOUND and SPARE from the cycle that the
-pin took it. The core takes no configuration transfer for 64 clk cycles
-after its reset, and the first transfer after presetn renumbers the sets
-that the core kept. A tile starts only once the band 0 packer of the tile
-two earlier has read 16 words. The bench gained a test for each of these
-(specification, section 8.2), and its workload run now streams three
-frames of 64 tiles and fails on any tile period over 1,088 cycles.
-
-`signoff run --release` was not run on runs 37 and 40. The hand-off views
-of run 37's frozen database were built and passed their check (func at
-slow and typical, shift at fast), and so were those of run 40's ECO
-database. The one open item, planned_cells (the cell count against the requirements' estimate), is
-listed in signoff/pending.
+`signoff run --release` was not run on run 43's databases. The hand-off
+views of both databases were built and passed their check (func at slow
+and typical, shift at fast). The one open item, planned_cells (the cell
+count against the requirements' estimate), is listed in signoff/pending.
 
 Release 1.1 (commit c9a53c9, run 36, runs/release2.rst) and release 1.0
-(commit 9adbe47, run 32, runs/release1.rst) were signed off on the RTL
-before these changes. `make close-routed`, the routed closing rounds of
-flow/lib/eco.tcl and eco_route.tcl, is no longer part of the flow; it is
-kept outside `make signoff` and CI and last ran at fd862b3 (runs 18 and
-19, runs/full4.rst).
+(commit 9adbe47, run 32, runs/release1.rst) were signed off on earlier RTL.
+`make close-routed`, the routed closing rounds of flow/lib/eco.tcl and
+eco_route.tcl, is no longer part of the flow; it is kept outside `make
+signoff` and CI and last ran at fd862b3 (runs 18 and 19, runs/full4.rst).
 
-The targets and measured results are given below. The frozen column comes
-from run 37 (e2ea4a2) and the ECO column from run 40 (afb81d2, on run 37's
-database); each sign-off ran in the same run.
+The targets and measured results are given below. Both columns come from
+run 43 (163f0df).
 
-| Target | Limit | Frozen design | ECO design | State |
+| Target | Limit | Frozen design (run 43) | ECO design (run 43) | State |
 |---|---|---|---|---|
-| Tile period, worst in the workload (bench_tile_cycles) | 1088 cycles | 1065, mean 1064.5 from the 32nd tile (run 37) | 1064, mean 1063.4 (run 40) | met |
-| Tile latency (bench_latency_cycles) | 1200 cycles | 1190 (run 37) | 1190 (run 40) | met |
-| Bench runs, RTL and both netlists | 12 of 12 pass | 16 of 16 items; gatesim 24 of 24 (run 37) | 16 of 16 items; gatesim 24 of 24 (run 40) | met |
-| Coverage | 90% lines and branches | 99.3% lines, 98.6% branches (run 37) | 99.4% lines, 98.6% branches (run 40) | met |
-| Mutants | 26 of 30, 14 of 20 control | 96.7%, control 90% (run 37) | 96.7%, control 90% (run 40) | met |
-| Setup at SS, TT, FF, extracted | 0 ps | +23.8 ps at SS, +131.2 at TT, +166.9 at FF (run 37) | +27.6 ps at SS, +129.1 at TT, +169.6 at FF (run 40) | met |
-| Hold at SS, TT, FF, extracted | 0 ps | +20.1 ps at SS, +13.3 at TT, +2.3 at FF (run 37) | +20.0 ps at SS, +13.4 at TT, +2.3 at FF (run 40) | met |
-| Slew | 200 ps | 0 pins over, worst 188.4 ps at SS (run 37) | 0 pins over, worst 180.7 ps at SS (after one slew swap) (run 40) | met |
-| Port-register skew | 50 ps | 45.5 ps at SS (run 37) | 45.8 ps at SS (run 40) | met |
-| Clock-pin slew at TT | 60 ps | 39.6 ps (run 37) | 39.7 ps (run 40) | met |
-| Static IR drop, 7 x 7 M9 feed points | 3% per rail | 2.52% at 129.9 mW, workload activity (run 37) | 2.52% at 130.2 mW (run 40) | met |
-| Router markers, DRC deck, LVS | clean | 0 markers; deck passed on 180 of 900 windows; LVS passed (pins and wires traced, no device deck in ASAP7) (run 37) | 0 markers; deck passed on 180 of 900 windows; LVS passed (run 40) | met |
-| Equivalence, synthesis to layout | proved | 6 of 6 items (run 37) | 6 of 6 items; every register cone proved before routing (run 40) | met |
-| RTL to layout (rtl check) | proved | passed, 7 of 7 items (run 37) | passed, 7 of 7 items (run 40) | met |
-| Global route overflow | 0 | 0 (run 37) | 0 (incremental, run 40) | met |
+| Tile period, worst in the workload (bench_tile_cycles) | 1088 cycles | 1065, mean 1064.5 from the 32nd tile | 1064, mean 1063.4 | met |
+| Tile latency (bench_latency_cycles) | 1200 cycles | 1190 | 1190 | met |
+| Bench runs, RTL and both netlists | 12 of 12 pass | 16 of 16 items; gatesim 24 of 24 | 16 of 16 items; gatesim 24 of 24 | met |
+| Coverage | 90% lines and branches | 99.4% lines, 98.6% branches | 99.4% lines, 98.6% branches | met |
+| Mutants | 26 of 30, 14 of 20 control | 96.7%, control 90% | 96.7%, control 90% | met |
+| Setup at SS, TT, FF, extracted | 0 ps | +41.4 ps at SS, +134.1 at TT, +174.6 at FF | +42.8 ps at SS, +133.7 at TT, +174.8 at FF | met |
+| Hold at SS, TT, FF, extracted | 0 ps | +6.5 ps at SS, +6.3 at TT, +3.2 at FF | +7.4 ps at SS, +7.2 at TT, +3.2 at FF | met |
+| Slew | 200 ps | 0 pins over, worst 188.4 ps at SS | 0 pins over, worst 189.5 ps at SS | met |
+| Port-register skew | 50 ps | 45.3 ps at SS | 46.1 ps at SS | met |
+| Clock-pin slew at TT | 60 ps | 43.7 ps | 45.0 ps | met |
+| Static IR drop, 7 x 7 M9 feed points | 3% per rail | 2.52% at 130.1 mW, workload activity | 2.52% at 130.4 mW | met |
+| Router markers, DRC deck, LVS | clean | 0 markers; deck passed on 180 of 900 windows; LVS passed (pins and wires traced, no device deck in ASAP7) | 0 markers; deck passed on 180 of 900 windows; LVS passed | met |
+| Equivalence, synthesis to layout | proved | 6 of 6 items | 6 of 6 items; every register cone proved before routing | met |
+| RTL to layout (rtl check) | proved | passed, 7 of 7 items | passed, 7 of 7 items | met |
+| Global route overflow | 0 | 0 | 0 (incremental) | met |
 | Utilization at start | 52% | 52.1% on the fixed outline | same outline | met |
-| Outline (die_area_um2) | at most 89,500 um2 | 299.16 um square die (89,497 um2), fixed in flow/config.mk | kept, frozen check 0 changes to ports, pins, pin order and outline (run 40) | met |
-| Cells against the requirements' estimate | about 50,000 (estimate) | 83,561 synthesized, 89,170 placed (run 37); per-unit breakdown in the specification, section 6.1 | 83,263 synthesized, 90,085 placed; +959 cells, -44 (run 40) | above the estimate, listed |
-| ECO cells added | at most 1,000 (goal) | n/a | 959 (534 of the edit list, 179 of repair_design, 8 of setup repair, 191 hold buffers, 47 of the hold mend) (run 40); 1,140 in run 37's edit session, stopped | met |
-| Scan chains | 32 of at most 500 flops | 31 of 445 to 446, 1 of 368, all shift (run 37) | chains 19, 20, 22, 23, 24 of 447 to 482, chain 31 of 379, the rest as frozen; all shift (run 40) | met |
+| Outline (die_area_um2) | at most 89,500 um2 | 299.16 um square die (89,497 um2), fixed in flow/config.mk | kept, frozen check 0 changes to ports, pins, pin order and outline | met |
+| Cells against the requirements' estimate | about 50,000 (estimate) | 83,399 synthesized, 89,520 placed; per-unit breakdown in the specification, section 6.1 | 83,510 synthesized, 90,431 placed; +946 cells, -35 | above the estimate, listed |
+| ECO cells added | at most 1,000 (goal) | n/a | 946 (583 of the edit list, 191 of repair_design, 1 of setup repair, 158 hold buffers, 13 of the hold mend) | met |
+| Scan chains | 32 of at most 500 flops | 31 of 445 to 446, 1 of 368, all shift | chains 10, 11, 12, 13, 17, 18, 22, 23 of 449 to 475, chain 31 of 379, the rest as frozen; all shift | met |
 | Signal layers | M1 to M7 | none above M7 | same | met |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed, record N/A (run 37) | SIGNOFF PASS, 29 passed, record N/A (run 40) | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed, record N/A | SIGNOFF PASS, 29 passed, record N/A | met |
 
 ## Test
 
@@ -98,9 +82,8 @@ of the placed database with its self-test. `make model` runs the Rumur
 ordering models outside CI.
 
 `make signoff` builds both levels and judges each. `make signoff-frozen`
-builds the frozen layout to GDS (about 100 minutes of stage time from an
-empty build folder in run 37, the detailed route on 14 threads and the
-rest on 8), runs the project's own checks on it (`make check-final`, `make
+builds the frozen layout to GDS (about 85 minutes from an empty build
+folder in run 43, the detailed route on 14 threads and the rest on 8), runs the project's own checks on it (`make check-final`, `make
 scan-shift-sim`, `make four-state-sim`) and then the whole `signoff run
 signoff/tnr.toml`. `make signoff-eco` builds the soft-coring ECO on the
 closed frozen database and runs `make check-final-eco`, the scan shift
@@ -109,10 +92,10 @@ Each flow stage keeps its database under build/flow and reruns only when
 the content of its inputs changes. The closing ECO stage (threshold-voltage
 swaps on the extracted routed database) takes about 5 minutes. `make
 handoff` writes the integration views of the frozen database and, when it
-exists, of the ECO database (Integration Notes, section 8); the views of
-run 37's frozen database and of run 40's ECO database passed their check
-(function mode at the slow and typical corners, shift mode at the fast
-one).
+exists, of the ECO database (Integration Notes, section 8); each corner's
+views are written in a session of their own. The views of run 43's frozen
+and ECO databases passed their check (function mode at the slow and
+typical corners, shift mode at the fast one).
 
 The soft-coring ECO: `make eco-apply` patches a copy of the RTL, model and
 bench under build/eco, `make eco-function` judges the copy, `make
