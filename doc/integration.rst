@@ -385,7 +385,8 @@ signoff/tnr.toml and for signoff/tnr_eco.toml, with 946 cells added by the
 ECO against the goal of 1,000, 35 frozen gates removed and no frozen cell
 moved. No open item reaches across the block's boundary. The hand-off
 views of both databases were built and passed their check (func at SS
-and TT, shift at FF). ``signoff run --release`` was not run on them.
+and TT, shift at FF). ``signoff run --release`` passed on the ECO
+database and was not run on the frozen one.
 Releases 1.0 and 1.1 carry the RTL from before the input port and reset
 changes of e2ea4a2 and the input port change of 6b160b7, and their views
 do not describe them. The table of

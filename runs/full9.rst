@@ -196,7 +196,11 @@ runs/full9_run43_eco.png (ECO).
 6 Not done and open
 ===================
 
-- ``signoff run --release`` was not run on run 43's databases.
+- ``signoff run signoff/tnr_eco.toml --release --out
+  build/signoff/tnr_eco_release`` ran on run 43's ECO database after the
+  run, alone but for CI, and ended ``PASS  record  18 of 18 items passed``
+  and ``SIGNOFF PASS tnr_eco: 30 passed; not applicable: antenna, rebuilt,
+  levels, faults``. The frozen design's release run was not made.
 - The test covers ENABLE 0 from a CTRL write. presetn alone sends ENABLE 0
   to the core through the same transfer and register and is not tested at
   that cycle.

@@ -31,7 +31,10 @@ frozen cell moved. In both sign-off runs the record check was not
 applicable, because the run wrote runs/signoff.csv. The record of the run
 is runs/full9.rst.
 
-`signoff run --release` was not run on run 43's databases. The hand-off
+`signoff run signoff/tnr_eco.toml --release` on run 43's ECO database
+gave SIGNOFF PASS, 30 checks passed, with the record check comparing 18
+figures of runs/signoff.csv; the frozen design's release run was not
+made. The hand-off
 views of both databases were built and passed their check (func at slow
 and typical, shift at fast). The one open item, planned_cells (the cell
 count against the requirements' estimate), is listed in signoff/pending.
