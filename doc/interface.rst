@@ -244,8 +244,9 @@ AXI_ERROR, FRAMING_ERROR and FORMAT_ERROR are sticky. A write of 1 to a bit
 clears it, and an event in the same pclk cycle wins over the clear. The core
 sends its events over the status crossing of section 4.1. An event reaches
 STATUS within 12 pclk cycles. A tile's FRAMING_ERROR and FORMAT_ERROR count
-from its sample 0, or, for a tile started by a tag change that must wait,
-from its start (section 5.4).
+from its sample 0, or, for a tile started by a tag change, from its start
+after the cut tile has been padded out (section 5.4). The FRAMING_ERROR of a
+dropped tile counts from the changed sample.
 
 4 Clock-domain crossings
 ========================

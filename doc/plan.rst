@@ -268,14 +268,15 @@ Every per-sample job has a fine lane for level 0 (1024 samples) and a coarse
 lane shared by levels 1 to 4 (340 samples). The schedule of tile n, counted
 from its sample 0, is given in the following table.
 
-The input port takes a tile's sample 0 only when the tile can start: ENABLE
-is high, the sequencer has a set and the tile's resources (prefetch read and
-decoded, prefetch buffer, base store, write drain), and the blend allows the
-tile. Each tile's schedule, and its latency, therefore count from a sample 0
-that is processed at once. The port's ready is a register, formed in the
+The input port takes a tile's sample 0 only when the tile can start, apart
+from the sample 0 of a tag change (interface section 5.4): ENABLE is high,
+the sequencer has a set and the tile's resources (prefetch read and decoded,
+prefetch buffer, base store, write drain), and the blend allows the tile.
+Each tile's schedule, and its latency, therefore count from a sample 0 that
+is processed at once. The port's ready is a register, formed in the
 cycle before the sample that it lets in, so the register block gives the
 port a copy of ENABLE one cycle ahead of the ENABLE that the samples carry.
-A sample 0 that passes the pin therefore always carries ENABLE high.
+Such a sample 0 therefore always carries ENABLE high.
 
 In a sustained stream the band 0 packer sets the pace. Its stream of 1,040
 transfers takes about 1,060 cycles, so after about 20 tiles it is the
